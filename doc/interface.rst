@@ -1,0 +1,401 @@
+Rurutu-SRE interface specification
+==================================
+
+The engine has two APP-to-extrinsic link groups on the core clock, an AHB-Lite register port and an interrupt on the fabric clock, and test ports.
+This document gives every port and register, the protocol of each, and the outcome wherever requests meet on one register or resource.
+The arithmetic, the job and the pipeline are given in the Rurutu-SRE stripe recovery engine specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Side
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 909 ps
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 2.0 ns, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - core reset, active low
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - ``fabric_clk``
+     - south
+     - fabric reset, active low, released synchronously
+   * - ``west_data``
+     - in
+     - 1280
+     - ``core_clk``
+     - west
+     - APP links, link ``k`` in bits ``320k + 319`` to ``320k``, position ``i`` of a link in its bits ``5i + 4`` to ``5i``
+   * - ``west_valid``
+     - in
+     - 4
+     - ``core_clk``
+     - west
+     - one per link
+   * - ``west_ready``
+     - out
+     - 4
+     - ``core_clk``
+     - west
+     - one per link, registered
+   * - ``east_data``
+     - out
+     - 1024
+     - ``core_clk``
+     - east
+     - extrinsic links, link ``k`` in bits ``256k + 255`` to ``256k``, position ``i`` of a link in its bits ``4i + 3`` to ``4i``
+   * - ``east_valid``
+     - out
+     - 4
+     - ``core_clk``
+     - east
+     - one per link, registered
+   * - ``east_ready``
+     - in
+     - 4
+     - ``core_clk``
+     - east
+     - one per link
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fabric_clk``
+     - south
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``fabric_clk``
+     - south
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fabric_clk``
+     - south
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fabric_clk``
+     - south
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fabric_clk``
+     - south
+     - transfer size, only 2 (word) is served
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fabric_clk``
+     - south
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - south
+     - previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fabric_clk``
+     - south
+     - this slave's transfer completes
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fabric_clk``
+     - south
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fabric_clk``
+     - south
+     - 0 OKAY, 1 ERROR
+   * - ``irq``
+     - out
+     - 1
+     - ``fabric_clk``
+     - south
+     - interrupt, level, active high, registered
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode, bypasses the core reset synchronizer
+   * - ``scan_in``
+     - in
+     - 26
+     - both
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 26
+     - both
+     - south
+     - scan chain outputs
+
+In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is 0.
+
+Link protocol
+-------------
+
+Both link groups use a valid and ready handshake.
+A beat is transferred at a rising edge of ``core_clk`` at which valid and ready are both high.
+A source must hold its data and valid until the beat is transferred.
+``west_ready`` and ``east_valid`` are never high while the logic behind the port is in reset.
+
+The decoders send the four links in lockstep, with skew of at most 2 cycles between the links of one beat set.
+With ``east_ready`` held high the engine streams one beat per cycle on every link that a round uses, and returns the extrinsic of a beat 11 cycles after the beat was accepted.
+A pass of the accumulation runs at half rate.
+Which member or page a link carries in each phase of a job is given in the engine specification, section Job.
+
+Beats arriving while no job runs are accepted and dropped.
+The decoders must send a job's first beat only once STATUS.RUNNING is set.
+
+AHB-Lite register port
+----------------------
+
+The register port is an AHB-Lite slave on ``fabric_clk``.
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
+OKAY transfers have no wait state: read data is driven in the data phase, and write data is taken at the end of the data phase.
+An ERROR response takes two cycles: ``ahb_hreadyout`` is low in the first and high in the second, with ``ahb_hresp`` high in both.
+A write that gets ERROR changes nothing.
+A read that follows a write to the same register returns the written value.
+
+A transfer gets ERROR when:
+
+* ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
+* the address is not in the map,
+* it writes a read-only register,
+* it writes a configuration register (MEMBER_COUNT to OFFSET) while STATUS.BUSY is set,
+* it writes CONTROL with START set while STATUS.BUSY is set or STATUS.CORE_READY is clear.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5352_0001
+     - engine identifier
+   * - 0x004
+     - CONTROL
+     - WO, reads 0
+     -
+     - bit 0 START, bit 1 STOP
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 BUSY, bit 1 RUNNING, bit 2 DONE, bit 3 ABORTED, bit 4 CONFIG_ERROR, bit 5 LOCKSTEP_ERROR, bit 6 CORE_READY, bit 7 STOPPED
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 DONE, bit 1 ABORTED, bit 2 CONFIG_ERROR, bit 3 LOCKSTEP_ERROR, bit 4 TEMPERATURE_ALARM, bit 5 DROOP_ALARM
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x014
+     - MEMBER_COUNT
+     - RW
+     - 0
+     - bits 5 to 0, members in the stripe
+   * - 0x018
+     - FAILING_MASK
+     - RW
+     - 0
+     - bit ``m`` set when member ``m`` failed
+   * - 0x01C
+     - SCRAMBLER_BASE
+     - RW
+     - 0
+     - 32-bit scrambler seed base
+   * - 0x020
+     - SCRAMBLER_STRIDE
+     - RW
+     - 0
+     - 32-bit scrambler seed stride
+   * - 0x024
+     - ROUND_LIMIT
+     - RW
+     - 0
+     - bits 15 to 0, rounds in a job
+   * - 0x028
+     - OFFSET
+     - RW
+     - 0
+     - bits 3 to 0, min-sum offset
+   * - 0x02C
+     - ROUND_COUNT
+     - RO
+     - 0
+     - bits 15 to 0, rounds completed by the last job that reported DONE
+   * - 0x030
+     - TEMPERATURE
+     - RO
+     - 0
+     - bits 11 to 0 last reading, bit 31 a reading has arrived since reset
+   * - 0x034
+     - DROOP
+     - RO
+     - 0
+     - bits 9 to 0 last reading, bit 31 a reading has arrived since reset
+   * - 0x038
+     - TEMPERATURE_LIMIT
+     - RW
+     - 0xFFF
+     - bits 11 to 0, alarm threshold
+   * - 0x03C
+     - DROOP_LIMIT
+     - RW
+     - 0x3FF
+     - bits 9 to 0, alarm threshold
+   * - 0x040
+     - SENSOR_CONTROL
+     - RW
+     - 0
+     - bit 0 ENABLE, sensor conversions on
+
+Unused bits read 0 and are ignored on write.
+``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered.
+
+Job control
+-----------
+
+START is accepted when STATUS.BUSY is clear and STATUS.CORE_READY is set.
+An accepted START first checks the configuration.
+It is legal when MEMBER_COUNT is 1 to 32, FAILING_MASK has two to four bits set and none at or above MEMBER_COUNT, and ROUND_LIMIT is at least 1.
+An illegal configuration sets STATUS.CONFIG_ERROR and IRQ_STATUS.CONFIG_ERROR, and no job starts.
+A legal one loads the configuration into the transfer registers, clears DONE, ABORTED, CONFIG_ERROR, LOCKSTEP_ERROR and STOPPED in STATUS, sets BUSY and raises the start request.
+RUNNING is set once the core has taken the job, and the decoders may then send.
+
+When the job ends, DONE is set in STATUS and IRQ_STATUS, ROUND_COUNT takes the number of rounds completed, STOPPED tells whether STOP ended the job, and RUNNING and then BUSY clear.
+
+STOP while BUSY is set asks the core to end the job, as the engine specification describes.
+STOP while BUSY is clear does nothing.
+In one write with START, START decides: when BUSY is set the write gets ERROR and STOP is ignored too.
+
+A core reset while BUSY is set ends the handshake, sets ABORTED in STATUS and IRQ_STATUS, and clears BUSY and RUNNING once the core is idle.
+A fabric reset while a job runs lets the job finish with no DONE and no interrupt, and BUSY reads 1 until it has finished.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - IRQ_STATUS write of 1 to a bit at the edge at which the hardware sets it
+     - the bit stays set
+   * - read of a register at the edge at which the hardware changes it
+     - the value before the edge
+   * - configuration write and job end in the same cycle
+     - the write still gets ERROR, since BUSY is cleared only after the end is seen
+   * - START and STOP in one write
+     - START decides, as above
+   * - STOP and the job's last beat set in the same core cycle
+     - the job ends normally, STOPPED clear
+   * - core reset and START in the same fabric cycle
+     - START gets ERROR if CORE_READY is already clear; otherwise it is accepted and then ABORTED
+   * - fabric reset at the edge after a START
+     - the job runs to completion silently, as the engine specification describes
+   * - new reading and a read of TEMPERATURE or DROOP
+     - either the old or the new reading, whole
+   * - extrinsic store read and write on one address
+     - never happen together; the testbench asserts this
+   * - correction store access in accumulation and rounds
+     - reads and writes take separate cycles, by the half rate and the gap before round 0
+
+Sensor readout
+--------------
+
+With SENSOR_CONTROL.ENABLE set the sensor converts once per ``sensor_clk`` period (14.544 ns).
+Each conversion with the sensor's valid output high updates TEMPERATURE and DROOP.
+A reading at or above TEMPERATURE_LIMIT sets IRQ_STATUS.TEMPERATURE_ALARM, and a droop reading at or above DROOP_LIMIT sets IRQ_STATUS.DROOP_ALARM.
+
+Sensor black box
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - ``sensor_clk``, core clock divided by 16
+   * - ``enable``
+     - in
+     - 1
+     - conversions on, 0.4 ns setup and 0.1 ns hold to ``clk``
+   * - ``temperature``
+     - out
+     - 12
+     - reading, settled 1.2 ns after the rising edge of ``clk``
+   * - ``droop``
+     - out
+     - 10
+     - reading, settled 1.2 ns after the rising edge of ``clk``
+   * - ``valid``
+     - out
+     - 1
+     - a conversion has completed, settled 1.2 ns after the rising edge of ``clk``
+   * - ``VDDA``
+     - supply
+     -
+     - 0.7 V, 0.6 mA, own bump, pin on M7
+   * - ``VSS``
+     - ground
+     -
+     - shared ground, pin on M7
+
+The sensor is 14 x 10 um with a 4 um cell-free halo, and M1 to M6 are blocked over both.

@@ -1,0 +1,363 @@
+// Lockstep stream controller, one identical copy in every partition.
+module stream_controller
+  import sre_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,              // local reset, already registered
+
+  // Raw partition pins, registered here
+  input  logic [3:0]              west_valid,
+  input  logic [3:0]              east_ready,
+  input  logic                    job_start,
+  input  logic                    job_stop,
+
+  // Static job configuration
+  input  logic [5:0]              member_count,
+  input  logic [31:0]             failing_mask,
+  input  logic [15:0]             round_limit,
+
+  // Ingress
+  output logic [3:0]              west_ready,         // before the partition's reset gating
+  output logic [3:0]              land_enable,        // landing register loads at this edge
+  output logic [3:0]              hold_enable,        // hold register loads from the landing register
+  output logic [3:0]              take_hold,          // entering beat comes from the hold register
+
+  // Entering beat set
+  output logic                    enter,
+  output logic                    advance,
+  output logic [3:0]              enter_links,
+  output logic [7:0]              enter_beat,
+  output logic                    enter_pass,
+  output logic                    enter_first_pass,
+  output logic                    enter_round_zero,
+  output logic [2:0]              enter_pass_index,
+
+  // Stage tags, indexed by the edge that loads the stage
+  output logic [STAGES:1]         stage_round,
+  output logic [STAGES:1]         stage_pass,
+  output logic [STAGES:1][7:0]    stage_beat,
+  output logic [STAGES:1][3:0]    stage_links,
+  output logic [STAGES:1]         stage_first_pass,
+  output logic [STAGES:1]         stage_round_zero,
+  output logic [STAGES:1][2:0]    stage_pass_index,
+  output logic [3:0]              round_links,
+
+  // Egress
+  output logic [3:0]              skid_push,
+  output logic [3:0][2:0]         skid_occupancy,     // after the last edge, pops included
+
+  // Job status
+  output logic                    job_busy,
+  output logic                    job_done,
+  output logic                    job_stopped,
+  output logic [15:0]             rounds_done
+);
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_PASS,
+    PHASE_GAP,
+    PHASE_ROUNDS,
+    PHASE_DRAIN
+  } phase_t;
+
+  // INPUT REGISTERS
+  logic [3:0] valid_q;
+  logic [3:0] ready_q;
+  logic       start_q;
+  logic       stop_q;
+  logic [3:0] ready_at_edge;    // west_ready that applied to valid_q
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_q <= '0;
+      ready_q <= '0;
+      start_q <= 1'b0;
+      stop_q <= 1'b0;
+      ready_at_edge <= '0;
+    end else begin
+      valid_q <= west_valid;
+      ready_q <= east_ready;
+      start_q <= job_start;
+      stop_q <= job_stop;
+      ready_at_edge <= west_ready;
+    end
+  end
+
+  // JOB SCHEDULE
+  phase_t      phase;
+  logic [2:0]  pass_index;
+  logic [7:0]  beat;
+  logic [15:0] round;
+  logic [2:0]  gap_count;
+  logic        entered_last;
+  logic [3:0]  links;           // links of the current phase
+
+  logic [2:0]  last_pass;
+  logic [2:0]  failing_count;
+  logic [3:0]  next_pass_links;
+
+  always_comb begin
+    last_pass = 3'((member_count + 6'd3) >> 2) - 3'd1;
+    failing_count = '0;
+    for (int member = 0; member < 32; member++) begin
+      failing_count = failing_count + 3'(failing_mask[member]);
+    end
+    round_links = 4'((5'd1 << failing_count) - 5'd1);
+  end
+
+  function automatic logic [3:0] pass_links(input logic [2:0] pass);
+    logic [2:0] good;
+    good = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if ((6'(pass) * 6'd4 + 6'(slot)) < member_count && !failing_mask[pass * 4 + slot]) begin
+        good = good + 3'd1;
+      end
+    end
+    return 4'((5'd1 << good) - 5'd1);
+  endfunction
+
+  assign next_pass_links = pass_links(pass_index + 3'd1);
+
+  // INGRESS STATE
+  logic [3:0] hold_full;
+  logic [3:0] land_old;          // landing register still holds an earlier beat
+  logic [3:0] land_full;
+  logic [3:0] has_beat;
+  logic       holding;
+
+  assign holding = (phase == PHASE_PASS) || (phase == PHASE_GAP) || (phase == PHASE_ROUNDS);
+  assign land_full = land_old | (valid_q & ready_at_edge & {4{holding}});
+  assign has_beat = hold_full | land_full;
+  assign land_enable = west_ready;
+  assign take_hold = hold_full;
+
+  // EGRESS STATE
+  logic [3:0][2:0] skid_count;   // occupancy before the pop of the last edge
+  logic [3:0]      head_valid;   // skid head was valid in the cycle before the last edge
+  logic [3:0]      skid_full;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      skid_occupancy[link] = skid_count[link] - 3'(ready_q[link] & head_valid[link]);
+      skid_full[link] = (skid_occupancy[link] == 3'(EGRESS_DEPTH));
+    end
+  end
+
+  // ENTER AND ADVANCE
+  logic slot_open;
+
+  assign advance = !(stage_round[STAGE_TRANSPORT] && |(skid_full & round_links));
+  assign slot_open = (phase == PHASE_ROUNDS) || (phase == PHASE_PASS && !entered_last);
+  assign enter = slot_open && advance && &(has_beat | ~links);
+
+  assign enter_links = links;
+  assign enter_beat = beat;
+  assign enter_pass = (phase == PHASE_PASS);
+  assign enter_first_pass = (pass_index == 3'd0);
+  assign enter_round_zero = (round == 16'd0);
+  assign enter_pass_index = pass_index;
+  assign skid_push = {4{advance && stage_round[STAGE_TRANSPORT]}} & round_links;
+
+  // PHASE SEQUENCE
+  logic last_beat;
+  logic last_round;
+
+  assign last_beat = (beat == 8'd255);
+  assign last_round = (round + 16'd1 == round_limit);
+
+  phase_t phase_next;
+  logic   drained;
+
+  assign drained = !(|stage_round) && !(|stage_pass) && (skid_occupancy == '0);
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      PHASE_IDLE: begin
+        if (start_q) begin
+          phase_next = PHASE_PASS;
+        end
+      end
+      PHASE_PASS: begin
+        if (stop_q) begin
+          phase_next = PHASE_DRAIN;
+        end else if (enter && last_beat && pass_index == last_pass) begin
+          phase_next = PHASE_GAP;
+        end
+      end
+      PHASE_GAP: begin
+        if (stop_q) begin
+          phase_next = PHASE_DRAIN;
+        end else if (gap_count == 3'd0) begin
+          phase_next = PHASE_ROUNDS;
+        end
+      end
+      PHASE_ROUNDS: begin
+        if (enter && last_beat && last_round) begin
+          phase_next = PHASE_DRAIN;
+        end else if (stop_q) begin
+          phase_next = PHASE_DRAIN;
+        end
+      end
+      PHASE_DRAIN: begin
+        if (drained) begin
+          phase_next = PHASE_IDLE;
+        end
+      end
+      default: begin
+        phase_next = PHASE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= PHASE_IDLE;
+      pass_index <= '0;
+      beat <= '0;
+      round <= '0;
+      gap_count <= '0;
+      entered_last <= 1'b0;
+      links <= '0;
+      rounds_done <= '0;
+      job_busy <= 1'b0;
+      job_done <= 1'b0;
+      job_stopped <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      entered_last <= enter;
+      job_busy <= (phase_next != PHASE_IDLE);
+      job_done <= (phase == PHASE_DRAIN) && (phase_next == PHASE_IDLE);
+
+      if (phase == PHASE_IDLE && start_q) begin
+        pass_index <= '0;
+        beat <= '0;
+        round <= '0;
+        links <= pass_links(3'd0);
+        rounds_done <= '0;
+        job_stopped <= 1'b0;
+      end
+
+      if (enter) begin
+        beat <= beat + 8'd1;
+      end
+
+      if (phase == PHASE_PASS && enter && last_beat) begin
+        if (pass_index == last_pass) begin
+          gap_count <= 3'(ROUND_GAP);
+          links <= round_links;
+        end else begin
+          pass_index <= pass_index + 3'd1;
+          links <= next_pass_links;
+        end
+      end
+
+      if (phase == PHASE_GAP && gap_count != 3'd0) begin
+        gap_count <= gap_count - 3'd1;
+      end
+
+      if (phase == PHASE_ROUNDS && enter && last_beat) begin
+        round <= round + 16'd1;
+        rounds_done <= rounds_done + 16'd1;
+      end
+
+      // A stop that meets the last beat set of the last round loses to it
+      if (stop_q && holding && !(phase == PHASE_ROUNDS && enter && last_beat && last_round)) begin
+        job_stopped <= 1'b1;
+      end
+    end
+  end
+
+  // INGRESS UPDATE
+  logic [3:0] consume;
+  logic       holding_next;
+  logic [3:0] hold_full_next;
+  logic [3:0] land_old_next;
+
+  assign consume = {4{enter}} & links;
+  assign holding_next = (phase_next == PHASE_PASS) || (phase_next == PHASE_GAP) || (phase_next == PHASE_ROUNDS);
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      hold_enable[link] = 1'b0;
+      hold_full_next[link] = hold_full[link];
+      land_old_next[link] = 1'b0;
+      if (consume[link]) begin
+        if (hold_full[link]) begin
+          hold_enable[link] = land_full[link];
+          hold_full_next[link] = land_full[link];
+        end else begin
+          hold_full_next[link] = 1'b0;
+        end
+      end else if (land_full[link]) begin
+        if (hold_full[link]) begin
+          land_old_next[link] = 1'b1;
+        end else begin
+          hold_enable[link] = 1'b1;
+          hold_full_next[link] = 1'b1;
+        end
+      end
+      if (!holding_next) begin
+        hold_full_next[link] = 1'b0;
+        land_old_next[link] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_full <= '0;
+      land_old <= '0;
+      west_ready <= '1;
+    end else begin
+      hold_full <= hold_full_next;
+      land_old <= land_old_next;
+      west_ready <= ~(hold_full_next | land_old_next);
+    end
+  end
+
+  // EGRESS UPDATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_count <= '0;
+      head_valid <= '0;
+    end else begin
+      for (int link = 0; link < 4; link++) begin
+        skid_count[link] <= skid_occupancy[link] + 3'(skid_push[link]);
+        head_valid[link] <= (skid_occupancy[link] != 3'd0);
+      end
+    end
+  end
+
+  // STAGE TAGS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_round <= '0;
+      stage_pass <= '0;
+      stage_beat <= '0;
+      stage_links <= '0;
+      stage_first_pass <= '0;
+      stage_round_zero <= '0;
+      stage_pass_index <= '0;
+    end else if (advance) begin
+      stage_round[1] <= enter && (phase == PHASE_ROUNDS);
+      stage_pass[1] <= enter && (phase == PHASE_PASS);
+      stage_beat[1] <= beat;
+      stage_links[1] <= links;
+      stage_first_pass[1] <= enter_first_pass;
+      stage_round_zero[1] <= enter_round_zero;
+      stage_pass_index[1] <= pass_index;
+      for (int stage = 2; stage <= STAGES; stage++) begin
+        stage_round[stage] <= stage_round[stage - 1];
+        stage_pass[stage] <= (stage <= STAGE_RESULT) ? stage_pass[stage - 1] : 1'b0;
+        stage_beat[stage] <= stage_beat[stage - 1];
+        stage_links[stage] <= stage_links[stage - 1];
+        stage_first_pass[stage] <= stage_first_pass[stage - 1];
+        stage_round_zero[stage] <= stage_round_zero[stage - 1];
+        stage_pass_index[stage] <= stage_pass_index[stage - 1];
+      end
+    end
+  end
+
+endmodule
