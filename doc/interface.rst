@@ -204,6 +204,8 @@ A transfer gets ERROR when:
 * it writes a configuration register (MEMBER_COUNT to OFFSET) while STATUS.BUSY is set,
 * it writes CONTROL with START set while STATUS.BUSY is set or STATUS.CORE_READY is clear.
 
+BUSY and CORE_READY are taken as they are in the transfer's address phase, with a START that completes in that cycle counted as setting BUSY.
+
 Registers
 ---------
 
@@ -350,7 +352,7 @@ Requests that meet
    * - extrinsic store read and write on one address
      - never happen together; the testbench asserts this
    * - correction store access in accumulation and rounds
-     - reads and writes take separate cycles, by the half rate and the gap before round 0
+     - reads and writes take separate cycles, by the half rate of a pass and the same spacing before round 0
 
 Sensor readout
 --------------

@@ -26,11 +26,11 @@ Page channel
      - 1
      - top
      - pipelined core reset, active high, registered again inside
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
-     - 1 each
-     - top ports
-     -
+     - 1
+     - top port
+     - clock gates' test enable, scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5 each
@@ -123,7 +123,7 @@ Combiner
      - Width
      - Connects to
      - Description
-   * - ``clk``, ``reset_in``, ``scan_en``, ``test_mode``
+   * - ``clk``, ``reset_in``, ``scan_en``
      - in
      - 1 each
      - top
@@ -210,5 +210,5 @@ Stream controller
 ``stream_controller`` is one module, instantiated once in each partition.
 Its inputs are the registered ``west_valid``, ``east_ready``, ``job_start`` and ``job_stop``, the local reset and the static configuration.
 It keeps, for all four links, the ingress occupancy and ``west_ready``, and the skid occupancy of each page channel, so it needs no input from other partitions.
-Its outputs give each partition what it needs: ``west_ready[3:0]``, the per-link landing and hold controls, ``enter``, ``advance``, the phase (idle, pass, gap, rounds, drain), the pass's link mask, the first-pass flag, the index of the entering beat, the round-zero flag, the skid push and pop controls, ``job_busy``, ``job_done`` and ``rounds_done``.
+Its outputs give each partition what it needs: ``west_ready[3:0]``, the per-link landing and hold controls, ``enter``, ``advance``, the phase (idle, pass, rounds, drain), the pass's link mask, the first-pass flag, the index of the entering beat, the round-zero flag, the skid push and pop controls, ``job_busy``, ``job_done`` and ``rounds_done``.
 The skid is ``EGRESS_DEPTH`` entries deep, from ``sre_pkg``.

@@ -137,8 +137,8 @@ Rounds
 
 In every round each failing page streams its 256 beats, and failing page ``k`` in ascending member order uses link ``k``.
 The round limit (ROUND_LIMIT, at least 1) gives the number of rounds.
-Round 0 starts at least four cycles after the last beat set of the last pass has entered.
-The gap lets the last write of the accumulation finish before the rounds read the single-port correction store.
+The first beat set of round 0 enters at least two cycles after the last beat set of the last pass, as in a pass.
+That spacing keeps the last write of the accumulation apart from the rounds' reads of the single-port correction store.
 Rounds follow each other with no gap.
 
 End of a job
@@ -231,7 +231,7 @@ Every partition runs an identical copy of the stream controller (module ``stream
 The top delivers ``west_valid[3:0]``, ``east_ready[3:0]``, the job's start and stop pulses and the core reset to all five partitions with equal latency, and each partition registers them at its input.
 The job configuration is held static by the top for the whole job.
 From these every copy computes the same ingress occupancies, skid occupancies, ``enter`` and ``advance`` in the same cycle, with no signal looping between partitions.
-Each copy also derives the job's schedule (passes, link masks, gap, rounds) from the configuration, so phase changes need no message.
+Each copy also derives the job's schedule (passes, link masks, rounds) from the configuration, so phase changes need no message.
 
 Ingress
 ~~~~~~~
@@ -247,6 +247,8 @@ So the buffer never holds more than two beats, and a link streams one beat per c
 
 A beat set enters the pipeline at an edge when every link that the current phase uses holds a beat, the pipeline advances, and in a pass the half-rate slot allows it.
 A link that the current phase does not use holds its beats.
+In the accumulation a link accepts no more beats than the passes take from it, so a round beat is never accepted before the rounds begin and waits no longer than the skew of its beat set.
+This keeps the latency bound for round 0 too.
 Outside a job, after a job's last beat set has entered and after STOP, beats are accepted and dropped at once, and ``west_ready`` stays high.
 Beats on one link are never reordered.
 
@@ -328,6 +330,9 @@ Crossings exist only at the top, between the register block and the core.
    * - core done, core busy, core ready
      - core to fabric
      - two-flop synchronizers, levels
+   * - lockstep error
+     - core to fabric
+     - two-flop synchronizer, a level held from the first mismatch until the core takes the next job
    * - round count, stopped flag
      - core to fabric
      - held by the core while done is high, sampled by the fabric after the synchronized done rises
@@ -354,6 +359,8 @@ Each partition ANDs ``west_ready`` and ``east_valid`` with the inverse of its lo
 Beats accepted on the west in the two cycles before the local reset rises are discarded, and so is every beat in the pipeline.
 The synchronizer's two flops are the only flops outside the scan chains, and ``test_mode`` bypasses them.
 
+The start handshake has four phases.
+The core holds done until it sees the start request fall, and core busy is high while a job runs or done is held.
 The core acts only on a start request that rises after its own reset has ended.
 The core reset does not touch the register block's configuration.
 The register block sees the core reset through the synchronized core-ready level.
@@ -372,6 +379,8 @@ STATUS.BUSY stays set until the core is idle again.
 A START accepted at the last fabric edge before ``fabric_rst_n`` falls has raised the start request for one fabric cycle (2.0 ns), which spans at least two core edges.
 The core therefore always takes that job, with the configuration that START loaded into the transfer registers, and it completes silently.
 The core needs no view of the fabric reset.
+A START accepted while the core still finishes a job that a fabric reset cut off waits, with BUSY set and RUNNING clear, until the core is idle.
+STOP during that wait ends the old job and also stops the new one as soon as it starts.
 
 Scan and clock gating
 ---------------------

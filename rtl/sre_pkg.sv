@@ -24,7 +24,4 @@ package sre_pkg;
   localparam int STAGE_TRANSPORT = 9;
   localparam int STAGES = 9;
 
-  // Gap between the last pass and round 0, in cycles
-  localparam int ROUND_GAP = 4;
-
 endpackage

@@ -53,10 +53,9 @@ module stream_controller
   output logic [15:0]             rounds_done
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_PASS,
-    PHASE_GAP,
     PHASE_ROUNDS,
     PHASE_DRAIN
   } phase_t;
@@ -89,7 +88,6 @@ module stream_controller
   logic [2:0]  pass_index;
   logic [7:0]  beat;
   logic [15:0] round;
-  logic [2:0]  gap_count;
   logic        entered_last;
   logic [3:0]  links;           // links of the current phase
 
@@ -103,7 +101,6 @@ module stream_controller
     for (int member = 0; member < 32; member++) begin
       failing_count = failing_count + 3'(failing_mask[member]);
     end
-    round_links = 4'((5'd1 << failing_count) - 5'd1);
   end
 
   function automatic logic [3:0] pass_links(input logic [2:0] pass);
@@ -117,7 +114,23 @@ module stream_controller
     return 4'((5'd1 << good) - 5'd1);
   endfunction
 
-  assign next_pass_links = pass_links(pass_index + 3'd1);
+  always_comb begin
+    next_pass_links = pass_links(pass_index + 3'd1);
+  end
+
+  // Beats each link carries over the whole accumulation, in units of a pass
+  function automatic logic [3:0][3:0] accumulation_passes();
+    logic [3:0] pass_mask;
+    accumulation_passes = '0;
+    for (int pass = 0; pass < 8; pass++) begin
+      pass_mask = pass_links(3'(pass));
+      for (int link = 0; link < 4; link++) begin
+        if (3'(pass) <= last_pass && pass_mask[link]) begin
+          accumulation_passes[link] = accumulation_passes[link] + 4'd1;
+        end
+      end
+    end
+  endfunction
 
   // INGRESS STATE
   logic [3:0] hold_full;
@@ -126,7 +139,7 @@ module stream_controller
   logic [3:0] has_beat;
   logic       holding;
 
-  assign holding = (phase == PHASE_PASS) || (phase == PHASE_GAP) || (phase == PHASE_ROUNDS);
+  assign holding = (phase == PHASE_PASS) || (phase == PHASE_ROUNDS);
   assign land_full = land_old | (valid_q & ready_at_edge & {4{holding}});
   assign has_beat = hold_full | land_full;
   assign land_enable = west_ready;
@@ -148,7 +161,8 @@ module stream_controller
   logic slot_open;
 
   assign advance = !(stage_round[STAGE_TRANSPORT] && |(skid_full & round_links));
-  assign slot_open = (phase == PHASE_ROUNDS) || (phase == PHASE_PASS && !entered_last);
+  // Passes run at half rate, and round 0 keeps the same spacing from the last pass
+  assign slot_open = (phase == PHASE_PASS && !entered_last) || (phase == PHASE_ROUNDS && !(entered_last && round == 16'd0 && beat == 8'd0));
   assign enter = slot_open && advance && &(has_beat | ~links);
 
   assign enter_links = links;
@@ -183,13 +197,6 @@ module stream_controller
         if (stop_q) begin
           phase_next = PHASE_DRAIN;
         end else if (enter && last_beat && pass_index == last_pass) begin
-          phase_next = PHASE_GAP;
-        end
-      end
-      PHASE_GAP: begin
-        if (stop_q) begin
-          phase_next = PHASE_DRAIN;
-        end else if (gap_count == 3'd0) begin
           phase_next = PHASE_ROUNDS;
         end
       end
@@ -217,9 +224,9 @@ module stream_controller
       pass_index <= '0;
       beat <= '0;
       round <= '0;
-      gap_count <= '0;
       entered_last <= 1'b0;
       links <= '0;
+      round_links <= '0;
       rounds_done <= '0;
       job_busy <= 1'b0;
       job_done <= 1'b0;
@@ -235,6 +242,7 @@ module stream_controller
         beat <= '0;
         round <= '0;
         links <= pass_links(3'd0);
+        round_links <= 4'((5'd1 << failing_count) - 5'd1);
         rounds_done <= '0;
         job_stopped <= 1'b0;
       end
@@ -245,16 +253,11 @@ module stream_controller
 
       if (phase == PHASE_PASS && enter && last_beat) begin
         if (pass_index == last_pass) begin
-          gap_count <= 3'(ROUND_GAP);
           links <= round_links;
         end else begin
           pass_index <= pass_index + 3'd1;
           links <= next_pass_links;
         end
-      end
-
-      if (phase == PHASE_GAP && gap_count != 3'd0) begin
-        gap_count <= gap_count - 3'd1;
       end
 
       if (phase == PHASE_ROUNDS && enter && last_beat) begin
@@ -276,7 +279,43 @@ module stream_controller
   logic [3:0] land_old_next;
 
   assign consume = {4{enter}} & links;
-  assign holding_next = (phase_next == PHASE_PASS) || (phase_next == PHASE_GAP) || (phase_next == PHASE_ROUNDS);
+  assign holding_next = (phase_next == PHASE_PASS) || (phase_next == PHASE_ROUNDS);
+
+  // ACCUMULATION BUDGET
+  // A link takes no more beats in accumulation than the passes use, so a round
+  // beat never waits in the buffer through the end of the accumulation and the
+  // latency bound also holds for round 0.
+  logic [3:0][11:0] budget;      // accumulation beats still to accept, acceptances seen
+  logic [3:0]       budget_open;
+  logic [3:0]       accepted;
+
+  assign accepted = valid_q & ready_at_edge & {4{holding}};
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      budget_open[link] = (phase_next != PHASE_PASS) || (budget[link] > 12'(accepted[link]) + 12'(west_ready[link]));
+    end
+  end
+
+  logic [3:0][3:0] passes_per_link;
+
+  always_comb begin
+    passes_per_link = accumulation_passes();
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      budget <= '0;
+    end else if (phase == PHASE_IDLE && start_q) begin
+      for (int link = 0; link < 4; link++) begin
+        budget[link] <= {passes_per_link[link], 8'd0};
+      end
+    end else if (phase == PHASE_PASS) begin
+      for (int link = 0; link < 4; link++) begin
+        budget[link] <= budget[link] - 12'(accepted[link]);
+      end
+    end
+  end
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
@@ -313,7 +352,7 @@ module stream_controller
     end else begin
       hold_full <= hold_full_next;
       land_old <= land_old_next;
-      west_ready <= ~(hold_full_next | land_old_next);
+      west_ready <= ~(hold_full_next | land_old_next) & budget_open;
     end
   end
 

@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
+Each finding below was shown with a failing case, and the plan was changed as stated.
+A second set of cases, found by reading the plan and the requirements, was worked through the specification afterwards (S1 to S6).
+The last column names the testbench run (``+test=NAME``) or flow run that covers the finding, and the result of its latest run is kept in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A 2-entry ingress buffer that dropped the registered ``west_ready`` with fewer than two free entries let a link stream only every other cycle, so a round took 512 cycles.
+     - ``west_ready`` is high while the buffer will hold at most one beat after the edge (specification, Flow control).
+     - ``workload``: ``west_ready`` stays high in steady streaming and ``round_cycles`` is at most 270
+   * - R2
+     - serious
+     - Scrambler generators in the top stepped with time, so a bubble on a link during accumulation shifted every later scrambler word of the pass.
+     - The generators sit in the combiner and step once per beat set of the pass, under the combiner's controller copy.
+     - ``accum``: 32 members with bubbles and skew, results bit-exact against the model
+   * - R3
+     - serious
+     - Latency was counted to the load of the east register, one cycle short, so a west skew of 2 gave 15 cycles.
+     - Latency counts from acceptance to acceptance, 11 planned, at most one transport register may be added.
+     - ``workload`` and ``skew`` print ``latency_cycles``, at most 14
+   * - R4
+     - serious
+     - A stall right after a macro read froze the enable, and the kit's models give X on a disabled read, so the subtract captured X. The kit's 1R1W model has single-port pins and both models OR a write into the old word.
+     - Each memory wrapper holds the read word through a freeze. Own models of both macros with the Liberty pins, plain overwrite and X on a disabled read.
+     - ``stalls``: east back-pressure starting at every pipeline phase, bit-exact
+   * - R5
+     - moderate
+     - An intrinsic of -16 with offset 0 gave a result of +16, which wraps to -16 in 5 bits.
+     - All 5-bit values saturate symmetrically to plus or minus 15, and an APP of -16 is taken as -15.
+     - ``pages`` with case ``app16`` (APP -16, offset 0), and the model's self-test
+   * - R6
+     - moderate
+     - Accumulation always read and wrote the correction store, so a second job XORed into the first job's words, and the first job read X.
+     - The first pass writes without reading.
+     - ``jobs`` (back-to-back stripes), ``reset_x`` four-state run from power-up
+   * - R7
+     - serious
+     - Registers with a synchronous reset behind a write-enabled clock gate never saw a clock edge in reset, so ``irq`` stayed X.
+     - A clock gate in front of registers with a reset has the reset ORed into its enable.
+     - ``registers`` (``irq`` never unknown after reset), four-state reset simulation
+   * - R8
+     - serious
+     - The pipelined core reset reaches the partitions some cycles after ``core_rst_n`` falls, and the registered ready and valid stayed high meanwhile.
+     - Each partition ANDs ``west_ready`` and ``east_valid`` with the inverse of its local reset, and the beats accepted meanwhile are discarded.
+     - ``core_reset``: core reset at every pipeline phase, no handshake while the ports are in reset
+   * - R9
+     - serious
+     - A synchronized fabric reset held the register block in reset two cycles after release while ``hreadyout`` was 1, so a transfer right after reset was dropped.
+     - ``fabric_rst_n`` is released synchronously and used directly as a synchronous reset.
+     - ``fabric_reset``: write in the first cycle after release, then read back
+   * - R10
+     - serious
+     - A core reset during a job left the fabric side busy forever, and a fabric reset right after START cut the request to a pulse of random effect.
+     - Core-ready level into the fabric domain, abort on its fall, the core acts only on a request that rises after its own reset, and the outcome of a START just before a fabric reset is specified.
+     - ``core_reset`` and ``fabric_reset``
+   * - R11
+     - moderate
+     - Illegal configurations were accepted: five failing bits, none, or a round limit of zero.
+     - START is refused with CONFIG_ERROR and its interrupt unless the configuration is legal, and a configuration write during a job gets ERROR.
+     - ``registers``: each illegal value, each followed by a legal job
+   * - R12
+     - serious
+     - A combiner 2% larger than planned would have pushed the sensor's center beyond 30 um from the die center.
+     - The combiner's east edge lies at most 4 um east of the die center, and the sensor is placed from the die center.
+     - Floorplan check on the placed top prints the distance and its margin
+   * - R13
+     - moderate
+     - A VDDA bump over the sensor stood too close to the VDD and VSS array.
+     - VDDA takes one named array site in place of one VDD or VSS bump, recorded in the bump map.
+     - Static IR drop of the top on that bump map
+   * - R14
+     - moderate
+     - The page channel's units count to about 7,900 synthesized cells, so the egress depth cannot close a gap to 20,000.
+     - Cells are counted at the first synthesis and placement, ``EGRESS_DEPTH`` is set within 4 to 7, and the planned size is corrected if still off. Nothing is padded or cut.
+     - Cell counts in ``runs/``, utilization check
+   * - S1
+     - serious
+     - West beats accepted after a job's end became the first accumulation beats of the next job, shifted by two beats on every link alike.
+     - West beats are accepted and dropped while no job runs and after a job's last beat set has entered. Decoders send a job's first beat only after RUNNING.
+     - ``discard``
+   * - S2
+     - serious
+     - The plan turned the sensor by 90 degrees, which a FinFET process cannot build.
+     - The sensor stands unrotated, its LEF allows only mirroring, and its center lies at most 15 um from the die center.
+     - Floorplan check (orientation and distance)
+   * - S3
+     - serious
+     - A pass made only of failing members had no west traffic, so it either hung or dropped four scrambler sequences.
+     - Pass grouping and link assignment are specified, and a pass with no good member makes its own 256 beat sets with hard bits of zero.
+     - ``accum`` (mask 0xF0 over 32 members) and ``pages`` with ``app16`` (every member failing)
+   * - S4
+     - serious
+     - Decoders that converge before the round limit left the job running forever.
+     - STOP ends a job, drains the pipeline and reports DONE with STOPPED. Its meeting with the last beat set is specified.
+     - ``jobs``
+   * - S5
+     - serious
+     - A fabric reset right after START cleared the configuration while the core copied it.
+     - Transfer registers without reset, loaded only at an accepted START, are what the core copies.
+     - ``fabric_reset``
+   * - S6
+     - serious
+     - A core reset shorter than a fabric period was missed by the fabric side, which then waited forever.
+     - The internal core reset is stretched to at least 18 core cycles, and a core-ready level is synchronized into the fabric domain. START is refused while it is low.
+     - ``core_reset`` with a short pulse

@@ -1,0 +1,12 @@
+// Clock buffer that marks the source pin of a generated clock.
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
