@@ -78,7 +78,11 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sre_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "thermal_droop_sensor"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/stripe_recovery/config.mk",

@@ -67,7 +67,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sre_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/combiner/config.mk",

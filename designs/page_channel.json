@@ -67,7 +67,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sre_model.py",
-  "macros": [],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/page_channel/config.mk",

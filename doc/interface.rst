@@ -168,7 +168,7 @@ Ports
      - south
      - scan chain outputs
 
-In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is 0.
+In functional mode ``scan_en`` and ``test_mode`` are 0, and ``scan_out`` carries the last flop of each chain and has no meaning.
 
 Link protocol
 -------------

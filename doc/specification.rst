@@ -215,7 +215,7 @@ The macros give X on a disabled read and their Liberty promises no hold of the o
 
 The extrinsic store is read for beat ``b`` at its edge 1 and written at its edge 8.
 The next read of the same address comes a round (256 beat sets) later, so read and write never meet on one address.
-The testbench asserts this.
+An assertion in the store wrapper checks this in every simulation.
 In round 0 the read word is not used, since the subtracted extrinsic is zero, so the uninitialised store does no harm.
 
 The combiner reads the correction store at edge 5 of every beat of a round.

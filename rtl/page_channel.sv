@@ -43,7 +43,7 @@ module page_channel
   end
 
   // STREAM CONTROLLER
-  logic [3:0]              link_west_ready;
+  logic [3:0]              link_west_ready_next;
   logic [3:0]              land_enable;
   logic [3:0]              hold_enable;
   logic [3:0]              take_hold;
@@ -70,7 +70,8 @@ module page_channel
     .member_count     (member_count),
     .failing_mask     (failing_mask),
     .round_limit      (round_limit),
-    .west_ready       (link_west_ready),
+    .west_ready       (),
+    .west_ready_next  (link_west_ready_next),
     .land_enable      (land_enable),
     .hold_enable      (hold_enable),
     .take_hold        (take_hold),
@@ -205,7 +206,11 @@ module page_channel
 
   // PORT HANDSHAKES
   // No transfer completes while the local reset is high.
-  assign west_ready = link_west_ready[channel_index] & ~local_reset;
+  // The port is registered apart from the controller, so the link select by
+  // channel_index stays off the path to the pin.
+  always_ff @(posedge clk) begin
+    west_ready <= link_west_ready_next[channel_index] & ~reset_in;
+  end
   assign east_valid = head_valid & ~local_reset;
 
   // SCAN

@@ -18,6 +18,7 @@ module stream_controller
 
   // Ingress
   output logic [3:0]              west_ready,         // before the partition's reset gating
+  output logic [3:0]              west_ready_next,    // what west_ready takes at the next edge
   output logic [3:0]              land_enable,        // landing register loads at this edge
   output logic [3:0]              hold_enable,        // hold register loads from the landing register
   output logic [3:0]              take_hold,          // entering beat comes from the hold register
@@ -352,9 +353,11 @@ module stream_controller
     end else begin
       hold_full <= hold_full_next;
       land_old <= land_old_next;
-      west_ready <= ~(hold_full_next | land_old_next) & budget_open;
+      west_ready <= west_ready_next;
     end
   end
+
+  assign west_ready_next = reset ? '1 : ~(hold_full_next | land_old_next) & budget_open;
 
   // EGRESS UPDATE
   always_ff @(posedge clk) begin

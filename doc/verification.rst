@@ -1,0 +1,123 @@
+Verification
+============
+
+The top-level testbench (``tb/stripe_recovery_tb.sv``) drives the engine at its ports only and checks it against the cases that the reference model writes into ``tests/cases/``.
+It was written from the specification and the interface specification, without reference to the RTL.
+Each run is selected with ``+test=NAME`` and reads ``+period_ns`` for the core clock, and the fabric clock runs at 2.0 ns.
+
+Testbench
+---------
+
+Every case holds its configuration, the west beat sets in job order (all passes, then all rounds) and the expected extrinsics of every round beat set.
+We drive each west link from its own list of beats, so bubbles and skew are set per link, and we check each east link in order against its own expected beats.
+Beat sets that the engine makes itself (a pass with no good member) are not sent.
+
+The bench is built from a few parts:
+
+* West drivers. A link offers its next beat when its own gap has passed and, in the measuring runs, when the common decoder schedule allows it. An offered beat is held until it is taken.
+* East sinks. ``east_ready`` is held, dropped at random, or dropped in a planned stall window on chosen links.
+* Port monitor. Levels are sampled at the falling core edge, which describes the handshake of the next rising edge. It records the edge of every west and east acceptance, compares every extrinsic bit-exactly, and checks the protocol rules below.
+* Register master. One process runs AHB-Lite transfers with an address and a data phase, takes ``ahb_hready`` from ``ahb_hreadyout``, and checks that an OKAY has no wait state and an ERROR takes exactly two cycles.
+* Sensor stimulus. The package ``sensor_stimulus`` holds the temperature and droop codes that the sensor model converts.
+
+A run passes when its last line is ``BENCH PASS``.
+Each failed check prints ``ERROR`` with the time, and the run ends with ``BENCH FAIL``.
+A watchdog ends a run after 120 us of simulated time.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* Every extrinsic equals the model's, in order per link, and no east beat is offered when none is due.
+* ``east_valid`` and ``east_data`` hold while ``east_ready`` is low.
+* After a fall of ``core_rst_n`` after core edge F and a rise after edge R, ``west_ready`` and ``east_valid`` are low from edge F + 2 up to and including edge R + 19, since the local reset is high from the second edge after the fall and low from the twentieth edge after the rise.
+* While no job runs, ``west_ready`` is high on every link.
+* After reset, ``west_ready``, ``east_valid``, ``irq``, ``ahb_hreadyout`` and ``ahb_hresp`` are never unknown, and ``scan_out`` is 0.
+* At the end of every job, STATUS reads exactly CORE_READY and DONE (and STOPPED where expected), only DONE is set among the job bits of IRQ_STATUS, ROUND_COUNT matches, and ``irq`` equals the OR of IRQ_STATUS AND IRQ_ENABLE.
+* Every poll of STATUS during a job reads one of the values of a running or ending job, so a LOCKSTEP_ERROR fails the run.
+
+Measurement
+~~~~~~~~~~~
+
+Latency is the number of core edges from the acceptance of a west beat to the acceptance of its extrinsic, matched by order on each link.
+``latency_cycles`` is the largest over every beat of every round.
+For each round, ``round_cycles`` counts from the first west beat accepted in the round to the last extrinsic of the round accepted, both edges included, and the largest over the rounds is printed.
+The limits are 14 cycles of latency, 270 cycles per round and 256 cycles of round streaming beyond the latency.
+
+In the measuring runs the decoders start round 0 sixteen cycles after the last pass beat has been taken, plus two cycles for every trailing beat set that the engine makes itself.
+A round beat that arrives earlier is held by the engine until round 0 begins, and its wait would count as latency although the bound is stated for lockstep arrival only.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What it checks
+     - Covers
+   * - ``workload``
+     - case workload (8 members, 4 failing pages, 4 rounds), ``east_ready`` held, rounds sent in lockstep
+     - results, ``FIGURE latency_cycles`` and ``FIGURE round_cycles`` within their limits, every round beat on every link taken one cycle after the previous one
+     - R1, R3, throughput and power activity
+   * - ``stalls``
+     - 104 isolated bursts of one to four beat sets, each with a stall of 1 to 8 cycles starting 0 to 12 cycles after the burst's first west beat, on one link or on all, then the rest of the job under random back-pressure
+     - results, each burst taken at the edge it was offered for, hold of east beats
+     - R4
+   * - ``skew``
+     - case workload with per-link skew of up to 2 cycles and common bubbles in the decoder schedule, random bubbles in the passes
+     - results, ``FIGURE latency_cycles`` at most 14
+     - R3
+   * - ``pages``
+     - cases pages2, pages3 and app16 in turn, with bubbles and random back-pressure
+     - results, links of unused pages stay silent, APP of -16 with offset 0
+     - R5, two and three failing pages
+   * - ``accum``
+     - case accum32 (32 members, pass 1 without a good member), 30% bubbles of 1 to 3 cycles per link in the passes
+     - results, which depend on every correction word
+     - R2, pass without west traffic
+   * - ``core_reset``
+     - ``core_rst_n`` alone at 14 points of a job: in a pass, in streaming rounds, 0 to 7 cycles after the job's last west beat, and two pulses shorter than a core cycle (one between two edges, one across an edge); after each, a STATUS read in the first fabric cycle, START attempts until one is taken, and a new job
+     - reset window of the link ports, START refused while the core is in reset, ABORTED and its interrupt, configuration kept, every new job exact up to its own reset and the last one complete
+     - R8, R10
+   * - ``fabric_reset``
+     - ``fabric_rst_n`` alone in round 3 of a job, released with a write of IRQ_ENABLE in its first cycle, then a START followed at the next fabric edge by a fabric reset, then a normal job
+     - jobs finish exactly on the links with BUSY set until they end, no DONE and no ``irq``, the write and its read back, registers cleared, the cut START runs with its configuration
+     - R7, R9, R10
+   * - ``registers``
+     - reset values, write then read back with the read overlapping the write's data phase, read-only writes, hsize other than word, unaligned and unmapped addresses, seven illegal configurations each followed by a legal job, writes refused while busy
+     - ERROR in two cycles and nothing changed, CONFIG_ERROR and its interrupt, IRQ_STATUS write-1-to-clear, ``irq`` against IRQ_STATUS AND IRQ_ENABLE
+     - R7, R11
+   * - ``jobs``
+     - STOP with no job, jobs backtoback_a and backtoback_b back to back, START with STOP while busy, a 4-round job whose decoders stop after round 1 and then STOP, STOP in the middle of round 2 while the decoders keep sending, then a short job
+     - results, DONE and its interrupt, ROUND_COUNT, STOPPED, equal numbers of extrinsics on every link after STOP, later beats taken and dropped
+     - R6, round limit, STOP
+   * - ``discard``
+     - beats sent while no job runs, a fifth round sent after a 4-round job, more beats between jobs, then a short job
+     - every such beat taken at once and nothing sent east, the next job exact
+     - discard rules
+   * - ``sensor``
+     - sensor enabled through SENSOR_CONTROL with set stimulus codes, limits one code above, equal to and below a reading, the sensor disabled, and a reading during a job
+     - TEMPERATURE and DROOP with bit 31, alarms at or above the limits only, an alarm that returns while its cause remains, ``irq``
+     - sensor readout
+
+Each check was seen to fail once, with a port wrapper that injected one fault at a time outside the repository: a flipped extrinsic bit, an ``east_valid`` dropped during a stall, a handshake blocked every third cycle, ``irq`` stuck low, ``west_ready`` low for a cycle while idle, a one-cycle ERROR response, an ``east_valid`` with no beat due and a ``west_ready`` held high while ``core_rst_n`` is low.
+
+Rules the bench settles
+-----------------------
+
+The specification leaves a few points open, and the bench takes them as follows:
+
+* STATUS may show DONE while BUSY and RUNNING are still set, and RUNNING may clear before BUSY. No other value is accepted during a job.
+* After STOP, ROUND_COUNT is the number of whole rounds whose beat sets entered, which is the number of extrinsics on a link divided by 256.
+* After a START cut by a fabric reset, RUNNING is not visible, so the decoders wait for STATUS.BUSY before they send.
+* A START in the second transfer after a core reset gets ERROR, since BUSY or a clear CORE_READY refuses it at that time.
+* West beats that follow the last beat set of a job are sent at least eight cycles after a link's last job beat. The fate of a beat that arrives for a following job before the last beat set has entered is not specified, so no run sends one.
+
+Not covered here
+----------------
+
+The specification asks the testbench to assert that the extrinsic store is never read and written on one address in the same cycle.
+That needs the store's own ports, which a top-level bench may not reach, so the assertion belongs in the store wrapper.
+The capture window of the sensor readout is likewise asserted in the readout.
+Scan shift and the four-state reset simulation are separate scripts.

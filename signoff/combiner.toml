@@ -1,0 +1,26 @@
+include = "signoff/combiner.limits.toml"
+design = "designs/combiner.json"
+patience = 3
+
+[files]
+synth = "build/combiner/results/asap7/combiner/base/1_2_yosys.v"
+odb = "build/combiner/results/asap7/combiner/base/6_final.odb"
+gds = "build/combiner/results/asap7/combiner/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/combiner.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/combiner.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched by location after global placement"

@@ -1,0 +1,1746 @@
+`timescale 1ns/1ps
+
+module stripe_recovery_tb;
+
+  // SIZES AND BOUNDS
+  localparam int BEATS = 256;
+  localparam int MAX_WEST_LINES = 4096;
+  localparam int MAX_ROUND_LINES = 2048;
+  localparam int LATENCY_BOUND = 14;
+  localparam int ROUND_BOUND = 270;
+  localparam int ROUND_STREAM_BOUND = 256;
+  localparam real FABRIC_PERIOD_NS = 2.0;
+
+  // Register port inputs change shortly after the fabric edge, so they never
+  // race the edge that samples them.
+  localparam real DRIVE_DELAY_NS = 0.1;
+
+  // Decoders start round 0 this many cycles after the last pass beat has been
+  // taken. Zero streams straight on, which the latency bound must survive.
+  localparam int ROUND_TURNAROUND = 0;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_MEMBER_COUNT = 12'h014;
+  localparam logic [11:0] REG_FAILING_MASK = 12'h018;
+  localparam logic [11:0] REG_SCRAMBLER_BASE = 12'h01C;
+  localparam logic [11:0] REG_SCRAMBLER_STRIDE = 12'h020;
+  localparam logic [11:0] REG_ROUND_LIMIT = 12'h024;
+  localparam logic [11:0] REG_OFFSET = 12'h028;
+  localparam logic [11:0] REG_ROUND_COUNT = 12'h02C;
+  localparam logic [11:0] REG_TEMPERATURE = 12'h030;
+  localparam logic [11:0] REG_DROOP = 12'h034;
+  localparam logic [11:0] REG_TEMPERATURE_LIMIT = 12'h038;
+  localparam logic [11:0] REG_DROOP_LIMIT = 12'h03C;
+  localparam logic [11:0] REG_SENSOR_CONTROL = 12'h040;
+
+  localparam logic [31:0] ID_VALUE = 32'h5352_0001;
+
+  localparam logic [31:0] CONTROL_START = 32'h1;
+  localparam logic [31:0] CONTROL_STOP = 32'h2;
+
+  localparam logic [31:0] STATUS_BUSY = 32'h01;
+  localparam logic [31:0] STATUS_RUNNING = 32'h02;
+  localparam logic [31:0] STATUS_DONE = 32'h04;
+  localparam logic [31:0] STATUS_ABORTED = 32'h08;
+  localparam logic [31:0] STATUS_CONFIG_ERROR = 32'h10;
+  localparam logic [31:0] STATUS_LOCKSTEP_ERROR = 32'h20;
+  localparam logic [31:0] STATUS_CORE_READY = 32'h40;
+  localparam logic [31:0] STATUS_STOPPED = 32'h80;
+
+  localparam logic [31:0] IRQ_DONE = 32'h01;
+  localparam logic [31:0] IRQ_ABORTED = 32'h02;
+  localparam logic [31:0] IRQ_CONFIG_ERROR = 32'h04;
+  localparam logic [31:0] IRQ_LOCKSTEP_ERROR = 32'h08;
+  localparam logic [31:0] IRQ_TEMPERATURE_ALARM = 32'h10;
+  localparam logic [31:0] IRQ_DROOP_ALARM = 32'h20;
+  localparam logic [31:0] IRQ_ALL = 32'h3F;
+
+  // TRAFFIC MODES
+  localparam int GATE_FREE = 0;       // every link sends as soon as it can
+  localparam int GATE_SCHEDULED = 1;  // rounds follow a common decoder schedule
+  localparam int GATE_MANUAL = 2;     // rounds are released in bursts by the test
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  logic [1279:0] west_data = '0;
+  logic [3:0] west_valid = '0;
+  logic [3:0] west_ready;
+
+  logic [1023:0] east_data;
+  logic [3:0] east_valid;
+  logic [3:0] east_ready = 4'b1111;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic irq;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [25:0] scan_in = '0;
+  logic [25:0] scan_out;
+
+  // The bench is the only master and the engine the only slave.
+  assign ahb_hready = ahb_hreadyout;
+
+  stripe_recovery dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .west_data     (west_data),
+    .west_valid    (west_valid),
+    .west_ready    (west_ready),
+    .east_data     (east_data),
+    .east_valid    (east_valid),
+    .east_ready    (east_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RESULT REPORTING
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= 40)
+      $display("ERROR at %0t: %s", $realtime, message);
+    if (error_count == 40)
+      $display("ERROR further messages suppressed");
+  endfunction
+
+  task automatic finish_bench();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  endtask
+
+  // CLOCKS
+  real core_period_ns = 0.909;
+  int core_period_ps = 909;
+  int cycle = 0;                     // index of the last rising core edge
+
+  function automatic void read_period();
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.909;
+    core_period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+  endfunction
+
+  // The edge counter moves in the same step as the edge, so every process
+  // woken by the edge reads the new index.
+  initial begin
+    int high_ps;
+    read_period();
+    high_ps = core_period_ps / 2;
+    forever begin
+      #((core_period_ps - high_ps) / 1000.0);
+      cycle = cycle + 1;
+      core_clk = 1'b1;
+      #(high_ps / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.25;
+    forever begin
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD_NS / 2.0);
+    end
+  end
+
+  // RANDOM SOURCES
+  int unsigned west_random = 32'h1234_5679;
+  int unsigned east_random = 32'h0BAD_F00D;
+  int unsigned test_random = 32'h2545_F491;
+
+  function automatic int unsigned xorshift(input int unsigned state);
+    int unsigned next;
+    next = state;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic int west_draw(input int range);
+    west_random = xorshift(west_random);
+    return int'(west_random % range);
+  endfunction
+
+  function automatic int east_draw(input int range);
+    east_random = xorshift(east_random);
+    return int'(east_random % range);
+  endfunction
+
+  function automatic int test_draw(input int range);
+    test_random = xorshift(test_random);
+    return int'(test_random % range);
+  endfunction
+
+  // CASE DATA
+  logic [31:0] case_config [0:9];
+  logic [1283:0] west_memory [0:MAX_WEST_LINES-1];
+  logic [1027:0] east_memory [0:MAX_ROUND_LINES-1];
+
+  string case_name = "";
+  int case_members = 0;
+  int case_mask = 0;
+  int case_base = 0;
+  int case_stride = 0;
+  int case_rounds = 0;
+  int case_offset = 0;
+  int case_passes = 0;
+  int case_failing = 0;
+  int pass_lines = 0;                // accumulation beat sets
+  int round_line_count = 0;          // round beat sets
+  int west_line_count = 0;           // lines the decoders hold, discard lines included
+  logic [3:0] round_links = '0;
+
+  // TRAFFIC STATE
+  bit traffic_on = 1'b0;
+  bit junk_on = 1'b0;
+  int gate_mode = GATE_FREE;
+  int line_limit = MAX_WEST_LINES;   // lines at or above are never offered
+  int east_line_limit = MAX_ROUND_LINES;
+  int pass_bubble_percent = 0;
+  int round_bubble_percent = 0;
+  int bubble_longest = 3;
+  int discard_gap = 8;
+  int skew_largest = 0;
+  int skew_random_percent = 0;
+  int schedule_gap_percent = 0;
+
+  int link_line [4][MAX_WEST_LINES];
+  int link_total [4];
+  int west_position [4];
+  int west_open_edge [4];
+  int west_skew [4];
+  bit [3:0] west_fire = '0;
+  bit [3:0] presenting_junk = '0;
+  int junk_sent [4];
+  int junk_target [4];
+
+  int pass_beats_left = 0;
+  int trailing_empty_lines = 0;
+  bit round_open_known = 1'b0;
+  int round_open_edge = 0;
+  int schedule_offset [MAX_ROUND_LINES];
+  int release_count = 0;
+  int release_edge = 0;
+
+  int east_line [4][MAX_ROUND_LINES];
+  int east_total [4];
+  int east_position [4];
+  bit [3:0] east_stalled = '0;
+  logic [255:0] east_held [4];
+  int east_low_percent = 0;
+  int east_longest = 4;
+  int east_low_left [4];
+  logic [3:0] stall_mask = '0;
+  int stall_start_edge = 0;
+  int stall_end_edge = 0;
+
+  int round_west_edge [MAX_ROUND_LINES][4];
+  int round_east_edge [MAX_ROUND_LINES][4];
+
+  // RESET AND IDLE STATE
+  bit core_reset_episode = 1'b1;     // from a fall of core_rst_n until the engine is out of reset
+  bit core_rise_seen = 1'b0;
+  int core_fall_cycle = 0;
+  int core_rise_cycle = 0;
+  bit core_out_of_reset = 1'b0;
+  bit expect_idle = 1'b0;
+  bit fabric_checks_on = 1'b0;
+  bit irq_must_stay_low = 1'b0;
+  bit release_fabric_reset = 1'b0;
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      link_total[k] = 0;
+      west_position[k] = 0;
+      west_open_edge[k] = 0;
+      west_skew[k] = 0;
+      junk_sent[k] = 0;
+      junk_target[k] = 0;
+      east_total[k] = 0;
+      east_position[k] = 0;
+      east_held[k] = '0;
+      east_low_left[k] = 0;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_episode = 1'b1;
+    core_rise_seen = 1'b0;
+    core_fall_cycle = cycle;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_seen = 1'b1;
+    core_rise_cycle = cycle;
+  end
+
+  // WEST DRIVERS
+  function automatic int draw_bubble(input int percent);
+    if (percent > 0 && west_draw(100) < percent)
+      return 1 + west_draw(bubble_longest);
+    return 0;
+  endfunction
+
+  function automatic int draw_skew(input int k, input int line);
+    int round_index;
+    if (skew_largest == 0)
+      return 0;
+    if (west_draw(100) < skew_random_percent)
+      return west_draw(skew_largest + 1);
+    round_index = (line - pass_lines) / BEATS;
+    return (k + round_index) % (skew_largest + 1);
+  endfunction
+
+  // Sets when link k may offer its next beat, at or after edge cycle.
+  function automatic void plan_next_beat(input int k);
+    int line;
+    int gap;
+    if (west_position[k] >= link_total[k])
+      return;
+    line = link_line[k][west_position[k]];
+    gap = 0;
+    if (line < pass_lines)
+      gap = draw_bubble(pass_bubble_percent);
+    else if (line < pass_lines + round_line_count)
+      gap = draw_bubble(round_bubble_percent);
+    else if (west_position[k] > 0 && link_line[k][west_position[k] - 1] < pass_lines + round_line_count)
+      gap = discard_gap;
+    west_open_edge[k] = cycle + 1 + gap;
+    west_skew[k] = (line >= pass_lines) ? draw_skew(k, line) : 0;
+  endfunction
+
+  function automatic bit beat_open(input int k, input int line);
+    int round_line;
+    if (line >= line_limit)
+      return 1'b0;
+    if (cycle + 1 < west_open_edge[k])
+      return 1'b0;
+    if (line < pass_lines)
+      return 1'b1;
+    round_line = line - pass_lines;
+    if (round_line >= round_line_count)
+      return 1'b1;
+    case (gate_mode)
+      GATE_SCHEDULED:
+        return round_open_known && cycle + 1 >= round_open_edge + schedule_offset[round_line] + west_skew[k];
+      GATE_MANUAL:
+        return round_line < release_count && cycle + 1 >= release_edge;
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [319:0] junk_beat();
+    logic [319:0] beat;
+    for (int word = 0; word < 10; word++) begin
+      west_random = xorshift(west_random);
+      beat[32*word +: 32] = west_random;
+    end
+    return beat;
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [3:0] valid_next;
+    logic [1279:0] data_next;
+    int line;
+    valid_next = west_valid;
+    data_next = west_data;
+
+    // Decoders abandon the job while the engine is held in reset.
+    if (core_reset_episode && core_rise_seen && cycle >= core_rise_cycle + 10 && traffic_on)
+      traffic_on = 1'b0;
+
+    for (int k = 0; k < 4; k++) begin
+      if (west_fire[k]) begin
+        if (presenting_junk[k]) begin
+          junk_sent[k] = junk_sent[k] + 1;
+          west_open_edge[k] = cycle + 1 + draw_bubble(pass_bubble_percent);
+        end else begin
+          west_position[k] = west_position[k] + 1;
+          plan_next_beat(k);
+        end
+      end
+
+      // an offered beat is held until it is taken
+      if (!(west_valid[k] && !west_fire[k] && (presenting_junk[k] ? junk_on : traffic_on))) begin
+        valid_next[k] = 1'b0;
+        presenting_junk[k] = 1'b0;
+        if (junk_on) begin
+          if (junk_sent[k] < junk_target[k] && cycle + 1 >= west_open_edge[k]) begin
+            valid_next[k] = 1'b1;
+            presenting_junk[k] = 1'b1;
+            data_next[320*k +: 320] = junk_beat();
+          end
+        end else if (traffic_on && west_position[k] < link_total[k]) begin
+          line = link_line[k][west_position[k]];
+          if (beat_open(k, line)) begin
+            valid_next[k] = 1'b1;
+            data_next[320*k +: 320] = west_memory[line][320*k +: 320];
+          end
+        end
+      end
+    end
+
+    west_valid <= valid_next;
+    west_data <= data_next;
+  end
+
+  // EAST SINKS
+  always @(posedge core_clk) begin
+    logic [3:0] ready_next;
+    for (int k = 0; k < 4; k++) begin
+      ready_next[k] = 1'b1;
+      if (east_low_left[k] > 0) begin
+        east_low_left[k] = east_low_left[k] - 1;
+        ready_next[k] = 1'b0;
+      end else if (east_low_percent > 0 && east_draw(100) < east_low_percent) begin
+        east_low_left[k] = east_draw(east_longest);
+        ready_next[k] = 1'b0;
+      end
+      if (stall_mask[k] && cycle + 1 >= stall_start_edge && cycle + 1 < stall_end_edge)
+        ready_next[k] = 1'b0;
+    end
+    east_ready <= ready_next;
+  end
+
+  // PORT MONITOR
+  function automatic void report_mismatch(input int k, input int round_line, input logic [255:0] got,
+                                          input logic [255:0] want);
+    int position;
+    position = 0;
+    for (int i = 63; i >= 0; i--)
+      if (got[4*i +: 4] !== want[4*i +: 4])
+        position = i;
+    fail($sformatf("east link %0d round %0d beat %0d position %0d: extrinsic %0d, model %0d",
+                   k, round_line / BEATS, round_line % BEATS, position,
+                   $signed(got[4*position +: 4]), $signed(want[4*position +: 4])));
+  endfunction
+
+  // Inputs change just after a rising edge and outputs are registered, so
+  // every level is sampled at the falling edge and describes the handshake
+  // of the coming rising edge.
+  always @(negedge core_clk) begin
+    int line;
+    int round_line;
+    int edge_index;
+    bit reset_window;
+    edge_index = cycle + 1;
+
+    // west acceptance
+    for (int k = 0; k < 4; k++) begin
+      west_fire[k] = west_valid[k] && west_ready[k];
+      if (west_fire[k] && !presenting_junk[k]) begin
+        line = link_line[k][west_position[k]];
+        if (line < pass_lines) begin
+          pass_beats_left = pass_beats_left - 1;
+          if (pass_beats_left == 0) begin
+            round_open_known = 1'b1;
+            round_open_edge = edge_index + 2 * trailing_empty_lines + ROUND_TURNAROUND;
+          end
+        end else begin
+          round_line = line - pass_lines;
+          if (round_line < round_line_count)
+            round_west_edge[round_line][k] = edge_index;
+        end
+      end
+    end
+
+    // east acceptance and order
+    for (int k = 0; k < 4; k++) begin
+      if (east_valid[k] === 1'b1) begin
+        if (east_position[k] >= east_total[k]) begin
+          if (east_ready[k])
+            fail($sformatf("east link %0d delivered a beat while none was due", k));
+          else
+            fail($sformatf("east link %0d raised east_valid while no beat was due", k));
+        end else if (east_ready[k]) begin
+          round_line = east_line[k][east_position[k]];
+          if (east_data[256*k +: 256] !== east_memory[round_line][256*k +: 256])
+            report_mismatch(k, round_line, east_data[256*k +: 256], east_memory[round_line][256*k +: 256]);
+          round_east_edge[round_line][k] = edge_index;
+          east_position[k] = east_position[k] + 1;
+        end
+      end
+      if (east_stalled[k] && !core_reset_episode) begin
+        if (east_valid[k] !== 1'b1)
+          fail($sformatf("east link %0d dropped east_valid while east_ready was low", k));
+        else if (east_data[256*k +: 256] !== east_held[k])
+          fail($sformatf("east link %0d changed east_data while east_ready was low", k));
+      end
+      east_stalled[k] = east_valid[k] && !east_ready[k];
+      east_held[k] = east_data[256*k +: 256];
+    end
+
+    // core reset window
+    if (core_reset_episode) begin
+      reset_window = cycle >= core_fall_cycle + 2 && (!core_rise_seen || cycle < core_rise_cycle + 20);
+      if (reset_window && west_ready !== 4'b0000)
+        fail($sformatf("west_ready %b in core reset (fall after edge %0d, rise after edge %0d)",
+                       west_ready, core_fall_cycle, core_rise_seen ? core_rise_cycle : -1));
+      if (reset_window && east_valid !== 4'b0000)
+        fail($sformatf("east_valid %b in core reset (fall after edge %0d, rise after edge %0d)",
+                       east_valid, core_fall_cycle, core_rise_seen ? core_rise_cycle : -1));
+      if (core_rise_seen && cycle >= core_rise_cycle + 20) begin
+        core_reset_episode = 1'b0;
+        core_out_of_reset = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          east_total[k] = east_position[k];
+          east_stalled[k] = 1'b0;
+        end
+      end
+    end
+
+    // levels after reset
+    if (core_out_of_reset && !core_reset_episode) begin
+      if ($isunknown({west_ready, east_valid}))
+        fail($sformatf("unknown link control: west_ready %b east_valid %b", west_ready, east_valid));
+      if (expect_idle && west_ready !== 4'b1111)
+        fail($sformatf("west_ready %b while no job runs", west_ready));
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    if (fabric_checks_on) begin
+      if ($isunknown({irq, ahb_hreadyout, ahb_hresp}))
+        fail($sformatf("unknown register port output: irq %b hreadyout %b hresp %b", irq, ahb_hreadyout, ahb_hresp));
+      if (irq_must_stay_low && irq !== 1'b0)
+        fail("irq raised by a job that ran through a fabric reset");
+    end
+  end
+
+  // WATCHDOG
+  real watchdog_ns = 120000.0;
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+        finish_bench();
+      end
+    end
+  end
+
+  // AHB-LITE MASTER
+  // One process owns the register port. A request starts at the next rising
+  // fabric edge with its address phase and completes in the last cycle of its
+  // data phase, so the next address phase follows without an idle cycle.
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_EITHER = 2;
+
+  bit bus_pending = 1'b0;
+  bit bus_write = 1'b0;
+  bit bus_read_back = 1'b0;          // a read of the same register overlaps the write's data phase
+  logic [11:0] bus_address = '0;
+  logic [31:0] bus_data = '0;
+  logic [2:0] bus_size = 3'd2;
+  int bus_response = RESPONSE_OKAY;
+  bit bus_compare = 1'b0;
+  logic [31:0] bus_expected = '0;
+  string bus_name = "";
+  logic [31:0] bus_read_data = '0;
+  bit bus_error = 1'b0;
+
+  task automatic bus_data_phase(input string what);
+    @(negedge fabric_clk);
+    bus_read_data = ahb_hrdata;
+    if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+      bus_error = 1'b0;
+    end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+      bus_error = 1'b1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      @(negedge fabric_clk);
+      if (!(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1))
+        fail($sformatf("ERROR response to %s not completed in its second cycle (hreadyout %b hresp %b)",
+                       what, ahb_hreadyout, ahb_hresp));
+    end else begin
+      fail($sformatf("malformed response to %s: hreadyout %b hresp %b", what, ahb_hreadyout, ahb_hresp));
+      for (int i = 0; i < 16 && ahb_hreadyout !== 1'b1; i++)
+        @(negedge fabric_clk);
+      bus_error = 1'b1;
+    end
+  endtask
+
+  initial begin
+    string what;
+    forever begin
+      wait (bus_pending);
+      what = $sformatf("%s 0x%03h", bus_write ? "write" : "read", bus_address);
+      if (bus_name != "")
+        what = {bus_name, " (", what, ")"};
+
+      // address phase
+      @(posedge fabric_clk);
+      #(DRIVE_DELAY_NS);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = bus_address;
+      ahb_hwrite = bus_write;
+      ahb_hsize = bus_size;
+      if (release_fabric_reset) begin
+        fabric_rst_n = 1'b1;
+        release_fabric_reset = 1'b0;
+      end
+      @(negedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("hreadyout low in the address phase of %s", what));
+
+      // data phase
+      @(posedge fabric_clk);
+      #(DRIVE_DELAY_NS);
+      if (bus_write)
+        ahb_hwdata = bus_data;
+      if (bus_read_back) begin
+        ahb_hwrite = 1'b0;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      bus_data_phase(what);
+
+      // overlapped read
+      if (bus_read_back) begin
+        if (bus_error) begin
+          fail($sformatf("%s got ERROR", what));
+        end else begin
+          what = $sformatf("%s read back", what);
+          @(posedge fabric_clk);
+          #(DRIVE_DELAY_NS);
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          bus_data_phase(what);
+        end
+      end
+
+      if (bus_response == RESPONSE_OKAY && bus_error)
+        fail($sformatf("%s got ERROR", what));
+      if (bus_response == RESPONSE_ERROR && !bus_error)
+        fail($sformatf("%s with hsize %0d got OKAY, ERROR expected", what, bus_size));
+      if (bus_compare && !bus_error && bus_read_data !== bus_expected)
+        fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, bus_read_data, bus_expected));
+      bus_pending = 1'b0;
+    end
+  end
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input int response, input bit compare,
+                              input logic [31:0] expected, input string name);
+    bus_write = write;
+    bus_read_back = 1'b0;
+    bus_address = address;
+    bus_data = data;
+    bus_size = size;
+    bus_response = response;
+    bus_compare = compare;
+    bus_expected = expected;
+    bus_name = name;
+    bus_pending = 1'b1;
+    wait (!bus_pending);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bus_transfer(1'b0, address, 32'h0, 3'd2, RESPONSE_OKAY, 1'b0, 32'h0, "");
+    data = bus_read_data;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    bus_transfer(1'b1, address, data, 3'd2, RESPONSE_OKAY, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input logic [2:0] size);
+    bus_transfer(write, address, data, size, RESPONSE_ERROR, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    bus_transfer(1'b0, address, 32'h0, 3'd2, RESPONSE_OKAY, 1'b1, expected, name);
+  endtask
+
+  task automatic write_then_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
+                                 input string name);
+    bus_write = 1'b1;
+    bus_read_back = 1'b1;
+    bus_address = address;
+    bus_data = data;
+    bus_size = 3'd2;
+    bus_response = RESPONSE_OKAY;
+    bus_compare = 1'b1;
+    bus_expected = data & mask;
+    bus_name = name;
+    bus_pending = 1'b1;
+    wait (!bus_pending);
+  endtask
+
+  task automatic serve_check_irq();
+    logic [31:0] status;
+    logic [31:0] enable;
+    ahb_read(REG_IRQ_STATUS, status);
+    ahb_read(REG_IRQ_ENABLE, enable);
+    @(negedge fabric_clk);
+    if (irq !== |(status & enable & IRQ_ALL))
+      fail($sformatf("irq %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", irq, status, enable));
+  endtask
+
+  // RESETS
+  task automatic fabric_reset(input int cycles);
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY_NS);
+    fabric_rst_n = 1'b0;
+    repeat (cycles - 1) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    release_fabric_reset = 1'b1;
+  endtask
+
+  // Called at a falling core edge. The fraction places the fall inside the
+  // core cycle and avoids 0.5, which is the rising edge.
+  task automatic core_reset_pulse(input real fraction, input real width_ns);
+    #(fraction * core_period_ns);
+    core_rst_n = 1'b0;
+    #(width_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic bench_reset();
+    logic [31:0] data;
+    repeat (4) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    release_fabric_reset = 1'b1;
+    ahb_read(REG_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08h in the first cycle after the fabric reset", data));
+    fabric_checks_on = 1'b1;
+    #(3.37);
+    core_rst_n = 1'b1;
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 200, "CORE_READY after reset", data);
+    if (data !== STATUS_CORE_READY)
+      fail($sformatf("STATUS reads 0x%08h after reset", data));
+    expect_idle = 1'b1;
+  endtask
+
+  task automatic serve_wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+                                   input string what, output logic [31:0] status);
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(REG_STATUS, status);
+      if ((status & mask) == value)
+        return;
+    end
+    fail($sformatf("timeout waiting for %s, STATUS 0x%08h", what, status));
+  endtask
+
+  // CASES
+  task automatic serve_load_case(input string name);
+    string base;
+    logic [3:0] mask;
+    base = {"tests/cases/", name};
+    case_name = name;
+    for (int i = 0; i < 10; i++)
+      case_config[i] = 32'hFFFF_FFFF;
+    $readmemh({base, ".config.hex"}, case_config);
+    case_members = case_config[0];
+    case_mask = case_config[1];
+    case_base = case_config[2];
+    case_stride = case_config[3];
+    case_rounds = case_config[4];
+    case_offset = case_config[5];
+    case_passes = case_config[6];
+    case_failing = case_config[7];
+    west_line_count = case_config[8];
+    round_line_count = case_config[9];
+    pass_lines = case_passes * BEATS;
+    round_links = 4'((1 << case_failing) - 1);
+
+    if (case_members < 1 || case_members > 32 || case_passes != (case_members + 3) / 4
+        || case_failing != $countones(case_mask) || case_rounds < 1
+        || west_line_count != pass_lines + case_rounds * BEATS || round_line_count != case_rounds * BEATS
+        || west_line_count + BEATS > MAX_WEST_LINES || round_line_count > MAX_ROUND_LINES) begin
+      fail($sformatf("case %s is missing or inconsistent", name));
+      finish_bench();
+    end
+
+    west_memory[west_line_count - 1] = '1;
+    east_memory[round_line_count - 1] = '1;
+    $readmemh({base, ".west.hex"}, west_memory);
+    $readmemh({base, ".east.hex"}, east_memory);
+    if (&west_memory[west_line_count - 1] || &east_memory[round_line_count - 1]) begin
+      fail($sformatf("case %s has short beat files", name));
+      finish_bench();
+    end
+
+    for (int line = pass_lines; line < west_line_count; line++) begin
+      mask = west_memory[line][1283:1280];
+      if (mask != round_links || east_memory[line - pass_lines][1027:1024] != round_links) begin
+        fail($sformatf("case %s round line %0d has link mask %b", name, line - pass_lines, mask));
+        finish_bench();
+      end
+    end
+    line_limit = MAX_WEST_LINES;
+    east_line_limit = MAX_ROUND_LINES;
+  endtask
+
+  // Decoders send one more round after the job's last beat set.
+  function automatic void append_discard_round();
+    for (int beat = 0; beat < BEATS; beat++)
+      west_memory[west_line_count + beat] = west_memory[west_line_count - BEATS + beat];
+    west_line_count = west_line_count + BEATS;
+  endfunction
+
+  task automatic serve_program_case();
+    ahb_write(REG_MEMBER_COUNT, case_members);
+    ahb_write(REG_FAILING_MASK, case_mask);
+    ahb_write(REG_SCRAMBLER_BASE, case_base);
+    ahb_write(REG_SCRAMBLER_STRIDE, case_stride);
+    ahb_write(REG_ROUND_LIMIT, case_rounds);
+    ahb_write(REG_OFFSET, case_offset);
+  endtask
+
+  task automatic serve_check_case_registers(input string when);
+    check_register(REG_MEMBER_COUNT, case_members, {"MEMBER_COUNT ", when});
+    check_register(REG_FAILING_MASK, case_mask, {"FAILING_MASK ", when});
+    check_register(REG_SCRAMBLER_BASE, case_base, {"SCRAMBLER_BASE ", when});
+    check_register(REG_SCRAMBLER_STRIDE, case_stride, {"SCRAMBLER_STRIDE ", when});
+    check_register(REG_ROUND_LIMIT, case_rounds, {"ROUND_LIMIT ", when});
+    check_register(REG_OFFSET, case_offset, {"OFFSET ", when});
+  endtask
+
+  // JOBS
+  function automatic void arm_traffic();
+    logic [3:0] mask;
+    int offset;
+    if (core_reset_episode)
+      fail("traffic armed while the core is in reset");
+    for (int k = 0; k < 4; k++) begin
+      link_total[k] = 0;
+      west_position[k] = 0;
+      east_total[k] = 0;
+      east_position[k] = 0;
+      east_stalled[k] = 1'b0;
+    end
+    pass_beats_left = 0;
+    trailing_empty_lines = 0;
+    for (int line = 0; line < west_line_count; line++) begin
+      mask = west_memory[line][1283:1280];
+      for (int k = 0; k < 4; k++)
+        if (mask[k]) begin
+          link_line[k][link_total[k]] = line;
+          link_total[k] = link_total[k] + 1;
+          if (line < pass_lines)
+            pass_beats_left = pass_beats_left + 1;
+        end
+      if (line < pass_lines)
+        trailing_empty_lines = (mask == 4'b0000) ? trailing_empty_lines + 1 : 0;
+    end
+    for (int round_line = 0; round_line < round_line_count; round_line++) begin
+      for (int k = 0; k < 4; k++) begin
+        round_west_edge[round_line][k] = -1;
+        round_east_edge[round_line][k] = -1;
+        if (round_links[k] && round_line < east_line_limit) begin
+          east_line[k][east_total[k]] = round_line;
+          east_total[k] = east_total[k] + 1;
+        end
+      end
+    end
+    offset = 0;
+    for (int round_line = 0; round_line < round_line_count; round_line++) begin
+      schedule_offset[round_line] = offset;
+      offset = offset + 1;
+      if (schedule_gap_percent > 0 && test_draw(100) < schedule_gap_percent)
+        offset = offset + 1 + test_draw(3);
+    end
+    round_open_known = (pass_beats_left == 0);
+    round_open_edge = cycle + 1 + 2 * trailing_empty_lines + ROUND_TURNAROUND;
+    release_count = 0;
+    release_edge = 0;
+    for (int k = 0; k < 4; k++) begin
+      west_open_edge[k] = 0;
+      plan_next_beat(k);
+    end
+    traffic_on = 1'b1;
+  endfunction
+
+  function automatic bit west_finished();
+    for (int k = 0; k < 4; k++)
+      if (west_position[k] < link_total[k] && link_line[k][west_position[k]] < line_limit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit east_finished();
+    for (int k = 0; k < 4; k++)
+      if (east_position[k] < east_total[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit job_lines_sent();
+    for (int k = 0; k < 4; k++)
+      if (west_position[k] < link_total[k] && link_line[k][west_position[k]] < pass_lines + round_line_count
+          && link_line[k][west_position[k]] < line_limit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic serve_start_job();
+    logic [31:0] status;
+    expect_idle = 1'b0;
+    ahb_write(REG_CONTROL, CONTROL_START);
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status !== (STATUS_CORE_READY | STATUS_BUSY) && status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING))
+        fail($sformatf("STATUS 0x%08h while job %s starts", status, case_name));
+      if (status[1])
+        break;
+    end
+    if (!status[1])
+      fail($sformatf("RUNNING not set for job %s", case_name));
+    arm_traffic();
+  endtask
+
+  // Polls STATUS until BUSY clears, allowing only the values of a running
+  // and an ending job.
+  task automatic serve_wait_job_end(input bit stopped, input int rounds, input bit all_delivered);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] ending;
+    ending = STATUS_CORE_READY | STATUS_DONE | (stopped ? STATUS_STOPPED : 32'h0);
+    status = '0;
+    for (int i = 0; i < 40000; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING)
+          && status !== (ending | STATUS_BUSY | STATUS_RUNNING)
+          && status !== (ending | STATUS_BUSY) && status !== ending)
+        fail($sformatf("STATUS 0x%08h during job %s", status, case_name));
+      if (!status[0])
+        break;
+    end
+    if (status !== ending)
+      fail($sformatf("STATUS 0x%08h at the end of job %s, expected 0x%08h", status, case_name, ending));
+    if (all_delivered && !east_finished())
+      fail($sformatf("job %s ended with extrinsics outstanding: %0d/%0d %0d/%0d %0d/%0d %0d/%0d", case_name,
+                     east_position[0], east_total[0], east_position[1], east_total[1],
+                     east_position[2], east_total[2], east_position[3], east_total[3]));
+    if (all_delivered && !job_lines_sent())
+      fail($sformatf("job %s ended with west beats not taken", case_name));
+    if (rounds >= 0)
+      check_register(REG_ROUND_COUNT, rounds, "ROUND_COUNT");
+    ahb_read(REG_IRQ_STATUS, data);
+    if ((data & 32'h0F) !== IRQ_DONE)
+      fail($sformatf("IRQ_STATUS 0x%08h at the end of job %s", data, case_name));
+    serve_check_irq();
+    ahb_write(REG_IRQ_STATUS, IRQ_DONE);
+    serve_check_irq();
+    expect_idle = 1'b1;
+  endtask
+
+  task automatic serve_wait_west_finished(input int limit);
+    for (int i = 0; i < limit && !west_finished(); i++)
+      @(negedge core_clk);
+    if (!west_finished())
+      fail($sformatf("west beats of %s not all taken: %0d/%0d %0d/%0d %0d/%0d %0d/%0d", case_name,
+                     west_position[0], link_total[0], west_position[1], link_total[1],
+                     west_position[2], link_total[2], west_position[3], link_total[3]));
+    traffic_on = 1'b0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    program_case();
+    start_job();
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+  endtask
+
+  task automatic serve_send_junk(input int beats);
+    for (int k = 0; k < 4; k++) begin
+      junk_sent[k] = 0;
+      junk_target[k] = beats;
+      west_open_edge[k] = 0;
+    end
+    junk_on = 1'b1;
+    for (int i = 0; i < 20 * beats; i++) begin
+      @(negedge core_clk);
+      if (junk_sent[0] >= beats && junk_sent[1] >= beats && junk_sent[2] >= beats && junk_sent[3] >= beats)
+        break;
+    end
+    if (junk_sent[0] < beats || junk_sent[1] < beats || junk_sent[2] < beats || junk_sent[3] < beats)
+      fail($sformatf("beats outside a job not taken: %0d %0d %0d %0d of %0d",
+                     junk_sent[0], junk_sent[1], junk_sent[2], junk_sent[3], beats));
+    junk_on = 1'b0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+  endtask
+
+  // MEASUREMENT
+  task automatic measure(output int latency, output int round_cycles);
+    int first;
+    int last;
+    latency = 0;
+    round_cycles = 0;
+    for (int round_line = 0; round_line < round_line_count; round_line++)
+      for (int k = 0; k < 4; k++)
+        if (round_links[k]) begin
+          if (round_west_edge[round_line][k] < 0 || round_east_edge[round_line][k] < 0)
+            fail($sformatf("round line %0d of link %0d has no timing", round_line, k));
+          else if (round_east_edge[round_line][k] - round_west_edge[round_line][k] > latency)
+            latency = round_east_edge[round_line][k] - round_west_edge[round_line][k];
+        end
+    for (int round_index = 0; round_index < case_rounds; round_index++) begin
+      first = 32'h7FFF_FFFF;
+      last = 0;
+      for (int beat = 0; beat < BEATS; beat++)
+        for (int k = 0; k < 4; k++)
+          if (round_links[k]) begin
+            if (round_west_edge[round_index * BEATS + beat][k] < first)
+              first = round_west_edge[round_index * BEATS + beat][k];
+            if (round_east_edge[round_index * BEATS + beat][k] > last)
+              last = round_east_edge[round_index * BEATS + beat][k];
+          end
+      if (last - first + 1 > round_cycles)
+        round_cycles = last - first + 1;
+    end
+  endtask
+
+  // STEP SERVICE
+  // The longer steps run in this one process at the request of the tests,
+  // so the simulator keeps a single copy of each instead of one per call.
+  localparam int STEP_CHECK_IRQ = 0;
+  localparam int STEP_WAIT_STATUS = 1;
+  localparam int STEP_LOAD_CASE = 2;
+  localparam int STEP_PROGRAM_CASE = 3;
+  localparam int STEP_START_JOB = 4;
+  localparam int STEP_WAIT_JOB_END = 5;
+  localparam int STEP_WAIT_WEST = 6;
+  localparam int STEP_SEND_JUNK = 7;
+  localparam int STEP_CASE_REGISTERS = 8;
+
+  bit step_pending = 1'b0;
+  int step_kind = 0;
+  int step_first = 0;
+  int step_second = 0;
+  int step_third = 0;
+  logic [31:0] step_mask = '0;
+  logic [31:0] step_value = '0;
+  logic [31:0] step_result = '0;
+  string step_text = "";
+
+  initial begin
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_CHECK_IRQ: serve_check_irq();
+        STEP_WAIT_STATUS: serve_wait_status(step_mask, step_value, step_first, step_text, step_result);
+        STEP_LOAD_CASE: serve_load_case(step_text);
+        STEP_PROGRAM_CASE: serve_program_case();
+        STEP_START_JOB: serve_start_job();
+        STEP_WAIT_JOB_END: serve_wait_job_end(step_first != 0, step_second, step_third != 0);
+        STEP_WAIT_WEST: serve_wait_west_finished(step_first);
+        STEP_SEND_JUNK: serve_send_junk(step_first);
+        default: serve_check_case_registers(step_text);
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic request_step(input int kind, input int first, input int second, input int third, input string text);
+    step_kind = kind;
+    step_first = first;
+    step_second = second;
+    step_third = third;
+    step_text = text;
+    step_pending = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  task automatic check_irq();
+    request_step(STEP_CHECK_IRQ, 0, 0, 0, "");
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string what,
+                             output logic [31:0] status);
+    step_mask = mask;
+    step_value = value;
+    request_step(STEP_WAIT_STATUS, limit, 0, 0, what);
+    status = step_result;
+  endtask
+
+  task automatic load_case(input string name);
+    request_step(STEP_LOAD_CASE, 0, 0, 0, name);
+  endtask
+
+  task automatic program_case();
+    request_step(STEP_PROGRAM_CASE, 0, 0, 0, "");
+  endtask
+
+  task automatic start_job();
+    request_step(STEP_START_JOB, 0, 0, 0, "");
+  endtask
+
+  task automatic wait_job_end(input bit stopped, input int rounds, input bit all_delivered);
+    request_step(STEP_WAIT_JOB_END, stopped, rounds, all_delivered, "");
+  endtask
+
+  task automatic wait_west_finished(input int limit);
+    request_step(STEP_WAIT_WEST, limit, 0, 0, "");
+  endtask
+
+  task automatic send_junk(input int beats);
+    request_step(STEP_SEND_JUNK, beats, 0, 0, "");
+  endtask
+
+  task automatic check_case_registers(input string when);
+    request_step(STEP_CASE_REGISTERS, 0, 0, 0, when);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int latency;
+    int round_cycles;
+    bit reported;
+    load_case("workload");
+    gate_mode = GATE_SCHEDULED;
+    program_case();
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    start_job();
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+
+    measure(latency, round_cycles);
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE round_cycles %0d", round_cycles);
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_BOUND));
+    if (round_cycles > ROUND_BOUND)
+      fail($sformatf("round %0d cycles exceeds %0d", round_cycles, ROUND_BOUND));
+    if (round_cycles - latency > ROUND_STREAM_BOUND)
+      fail($sformatf("round streams %0d cycles beyond latency, %0d allowed", round_cycles - latency,
+                     ROUND_STREAM_BOUND));
+
+    // rounds stream one beat per cycle on every link
+    for (int k = 0; k < 4; k++) begin
+      reported = 1'b0;
+      if (round_links[k])
+        for (int round_line = 1; round_line < round_line_count && !reported; round_line++)
+          if (round_west_edge[round_line][k] != round_west_edge[round_line - 1][k] + 1) begin
+            fail($sformatf("link %0d: round line %0d taken %0d cycles after the previous one",
+                           k, round_line, round_west_edge[round_line][k] - round_west_edge[round_line - 1][k]));
+            reported = 1'b1;
+          end
+    end
+  endtask
+
+  task automatic test_stalls();
+    int window;
+    int first_line;
+    int release_at;
+    load_case("workload");
+    gate_mode = GATE_MANUAL;
+    pass_bubble_percent = 10;
+    program_case();
+    start_job();
+
+    for (int i = 0; i < 20000 && !(round_open_known && cycle + 1 >= round_open_edge); i++)
+      @(negedge core_clk);
+
+    // isolated bursts, with a stall starting every cycle from 0 to 12 after the first beat
+    window = 0;
+    for (int length = 1; length <= 8; length++)
+      for (int offset = 0; offset <= 12; offset++) begin
+        @(negedge core_clk);
+        first_line = release_count;
+        release_at = cycle + 2;
+        release_edge = release_at;
+        release_count = release_count + 1 + window % 4;
+        stall_mask = (window % 3 == 0) ? 4'b1111 : 4'(1 << (window % 4));
+        stall_start_edge = release_at + offset;
+        stall_end_edge = release_at + offset + length;
+        repeat (40) @(negedge core_clk);
+        if (round_west_edge[first_line][0] != release_at)
+          fail($sformatf("round line %0d taken at edge %0d, offered for edge %0d", first_line,
+                         round_west_edge[first_line][0], release_at));
+        window = window + 1;
+      end
+
+    // the rest streams under random back-pressure
+    stall_mask = '0;
+    east_low_percent = 20;
+    east_longest = 8;
+    @(negedge core_clk);
+    release_edge = cycle + 2;
+    release_count = round_line_count;
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+  endtask
+
+  task automatic test_skew();
+    int latency;
+    int round_cycles;
+    load_case("workload");
+    gate_mode = GATE_SCHEDULED;
+    skew_largest = 2;
+    skew_random_percent = 25;
+    schedule_gap_percent = 4;
+    pass_bubble_percent = 20;
+    program_case();
+    start_job();
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+    measure(latency, round_cycles);
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles with west skew exceeds %0d", latency, LATENCY_BOUND));
+  endtask
+
+  task automatic test_pages();
+    pass_bubble_percent = 10;
+    round_bubble_percent = 5;
+    east_low_percent = 10;
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    run_case("pages2");
+    run_case("pages3");
+    run_case("app16");
+  endtask
+
+  task automatic test_accum();
+    pass_bubble_percent = 30;
+    bubble_longest = 3;
+    round_bubble_percent = 10;
+    east_low_percent = 15;
+    run_case("accum32");
+  endtask
+
+  // one core reset in a running job, then the restart
+  task automatic core_reset_point(input int kind, input int place, input real fraction, input real width_ns);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit started;
+    int limit;
+
+    for (limit = 0; limit < 20000; limit++) begin
+      if (kind == 0 && west_position[0] >= place)
+        break;
+      if (kind == 1 && round_west_edge[place][0] >= 0)
+        break;
+      if (kind == 2 && job_lines_sent())
+        break;
+      @(negedge core_clk);
+    end
+    if (kind == 2)
+      repeat (place) @(negedge core_clk);
+    if (limit >= 20000)
+      fail("core reset point not reached");
+    if (east_finished())
+      fail("core reset point reached after the job's last extrinsic");
+
+    core_reset_pulse(fraction, width_ns);
+
+    // a register access in the first fabric cycle after the reset
+    ahb_read(REG_STATUS, status);
+    if (width_ns > 8.0 && (status & (STATUS_CORE_READY | STATUS_ABORTED)) !== STATUS_ABORTED)
+      fail($sformatf("STATUS 0x%08h right after a core reset of %0.1f ns", status, width_ns));
+    ahb_expect_error(1'b1, REG_CONTROL, CONTROL_START, 3'd2);
+
+    wait_status(STATUS_ABORTED | STATUS_BUSY | STATUS_RUNNING | STATUS_DONE, STATUS_ABORTED, 100,
+                "ABORTED after a core reset", status);
+    ahb_read(REG_IRQ_STATUS, data);
+    if ((data & 32'h0F) !== IRQ_ABORTED)
+      fail($sformatf("IRQ_STATUS 0x%08h after a core reset in a job", data));
+    check_irq();
+    ahb_write(REG_IRQ_STATUS, IRQ_ABORTED);
+    check_irq();
+    expect_idle = 1'b1;
+
+    // the new job starts as soon as START is taken
+    started = 1'b0;
+    for (int i = 0; i < 100 && !started; i++) begin
+      bus_transfer(1'b1, REG_CONTROL, CONTROL_START, 3'd2, RESPONSE_EITHER, 1'b0, 32'h0, "restart");
+      started = !bus_error;
+    end
+    expect_idle = 1'b0;
+    if (!started)
+      fail("START refused after the core reset ended");
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[1])
+        break;
+    end
+    if (status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING))
+      fail($sformatf("STATUS 0x%08h after a restart", status));
+    arm_traffic();
+  endtask
+
+  // Kind 0 falls after a pass beat of link 0, kind 1 after a round beat and
+  // kind 2 a number of cycles after the last west beat of the job. A width
+  // below 1 is a fraction of the core period.
+  localparam int RESET_POINTS = 14;
+  localparam int RESET_KIND [RESET_POINTS] = '{0, 1, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 1, 0};
+  localparam int RESET_PLACE [RESET_POINTS] = '{100, 30, 90, 150, 0, 1, 2, 3, 4, 5, 6, 7, 60, 200};
+  localparam real RESET_FRACTION [RESET_POINTS] = '{0.3, 0.1, 0.6, 0.85, 0.2, 0.43, 0.66, 0.89, 0.2, 0.43, 0.66,
+                                                    0.89, 0.6, 0.35};
+  localparam real RESET_WIDTH [RESET_POINTS] = '{10.0, 10.0, 10.0, 12.0, 10.0, 10.0, 10.0, 10.0, 10.0, 10.0, 10.0,
+                                                 10.0, 0.3, 0.4};
+
+  task automatic test_core_reset();
+    load_case("short");
+    east_low_percent = 10;
+    program_case();
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ABORTED);
+    start_job();
+
+    for (int index = 0; index < RESET_POINTS; index++) begin
+      core_reset_point(RESET_KIND[index], RESET_PLACE[index], RESET_FRACTION[index],
+                       RESET_WIDTH[index] < 1.0 ? RESET_WIDTH[index] * core_period_ns : RESET_WIDTH[index]);
+      if (index == 0)
+        check_case_registers("after a core reset");
+    end
+
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    int limit;
+
+    // fabric reset in round 3 of a running job
+    load_case("workload");
+    east_low_percent = 10;
+    program_case();
+    ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+    start_job();
+    for (limit = 0; limit < 20000 && east_position[0] < 3 * BEATS + 40; limit++)
+      @(negedge core_clk);
+    fabric_reset(4);
+    irq_must_stay_low = 1'b1;
+    ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+    check_register(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE after the fabric reset");
+    check_register(REG_MEMBER_COUNT, 32'h0, "MEMBER_COUNT after the fabric reset");
+    check_register(REG_ROUND_LIMIT, 32'h0, "ROUND_LIMIT after the fabric reset");
+    check_register(REG_ROUND_COUNT, 32'h0, "ROUND_COUNT after the fabric reset");
+    for (limit = 0; limit < 20000 && !east_finished(); limit++) begin
+      ahb_read(REG_STATUS, status);
+      if (!east_finished() && (status & (STATUS_BUSY | STATUS_DONE)) !== STATUS_BUSY)
+        fail($sformatf("STATUS 0x%08h while a job runs through a fabric reset", status));
+    end
+    wait_status(STATUS_BUSY, 32'h0, 50, "BUSY to clear after a silent job", status);
+    if (status !== STATUS_CORE_READY)
+      fail($sformatf("STATUS 0x%08h after a silent job", status));
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a silent job");
+    wait_west_finished(100);
+
+    // START taken at the last fabric edge before the fabric reset
+    load_case("short");
+    program_case();
+    expect_idle = 1'b0;
+    ahb_write(REG_CONTROL, CONTROL_START);
+    fabric_reset(3);
+    ahb_read(REG_STATUS, status);
+    wait_status(STATUS_BUSY, STATUS_BUSY, 50, "the core to take a START cut by a fabric reset", status);
+    arm_traffic();
+    for (limit = 0; limit < 20000 && !east_finished(); limit++)
+      ahb_read(REG_STATUS, status);
+    wait_status(STATUS_BUSY, 32'h0, 50, "BUSY to clear after a silent job", status);
+    if (status !== STATUS_CORE_READY)
+      fail($sformatf("STATUS 0x%08h after a silent job", status));
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a silent job");
+    check_register(REG_MEMBER_COUNT, 32'h0, "MEMBER_COUNT after a silent job");
+    wait_west_finished(100);
+    expect_idle = 1'b1;
+    irq_must_stay_low = 1'b0;
+
+    // the engine then runs a normal job
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    run_case("short");
+  endtask
+
+  localparam int REGISTER_COUNT = 17;
+  localparam logic [11:0] REGISTER_ADDRESS [REGISTER_COUNT] = '{
+    REG_ID, REG_CONTROL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_MEMBER_COUNT, REG_FAILING_MASK,
+    REG_SCRAMBLER_BASE, REG_SCRAMBLER_STRIDE, REG_ROUND_LIMIT, REG_OFFSET, REG_ROUND_COUNT, REG_TEMPERATURE,
+    REG_DROOP, REG_TEMPERATURE_LIMIT, REG_DROOP_LIMIT, REG_SENSOR_CONTROL};
+  localparam logic [31:0] REGISTER_RESET [REGISTER_COUNT] = '{
+    ID_VALUE, 32'h0, STATUS_CORE_READY, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'hFFF, 32'h3FF, 32'h0};
+
+  task automatic check_reset_values();
+    for (int index = 0; index < REGISTER_COUNT; index++)
+      check_register(REGISTER_ADDRESS[index], REGISTER_RESET[index], "reset value");
+  endtask
+
+  localparam int WRITABLE_COUNT = 9;
+  localparam logic [11:0] WRITABLE_ADDRESS [WRITABLE_COUNT] = '{
+    REG_IRQ_ENABLE, REG_MEMBER_COUNT, REG_FAILING_MASK, REG_SCRAMBLER_BASE, REG_SCRAMBLER_STRIDE, REG_ROUND_LIMIT,
+    REG_OFFSET, REG_TEMPERATURE_LIMIT, REG_DROOP_LIMIT};
+  localparam logic [31:0] WRITABLE_MASK [WRITABLE_COUNT] = '{
+    IRQ_ALL, 32'h3F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF, 32'hF, 32'hFFF, 32'h3FF};
+
+  task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask, input string name);
+    write_then_read(address, 32'hFFFF_FFFF, mask, name);
+    write_then_read(address, 32'hA5C3_5A3C, mask, name);
+    write_then_read(address, 32'h5A3C_A5C3, mask, name);
+    write_then_read(address, 32'h0, mask, name);
+  endtask
+
+  task automatic check_busy_refusals();
+    logic [31:0] status;
+    ahb_expect_error(1'b1, REG_MEMBER_COUNT, 32'd7, 3'd2);
+    ahb_expect_error(1'b1, REG_FAILING_MASK, 32'h3, 3'd2);
+    ahb_expect_error(1'b1, REG_SCRAMBLER_BASE, 32'h1, 3'd2);
+    ahb_expect_error(1'b1, REG_SCRAMBLER_STRIDE, 32'h1, 3'd2);
+    ahb_expect_error(1'b1, REG_ROUND_LIMIT, 32'd9, 3'd2);
+    ahb_expect_error(1'b1, REG_OFFSET, 32'd9, 3'd2);
+    ahb_expect_error(1'b1, REG_CONTROL, CONTROL_START, 3'd2);
+    ahb_expect_error(1'b1, REG_CONTROL, CONTROL_START | CONTROL_STOP, 3'd2);
+    check_case_registers("after writes refused while busy");
+    ahb_read(REG_STATUS, status);
+    if (status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING))
+      fail($sformatf("STATUS 0x%08h after writes refused while busy", status));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [31:0] data;
+    int limit;
+
+    check_reset_values();
+
+    // read and write
+    for (int index = 0; index < WRITABLE_COUNT; index++)
+      check_read_write(WRITABLE_ADDRESS[index], WRITABLE_MASK[index], "read and write");
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'hFFF);
+    ahb_write(REG_DROOP_LIMIT, 32'h3FF);
+    ahb_write(REG_CONTROL, 32'h0);
+    check_register(REG_CONTROL, 32'h0, "CONTROL after a write");
+
+    // read-only registers
+    ahb_expect_error(1'b1, REG_ID, 32'h0, 3'd2);
+    ahb_expect_error(1'b1, REG_STATUS, 32'hFFFF_FFFF, 3'd2);
+    ahb_expect_error(1'b1, REG_ROUND_COUNT, 32'hFFFF_FFFF, 3'd2);
+    ahb_expect_error(1'b1, REG_TEMPERATURE, 32'hFFFF_FFFF, 3'd2);
+    ahb_expect_error(1'b1, REG_DROOP, 32'hFFFF_FFFF, 3'd2);
+    check_register(REG_ID, ID_VALUE, "ID after a refused write");
+    check_register(REG_STATUS, STATUS_CORE_READY, "STATUS after a refused write");
+    check_register(REG_ROUND_COUNT, 32'h0, "ROUND_COUNT after a refused write");
+    check_register(REG_TEMPERATURE, 32'h0, "TEMPERATURE after a refused write");
+    check_register(REG_DROOP, 32'h0, "DROOP after a refused write");
+
+    // size, alignment and map
+    ahb_write(REG_OFFSET, 32'h5);
+    ahb_expect_error(1'b1, REG_OFFSET, 32'h9, 3'd0);
+    ahb_expect_error(1'b1, REG_OFFSET, 32'h9, 3'd1);
+    ahb_expect_error(1'b1, REG_OFFSET, 32'h9, 3'd3);
+    ahb_expect_error(1'b0, REG_OFFSET, 32'h0, 3'd0);
+    ahb_expect_error(1'b0, REG_OFFSET, 32'h0, 3'd1);
+    ahb_expect_error(1'b1, REG_OFFSET + 12'h1, 32'h9, 3'd2);
+    ahb_expect_error(1'b1, REG_OFFSET + 12'h2, 32'h9, 3'd2);
+    ahb_expect_error(1'b1, REG_OFFSET + 12'h3, 32'h9, 3'd2);
+    ahb_expect_error(1'b0, REG_OFFSET + 12'h2, 32'h0, 3'd2);
+    ahb_expect_error(1'b1, REG_OFFSET, 32'h9, 3'd2 | 3'd4);
+    check_register(REG_OFFSET, 32'h5, "OFFSET after refused writes");
+    ahb_expect_error(1'b0, 12'h044, 32'h0, 3'd2);
+    ahb_expect_error(1'b1, 12'h044, 32'h1, 3'd2);
+    ahb_expect_error(1'b0, 12'h080, 32'h0, 3'd2);
+    ahb_expect_error(1'b1, 12'h0FC, 32'h1, 3'd2);
+    ahb_expect_error(1'b0, 12'h400, 32'h0, 3'd2);
+    ahb_expect_error(1'b1, 12'hFFC, 32'h1, 3'd2);
+    ahb_write(REG_OFFSET, 32'h0);
+
+    // illegal configurations, each followed by a legal job
+    load_case("short");
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_CONFIG_ERROR);
+    for (int index = 0; index < 7; index++) begin
+      program_case();
+      case (index)
+        0: ahb_write(REG_MEMBER_COUNT, 32'd0);
+        1: ahb_write(REG_MEMBER_COUNT, 32'd33);
+        2: ahb_write(REG_FAILING_MASK, 32'h0);
+        3: ahb_write(REG_FAILING_MASK, 32'h1);
+        4: begin
+          ahb_write(REG_MEMBER_COUNT, 32'd8);
+          ahb_write(REG_FAILING_MASK, 32'h1F);
+        end
+        5: ahb_write(REG_FAILING_MASK, 32'h9);
+        default: ahb_write(REG_ROUND_LIMIT, 32'd0);
+      endcase
+      ahb_read(REG_STATUS, status_before);
+      ahb_write(REG_CONTROL, CONTROL_START);
+      wait_status(STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR, 4, "CONFIG_ERROR", status);
+      if (status !== (status_before | STATUS_CONFIG_ERROR))
+        fail($sformatf("STATUS 0x%08h after illegal configuration %0d, 0x%08h before", status, index, status_before));
+      check_register(REG_IRQ_STATUS, IRQ_CONFIG_ERROR, "IRQ_STATUS after an illegal configuration");
+      check_irq();
+      if (index == 0) begin
+        // irq follows the enable, and IRQ_STATUS clears only where 1 is written
+        ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+        check_irq();
+        ahb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_CONFIG_ERROR);
+        check_irq();
+        ahb_write(REG_IRQ_STATUS, 32'h0);
+        check_register(REG_IRQ_STATUS, IRQ_CONFIG_ERROR, "IRQ_STATUS after writing 0");
+        ahb_write(REG_IRQ_STATUS, ~IRQ_CONFIG_ERROR);
+        check_register(REG_IRQ_STATUS, IRQ_CONFIG_ERROR, "IRQ_STATUS after writing 1 to other bits");
+        check_irq();
+      end
+      ahb_write(REG_IRQ_STATUS, IRQ_CONFIG_ERROR);
+      check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing CONFIG_ERROR");
+      check_irq();
+
+      program_case();
+      start_job();
+      if (index == 0) begin
+        for (limit = 0; limit < 20000 && east_position[0] < 40; limit++)
+          @(negedge core_clk);
+        check_busy_refusals();
+        ahb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_CONFIG_ERROR);
+      end
+      wait_job_end(1'b0, case_rounds, 1'b1);
+      wait_west_finished(100);
+    end
+
+    // sensor control last, since enabling it starts conversions
+    write_then_read(REG_SENSOR_CONTROL, 32'hFFFF_FFFF, 32'h1, "SENSOR_CONTROL");
+    write_then_read(REG_SENSOR_CONTROL, 32'h0, 32'h1, "SENSOR_CONTROL");
+  endtask
+
+  task automatic test_jobs();
+    logic [31:0] status;
+    int limit;
+    int delivered;
+
+    // STOP with no job does nothing
+    ahb_write(REG_CONTROL, CONTROL_STOP);
+    check_register(REG_STATUS, STATUS_CORE_READY, "STATUS after STOP with no job");
+
+    // back-to-back jobs on different stripes
+    east_low_percent = 5;
+    load_case("backtoback_a");
+    program_case();
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    start_job();
+    for (limit = 0; limit < 20000 && east_position[0] < 100; limit++)
+      @(negedge core_clk);
+    ahb_expect_error(1'b1, REG_CONTROL, CONTROL_START | CONTROL_STOP, 3'd2);
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+    run_case("backtoback_b");
+
+    // decoders stop after round 1, then STOP ends the job
+    load_case("workload");
+    line_limit = pass_lines + 2 * BEATS;
+    east_line_limit = 2 * BEATS;
+    program_case();
+    start_job();
+    for (limit = 0; limit < 20000 && !east_finished(); limit++)
+      @(negedge core_clk);
+    repeat (20) @(negedge core_clk);
+    check_register(REG_STATUS, STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING, "STATUS while waiting for round 2");
+    ahb_write(REG_CONTROL, CONTROL_STOP);
+    wait_job_end(1'b1, 2, 1'b1);
+    wait_west_finished(100);
+
+    // STOP in the middle of round 2 while the decoders keep sending
+    line_limit = MAX_WEST_LINES;
+    east_line_limit = MAX_ROUND_LINES;
+    east_low_percent = 10;
+    start_job();
+    for (limit = 0; limit < 20000 && east_position[0] < 2 * BEATS + 60; limit++)
+      @(negedge core_clk);
+    ahb_write(REG_CONTROL, CONTROL_STOP);
+    wait_job_end(1'b1, -1, 1'b0);
+    delivered = east_position[0];
+    for (int k = 1; k < 4; k++)
+      if (east_position[k] != delivered)
+        fail($sformatf("after STOP link %0d delivered %0d extrinsics, link 0 %0d", k, east_position[k], delivered));
+    if (delivered >= round_line_count)
+      fail("STOP did not end the job early");
+    check_register(REG_ROUND_COUNT, delivered / BEATS, "ROUND_COUNT after STOP");
+    for (int k = 0; k < 4; k++)
+      east_total[k] = east_position[k];
+    wait_west_finished(2000);
+
+    run_case("short");
+  endtask
+
+  task automatic test_discard();
+    send_junk(64);
+
+    load_case("workload");
+    append_discard_round();
+    pass_bubble_percent = 10;
+    program_case();
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    start_job();
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(1000);
+
+    send_junk(64);
+    run_case("short");
+    send_junk(16);
+  endtask
+
+  task automatic wait_reading(input logic [11:0] temperature, input logic [9:0] droop);
+    logic [31:0] data;
+    logic [31:0] other;
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(REG_TEMPERATURE, data);
+      ahb_read(REG_DROOP, other);
+      if (data === {1'b1, 19'h0, temperature} && other === {1'b1, 21'h0, droop})
+        return;
+    end
+    fail($sformatf("readings 0x%08h 0x%08h, expected temperature 0x%03h and droop 0x%03h", data, other,
+                   temperature, droop));
+  endtask
+
+  task automatic test_sensor();
+    logic [31:0] data;
+    logic [31:0] other;
+
+    // readings follow the sensor once enabled
+    sensor_stimulus::temperature = 12'h5A3;
+    sensor_stimulus::droop = 10'h0C6;
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'hFFF);
+    ahb_write(REG_IRQ_ENABLE, IRQ_TEMPERATURE_ALARM | IRQ_DROOP_ALARM);
+    repeat (30) @(posedge fabric_clk);
+    check_register(REG_TEMPERATURE, 32'h0, "TEMPERATURE with the sensor off");
+    ahb_write(REG_SENSOR_CONTROL, 32'h1);
+    wait_reading(12'h5A3, 10'h0C6);
+    sensor_stimulus::temperature = 12'h3C1;
+    sensor_stimulus::droop = 10'h2F0;
+    wait_reading(12'h3C1, 10'h2F0);
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS below the limits");
+
+    // alarms at and above the limits only
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'h3C2);
+    ahb_write(REG_DROOP_LIMIT, 32'h2F1);
+    repeat (40) @(posedge fabric_clk);
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS one code below the limits");
+    check_irq();
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'h3C1);
+    repeat (40) @(posedge fabric_clk);
+    check_register(REG_IRQ_STATUS, IRQ_TEMPERATURE_ALARM, "IRQ_STATUS at the temperature limit");
+    check_irq();
+    ahb_write(REG_DROOP_LIMIT, 32'h100);
+    repeat (40) @(posedge fabric_clk);
+    check_register(REG_IRQ_STATUS, IRQ_TEMPERATURE_ALARM | IRQ_DROOP_ALARM, "IRQ_STATUS above the droop limit");
+    check_irq();
+
+    // an alarm whose cause persists comes back after it is cleared
+    ahb_write(REG_IRQ_STATUS, IRQ_TEMPERATURE_ALARM);
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'hFFF);
+    ahb_write(REG_IRQ_STATUS, IRQ_TEMPERATURE_ALARM);
+    repeat (40) @(posedge fabric_clk);
+    check_register(REG_IRQ_STATUS, IRQ_DROOP_ALARM, "IRQ_STATUS after clearing the temperature alarm");
+    ahb_write(REG_IRQ_STATUS, IRQ_DROOP_ALARM);
+    repeat (40) @(posedge fabric_clk);
+    check_register(REG_IRQ_STATUS, IRQ_DROOP_ALARM, "IRQ_STATUS with the droop cause still present");
+    ahb_write(REG_IRQ_ENABLE, IRQ_TEMPERATURE_ALARM);
+    check_irq();
+    ahb_write(REG_IRQ_ENABLE, IRQ_TEMPERATURE_ALARM | IRQ_DROOP_ALARM);
+    check_irq();
+    ahb_write(REG_DROOP_LIMIT, 32'h3FF);
+    ahb_write(REG_IRQ_STATUS, IRQ_DROOP_ALARM);
+    repeat (40) @(posedge fabric_clk);
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS with both causes gone");
+    check_irq();
+
+    // a disabled sensor leaves the last reading
+    ahb_write(REG_SENSOR_CONTROL, 32'h0);
+    repeat (40) @(posedge fabric_clk);
+    sensor_stimulus::temperature = 12'h111;
+    sensor_stimulus::droop = 10'h222;
+    repeat (60) @(posedge fabric_clk);
+    ahb_read(REG_TEMPERATURE, data);
+    ahb_read(REG_DROOP, other);
+    if (data !== 32'h8000_03C1 || other !== 32'h8000_02F0)
+      fail($sformatf("readings 0x%08h 0x%08h after the sensor was disabled", data, other));
+
+    // the sensor works while a job runs
+    ahb_write(REG_SENSOR_CONTROL, 32'h1);
+    load_case("short");
+    program_case();
+    start_job();
+    wait_reading(12'h111, 10'h222);
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+  endtask
+
+  // MAIN
+  initial begin
+    string test_name;
+    int seed;
+    $timeformat(-9, 3, " ns", 0);
+    read_period();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed) && seed != 0) begin
+      west_random = west_random ^ seed;
+      east_random = east_random ^ (seed * 7);
+      test_random = test_random ^ (seed * 13);
+    end
+    $display("test %s, core clock %0d ps", test_name, core_period_ps);
+
+    bench_reset();
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "skew": test_skew();
+      "pages": test_pages();
+      "accum": test_accum();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "registers": test_registers();
+      "jobs": test_jobs();
+      "discard": test_discard();
+      "sensor": test_sensor();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(negedge core_clk);
+    finish_bench();
+  end
+
+endmodule
