@@ -35,6 +35,14 @@ module page_channel
   input  logic [APP_WIDTH-1:0]       result_data
 );
 
+  // CHANNEL SELECT
+  // The tie is registered, so no path starts at the channel_index pins.
+  logic [1:0] channel;
+
+  always_ff @(posedge clk) begin
+    channel <= channel_index;
+  end
+
   // LOCAL RESET
   logic local_reset;
 
@@ -104,22 +112,22 @@ module page_channel
   logic [STAGES:1] stage_active;    // the beat set in the stage uses this link
 
   for (genvar stage = 1; stage <= STAGES; stage++) begin : gen_active
-    assign stage_active[stage] = stage_links[stage][channel_index];
+    assign stage_active[stage] = stage_links[stage][channel];
   end
 
   // INGRESS AND APP STAGE
   logic                 app_enable;
   logic [APP_WIDTH-1:0] app;
 
-  assign app_enable = enter & enter_links[channel_index];
+  assign app_enable = enter & enter_links[channel];
 
   ingress_buffer u_ingress (
     .clk         (clk),
     .scan_en     (scan_en),
     .west_data   (west_data),
-    .land_enable (land_enable[channel_index]),
-    .hold_enable (hold_enable[channel_index]),
-    .take_hold   (take_hold[channel_index]),
+    .land_enable (land_enable[channel]),
+    .hold_enable (hold_enable[channel]),
+    .take_hold   (take_hold[channel]),
     .app_enable  (app_enable),
     .app         (app)
   );
@@ -196,9 +204,9 @@ module page_channel
     .clk        (clk),
     .reset      (local_reset),
     .scan_en    (scan_en),
-    .push       (skid_push[channel_index]),
+    .push       (skid_push[channel]),
     .push_data  (transport),
-    .sink_ready (east_ready[channel_index]),
+    .sink_ready (east_ready[channel]),
     .head_data  (east_data),
     .head_valid (head_valid),
     .occupied   (skid_occupied)
@@ -207,9 +215,9 @@ module page_channel
   // PORT HANDSHAKES
   // No transfer completes while the local reset is high.
   // The port is registered apart from the controller, so the link select by
-  // channel_index stays off the path to the pin.
+  // channel select stays off the path to the pin.
   always_ff @(posedge clk) begin
-    west_ready <= link_west_ready_next[channel_index] & ~reset_in;
+    west_ready <= link_west_ready_next[channel] & ~reset_in;
   end
   assign east_valid = head_valid & ~local_reset;
 
@@ -221,7 +229,7 @@ module page_channel
   // Every controller copy counts this skid from the registered east_ready.
   always @(posedge clk) begin
     if (!local_reset) begin
-      skid_count_agrees: assert (skid_occupied == EGRESS_DEPTH'((1 << skid_occupancy[channel_index]) - 1));
+      skid_count_agrees: assert (skid_occupied == EGRESS_DEPTH'((1 << skid_occupancy[channel]) - 1));
     end
   end
 

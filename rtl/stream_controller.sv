@@ -84,8 +84,22 @@ module stream_controller
     end
   end
 
-  // JOB SCHEDULE
+  // JOB CONFIGURATION
+  // Taken while idle, so no path starts at the configuration pins.
   phase_t      phase;
+  logic [5:0]  job_member_count;
+  logic [31:0] job_failing_mask;
+  logic [15:0] job_round_limit;
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_IDLE) begin
+      job_member_count <= member_count;
+      job_failing_mask <= failing_mask;
+      job_round_limit <= round_limit;
+    end
+  end
+
+  // JOB SCHEDULE
   logic [2:0]  pass_index;
   logic [7:0]  beat;
   logic [15:0] round;
@@ -97,10 +111,10 @@ module stream_controller
   logic [3:0]  next_pass_links;
 
   always_comb begin
-    last_pass = 3'((member_count + 6'd3) >> 2) - 3'd1;
+    last_pass = 3'((job_member_count + 6'd3) >> 2) - 3'd1;
     failing_count = '0;
     for (int member = 0; member < 32; member++) begin
-      failing_count = failing_count + 3'(failing_mask[member]);
+      failing_count = failing_count + 3'(job_failing_mask[member]);
     end
   end
 
@@ -108,7 +122,7 @@ module stream_controller
     logic [2:0] good;
     good = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if ((6'(pass) * 6'd4 + 6'(slot)) < member_count && !failing_mask[pass * 4 + slot]) begin
+      if ((6'(pass) * 6'd4 + 6'(slot)) < job_member_count && !job_failing_mask[pass * 4 + slot]) begin
         good = good + 3'd1;
       end
     end
@@ -179,7 +193,7 @@ module stream_controller
   logic last_round;
 
   assign last_beat = (beat == 8'd255);
-  assign last_round = (round + 16'd1 == round_limit);
+  assign last_round = (round + 16'd1 == job_round_limit);
 
   phase_t phase_next;
   logic   drained;
