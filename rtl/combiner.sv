@@ -85,6 +85,7 @@ module combiner
     .failing_mask     (failing_mask),
     .round_limit      (round_limit),
     .west_ready       (west_ready),
+    .west_ready_next  (),
     .land_enable      (land_enable),
     .hold_enable      (hold_enable),
     .take_hold        (take_hold),
@@ -114,7 +115,11 @@ module combiner
 
   // STAGE 4 INPUT REGISTERS
   // The hard-bit part of a link is loaded for pass and round beats, the rest
-  // for round beats only.
+  // for round beats only. A link that the beat set does not use is loaded with
+  // +15 in every position, which can neither be the minimum of another page nor
+  // flip its sign, so the slices need no page mask on their critical path.
+  localparam logic [APP_WIDTH-1:0] IDLE_LINK = {POSITIONS{5'b01111}};
+
   logic [LINKS-1:0][APP_WIDTH-1:0] intrinsic;
   logic [LINKS-1:0]                beat_valid;
   logic [LINKS-1:0][7:0]           beat;
@@ -126,29 +131,32 @@ module combiner
     logic [APP_WIDTH-HARD_BITS-1:0] soft_part;
     logic                           valid_part;
     logic [7:0]                     beat_part;
+    logic [APP_WIDTH-1:0]           link_data;
+
+    assign link_data = stage_links[STAGE_PAGE_OUT][link] ? intrinsic_data[APP_WIDTH*link +: APP_WIDTH] : IDLE_LINK;
 
     clock_gate u_hard_gate (
       .clk         (clk),
-      .enable      (advance && (stage_round[STAGE_PAGE_OUT] || stage_pass[STAGE_PAGE_OUT]) && stage_links[STAGE_PAGE_OUT][link]),
+      .enable      (advance && (stage_round[STAGE_PAGE_OUT] || stage_pass[STAGE_PAGE_OUT])),
       .test_enable (scan_en),
       .gated_clk   (hard_clk)
     );
 
     clock_gate u_soft_gate (
       .clk         (clk),
-      .enable      (advance && stage_round[STAGE_PAGE_OUT] && stage_links[STAGE_PAGE_OUT][link]),
+      .enable      (advance && stage_round[STAGE_PAGE_OUT]),
       .test_enable (scan_en),
       .gated_clk   (soft_clk)
     );
 
     always_ff @(posedge hard_clk) begin
-      hard_part <= intrinsic_data[APP_WIDTH*link +: HARD_BITS];
+      hard_part <= link_data[HARD_BITS-1:0];
       valid_part <= intrinsic_valid[link];
       beat_part <= intrinsic_beat[8*link +: 8];
     end
 
     always_ff @(posedge soft_clk) begin
-      soft_part <= intrinsic_data[APP_WIDTH*link+HARD_BITS +: APP_WIDTH-HARD_BITS];
+      soft_part <= link_data[APP_WIDTH-1:HARD_BITS];
     end
 
     assign intrinsic[link] = {soft_part, hard_part};
@@ -306,7 +314,6 @@ module combiner
         .minimum_clk (minimum_clk),
         .result_clk  (result_clk),
         .intrinsic   (slice_intrinsic),
-        .active_in   (stage_links[STAGE_COMBINER_IN]),
         .active_out  (stage_links[STAGE_MINIMUM]),
         .offset      (job_offset),
         .correction  (correction[POSITION]),

@@ -3,7 +3,6 @@ module minsum_slice (
   input  logic            minimum_clk,   // gated, stage 5
   input  logic            result_clk,    // gated, stage 6
   input  logic [3:0][4:0] intrinsic,     // stage 4
-  input  logic [3:0]      active_in,     // pages of the round, stage 4
   input  logic [3:0]      active_out,    // pages of the round, stage 5
   input  logic [3:0]      offset,
   input  logic            correction,    // correction bit, read at edge 5
@@ -11,8 +10,7 @@ module minsum_slice (
 );
 
   // MAGNITUDES AND SIGNS
-  // An inactive page counts as the largest magnitude with a positive sign,
-  // so it can neither be the minimum of an active page nor flip its sign.
+  // An inactive page arrives as +15 from the input registers.
   logic [3:0][3:0] magnitude;
   logic [3:0]      sign;
 
@@ -20,8 +18,8 @@ module minsum_slice (
     logic [3:0] negated;
 
     assign negated = 4'(-intrinsic[page]);
-    assign sign[page] = active_in[page] && intrinsic[page][4];
-    assign magnitude[page] = active_in[page] ? (intrinsic[page][4] ? negated : intrinsic[page][3:0]) : 4'hf;
+    assign sign[page] = intrinsic[page][4];
+    assign magnitude[page] = intrinsic[page][4] ? negated : intrinsic[page][3:0];
   end
 
   // PAIR MINIMA

@@ -11,6 +11,14 @@ gds = "build/page_channel/results/asap7/page_channel/base/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+model = ["models/thermal_droop_sensor.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/page_channel.sdc"]
