@@ -31,7 +31,7 @@ Checks in every run
 * ``east_valid`` and ``east_data`` hold while ``east_ready`` is low.
 * After a fall of ``core_rst_n`` after core edge F and a rise after edge R, ``west_ready`` and ``east_valid`` are low from edge F + 2 up to and including edge R + 19, since the local reset is high from the second edge after the fall and low from the twentieth edge after the rise.
 * While no job runs, ``west_ready`` is high on every link.
-* After reset, ``west_ready``, ``east_valid``, ``irq``, ``ahb_hreadyout`` and ``ahb_hresp`` are never unknown, and ``scan_out`` is 0.
+* After reset, ``west_ready``, ``east_valid``, ``irq``, ``ahb_hreadyout`` and ``ahb_hresp`` are never unknown.
 * At the end of every job, STATUS reads exactly CORE_READY and DONE (and STOPPED where expected), only DONE is set among the job bits of IRQ_STATUS, ROUND_COUNT matches, and ``irq`` equals the OR of IRQ_STATUS AND IRQ_ENABLE.
 * Every poll of STATUS during a job reads one of the values of a running or ending job, so a LOCKSTEP_ERROR fails the run.
 
@@ -43,8 +43,8 @@ Latency is the number of core edges from the acceptance of a west beat to the ac
 For each round, ``round_cycles`` counts from the first west beat accepted in the round to the last extrinsic of the round accepted, both edges included, and the largest over the rounds is printed.
 The limits are 14 cycles of latency, 270 cycles per round and 256 cycles of round streaming beyond the latency.
 
-In the measuring runs the decoders start round 0 sixteen cycles after the last pass beat has been taken, plus two cycles for every trailing beat set that the engine makes itself.
-A round beat that arrives earlier is held by the engine until round 0 begins, and its wait would count as latency although the bound is stated for lockstep arrival only.
+The decoders stream round 0 straight after their last pass beat, plus two cycles for every trailing beat set that the engine makes itself.
+The engine accepts no round beat before the rounds begin, so round 0 is measured like every other round.
 
 Test plan
 ---------
