@@ -69,9 +69,9 @@ Test plan
      - results, ``FIGURE latency_cycles`` at most 14
      - R3
    * - ``pages``
-     - cases pages2, pages3 and app16 in turn, with bubbles and random back-pressure
-     - results, links of unused pages stay silent, APP of -16 with offset 0
-     - R5, two and three failing pages
+     - cases pages2, pages3, app16, members2, members3 and members7 in turn, with bubbles and random back-pressure
+     - results, links of unused pages stay silent, APP of -16 with offset 0, pass link counts where the member count ends a pass early (two members that both failed, good members in the last slots of a pass)
+     - R5, two and three failing pages, stripes of 2, 3 and 7 members
    * - ``accum``
      - case accum32 (32 members, pass 1 without a good member), 30% bubbles of 1 to 3 cycles per link in the passes
      - results, which depend on every correction word

@@ -70,6 +70,11 @@ CASES = [
     dict(name="backtoback_b", seed=7, member_count=7, failing_mask=0x4B, round_limit=1, offset=2,
          zero_seed_member=3),
     dict(name="short", seed=8, member_count=3, failing_mask=0x5, round_limit=1, offset=3),
+
+    # small stripes, where the member count ends a pass early
+    dict(name="members2", seed=9, member_count=2, failing_mask=0x3, round_limit=2, offset=1),
+    dict(name="members3", seed=10, member_count=3, failing_mask=0x3, round_limit=1, offset=2),
+    dict(name="members7", seed=11, member_count=7, failing_mask=0x15, round_limit=1, offset=0),
 ]
 
 

@@ -1241,6 +1241,9 @@ module stripe_recovery_tb;
     run_case("pages2");
     run_case("pages3");
     run_case("app16");
+    run_case("members2");
+    run_case("members3");
+    run_case("members7");
   endtask
 
   task automatic test_accum();
