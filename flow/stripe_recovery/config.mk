@@ -1,0 +1,66 @@
+export DESIGN_NAME = stripe_recovery
+export DESIGN_NICKNAME = stripe_recovery
+export PLATFORM = asap7
+
+TOP_FLOW := $(PROJECT_ROOT)/flow/stripe_recovery
+export TOP_FLOW
+export PROJECT_ROOT
+
+# SOURCES
+# Only the top's own modules are read. The partitions and the sensor come from
+# their Liberty views, which slang takes as black boxes.
+TOP_MODULES = sre_pkg clock_gate clock_buffer synchronizer reset_synchronizer core_reset \
+  sensor_readout ahb_registers stripe_sequencer stripe_recovery
+export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/stripe_recovery.sdc
+export TOP_SDC = $(SDC_FILE)
+export SCAN_ENABLE_FREE = 1
+
+# SYNTHESIS
+# The readout's clock buffer, the clock gates and the reset synchronizer are
+# RVT cells in the RTL, so RVT comes first and also gives the flops.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# PARTITIONS AND SENSOR
+# The partitions' abstracts are those that their own flows write at the end.
+PARTITION_BUILD ?= $(PROJECT_ROOT)/build
+PARTITIONS = page_channel combiner
+partition_results = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)
+SENSOR_VIEWS = $(PROJECT_ROOT)/views/thermal_droop_sensor
+
+export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p)).lef) $(SENSOR_VIEWS).lef
+export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_slow.lib) $(SENSOR_VIEWS)_ss.lib
+TYPICAL_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_typ.lib) $(SENSOR_VIEWS)_tt.lib
+FAST_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_fast.lib) $(SENSOR_VIEWS)_ff.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+
+# FLOORPLAN
+# floorplan.tcl sizes the die from the partitions' abstracts and initializes
+# it again, so this first outline only satisfies the flow's floorplan step.
+export CORE_UTILIZATION = 30
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_flops.tcl
+export BUMP_MAP = $(TOP_FLOW)/bumps.csv
+# Every macro is placed and fixed by floorplan.tcl. The macro placer still
+# runs and would refuse partitions whose halo does not fit the core.
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/vdda.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

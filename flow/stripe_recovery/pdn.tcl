@@ -1,0 +1,127 @@
+source $::env(PROJECT_ROOT)/flow/lib/common.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set sensor_name [lindex [macro_insts thermal_droop_sensor] 0]
+set sensor [$block findInst $sensor_name]
+
+# SUPPLY NETS
+foreach {name type} {VDD POWER VSS GROUND VDDA POWER} {
+  if {[$block findNet $name] eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSpecial
+    $net setSigType $type
+  }
+}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern "^$sensor_name\$" -pin_pattern {^VDDA$} -power
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMP MAP
+# Sites are given from the die center. Each bump is a 16 um pad whose supply
+# enters the M9 straps under it.
+set pad 16.0
+set die [$block getDieArea]
+set die_center_x [expr {[um [$die xMax]] / 2}]
+set die_center_y [expr {[um [$die yMax]] / 2}]
+set core [$block getCoreArea]
+
+set bumps {}
+set stream [open $::env(BUMP_MAP)]
+gets $stream
+while {[gets $stream line] >= 0} {
+  lassign [split $line ,] site array_net net dx dy
+  set x [expr {$die_center_x + $dx}]
+  set y [expr {$die_center_y + $dy}]
+  if {$x - $pad / 2 < [um [$core xMin]] || $x + $pad / 2 > [um [$core xMax]] ||
+      $y - $pad / 2 < [um [$core yMin]] || $y + $pad / 2 > [um [$core yMax]]} {
+    utl::error FLW 975 "Bump $site at $x $y does not fit on the core"
+  }
+  lappend bumps [list $site $array_net $net $x $y]
+}
+close $stream
+
+# The sensor's supply takes the site nearest to the sensor.
+set sensor_box [$sensor getBBox]
+set sensor_x [expr {([um [$sensor_box xMin]] + [um [$sensor_box xMax]]) / 2}]
+set sensor_y [expr {([um [$sensor_box yMin]] + [um [$sensor_box yMax]]) / 2}]
+set nearest ""
+foreach bump $bumps {
+  lassign $bump site array_net net x y
+  set distance [expr {hypot($x - $sensor_x, $y - $sensor_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+    set nearest [list $site $distance]
+  }
+  if {$net eq "VDDA"} {
+    set vdda_bump $bump
+  }
+}
+if {[lindex $vdda_bump 0] ne [lindex $nearest 0]} {
+  utl::error FLW 976 "VDDA takes bump [lindex $vdda_bump 0], but [lindex $nearest 0] is nearest to the sensor"
+}
+lassign $vdda_bump vdda_site vdda_array_net - vdda_x vdda_y
+utl::info FLW 977 [format "VDDA on bump %s in place of a %s bump, %.3f um from the sensor's center" \
+  $vdda_site $vdda_array_net [lindex $nearest 1]]
+
+# VDDA ROUTE
+# An M9 strap runs from the VDDA bump to the sensor's height and an M8 bar
+# from there to the sensor's VDDA pin. Routing blockages keep the VDD and VSS
+# mesh one spacing clear of both while the grid is built.
+set vdda_width 2.0
+set wide_spacing 1.0
+set vdda_pin [[$sensor findITerm VDDA] getBBox]
+set pin_x [um [expr {([$vdda_pin xMin] + [$vdda_pin xMax]) / 2}]]
+set bar_y $sensor_y
+
+set half [expr {$vdda_width / 2}]
+set vdda_strap_box [list [expr {$vdda_x - $half}] [expr {min($bar_y, $vdda_y - $pad / 2) - $half}] \
+  [expr {$vdda_x + $half}] [expr {max($bar_y, $vdda_y + $pad / 2) + $half}]]
+set vdda_bar_box [list [expr {min($pin_x, $vdda_x) - $half}] [expr {$bar_y - $half}] \
+  [expr {max($pin_x, $vdda_x) + $half}] [expr {$bar_y + $half}]]
+
+proc grown {box margin} {
+  lassign $box x1 y1 x2 y2
+  return [list [dbu [expr {$x1 - $margin}]] [dbu [expr {$y1 - $margin}]] [dbu [expr {$x2 + $margin}]] [dbu [expr {$y2 + $margin}]]]
+}
+
+set pdn_blockages {}
+lappend pdn_blockages [odb::dbObstruction_create $block [$tech findLayer M9] {*}[grown $vdda_strap_box $wide_spacing]]
+lappend pdn_blockages [odb::dbObstruction_create $block [$tech findLayer M8] {*}[grown $vdda_bar_box $wide_spacing]]
+
+# SENSOR PINS
+# No M7 strap may cross the sensor's M7 pins, so M7 is blocked over the sensor
+# while the grid is built. Its ground joins from the M8 straps above.
+set sensor_keep_out [list [um [$sensor_box xMin]] [um [$sensor_box yMin]] [um [$sensor_box xMax]] [um [$sensor_box yMax]]]
+lappend pdn_blockages [odb::dbObstruction_create $block [$tech findLayer M7] {*}[grown $sensor_keep_out 0.2]]
+
+# TOP GRID
+# M1 and M2 rails with M5 and M6 straps feed the top's rows in the channels and
+# the top logic region. M7 straps land on the partitions' M6 supply pins, and
+# the M8 and M9 mesh carries the bumps' current.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default V6 and V8 arrays break the deck's cut spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITIONS
+define_pdn_grid -macro -cells {page_channel combiner} -name partitions -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SENSOR
+# Only its ground joins the mesh here, from the M8 straps that cross its pin.
+define_pdn_grid -macro -cells thermal_droop_sensor -name sensor -voltage_domains CORE
+add_pdn_connect -grid sensor -layers {M7 M8}
