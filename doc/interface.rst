@@ -191,8 +191,10 @@ AHB-Lite register port
 
 The register port is an AHB-Lite slave on ``fabric_clk``.
 A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
-OKAY transfers have no wait state: read data is driven in the data phase, and write data is taken at the end of the data phase.
+OKAY transfers have no wait state, except a write to CONTROL: read data is driven in the data phase, and write data is taken at the end of the data phase.
+A write to CONTROL takes one wait state, because a refused START is known only from its write data, and the command takes effect at the end of that wait cycle, where BUSY or CONFIG_ERROR is set.
 An ERROR response takes two cycles: ``ahb_hreadyout`` is low in the first and high in the second, with ``ahb_hresp`` high in both.
+A refused START gives its two ERROR cycles after the wait cycle, in which ``ahb_hresp`` is still low.
 A write that gets ERROR changes nothing.
 A read that follows a write to the same register returns the written value.
 
@@ -204,7 +206,7 @@ A transfer gets ERROR when:
 * it writes a configuration register (MEMBER_COUNT to OFFSET) while STATUS.BUSY is set,
 * it writes CONTROL with START set while STATUS.BUSY is set or STATUS.CORE_READY is clear.
 
-BUSY and CORE_READY are taken as they are in the transfer's address phase, with a START that completes in that cycle counted as setting BUSY.
+BUSY and CORE_READY are taken as they are in the transfer's address phase.
 
 Registers
 ---------

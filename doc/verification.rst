@@ -17,7 +17,8 @@ The bench is built from a few parts:
 * West drivers. A link offers its next beat when its own gap has passed and, in the measuring runs, when the common decoder schedule allows it. An offered beat is held until it is taken.
 * East sinks. ``east_ready`` is held, dropped at random, or dropped in a planned stall window on chosen links.
 * Port monitor. Levels are sampled at the falling core edge, which describes the handshake of the next rising edge. It records the edge of every west and east acceptance, compares every extrinsic bit-exactly, and checks the protocol rules below.
-* Register master. One process runs AHB-Lite transfers with an address and a data phase, takes ``ahb_hready`` from ``ahb_hreadyout``, and checks that an OKAY has no wait state and an ERROR takes exactly two cycles.
+* Register master. One process runs AHB-Lite transfers with an address and a data phase and takes ``ahb_hready`` from ``ahb_hreadyout``. It can place the address phase of a second transfer beside a write's data phase, where it waits through any wait state. It checks that a word write to CONTROL has exactly one wait state with ``ahb_hresp`` low, that every other transfer has none, and that an ERROR takes exactly two cycles, after the wait state for a refused START.
+* Master hold check. While ``ahb_hready`` is low the bench must keep its write data, and in a wait state also the address phase beside it. A monitor checks this at every falling fabric edge.
 * Sensor stimulus. The package ``sensor_stimulus`` holds the temperature and droop codes that the sensor model converts.
 
 A run passes when its last line is ``BENCH PASS``.
@@ -34,6 +35,7 @@ Checks in every run
 * After reset, ``west_ready``, ``east_valid``, ``irq``, ``ahb_hreadyout`` and ``ahb_hresp`` are never unknown.
 * At the end of every job, STATUS reads exactly CORE_READY and DONE (and STOPPED where expected), only DONE is set among the job bits of IRQ_STATUS, ROUND_COUNT matches, and ``irq`` equals the OR of IRQ_STATUS AND IRQ_ENABLE.
 * Every poll of STATUS during a job reads one of the values of a running or ending job, so a LOCKSTEP_ERROR fails the run.
+* The START of a job usually carries a STATUS read in its wait state, and that read must already show BUSY.
 
 Measurement
 ~~~~~~~~~~~
@@ -81,15 +83,15 @@ Test plan
      - reset window of the link ports, START refused while the core is in reset, ABORTED and its interrupt, configuration kept, every new job exact up to its own reset and the last one complete
      - R8, R10
    * - ``fabric_reset``
-     - ``fabric_rst_n`` alone in round 3 of a job, released with a write of IRQ_ENABLE in its first cycle, then a START followed at the next fabric edge by a fabric reset, then a normal job
+     - ``fabric_rst_n`` alone in round 3 of a job, released with a write of IRQ_ENABLE in its first cycle, then a fabric reset that falls just after the edge ending a START's wait state, then a normal job
      - jobs finish exactly on the links with BUSY set until they end, no DONE and no ``irq``, the write and its read back, registers cleared, the cut START runs with its configuration
      - R7, R9, R10
    * - ``registers``
-     - reset values, write then read back with the read overlapping the write's data phase, read-only writes, hsize other than word, unaligned and unmapped addresses, seven illegal configurations each followed by a legal job, writes refused while busy
-     - ERROR in two cycles and nothing changed, CONFIG_ERROR and its interrupt, IRQ_STATUS write-1-to-clear, ``irq`` against IRQ_STATUS AND IRQ_ENABLE
+     - reset values, write then read back with the read overlapping the write's data phase, CONTROL written with a read of it in the wait state, read-only writes, hsize other than word, unaligned and unmapped addresses, seven illegal configurations each followed by a legal job, writes refused while busy, a START with a MEMBER_COUNT write in its wait state
+     - ERROR in two cycles and nothing changed, CONTROL reading 0, CONFIG_ERROR and its interrupt seen by the STATUS read in the START's wait state, the MEMBER_COUNT write refused because BUSY is already set, IRQ_STATUS write-1-to-clear, ``irq`` against IRQ_STATUS AND IRQ_ENABLE
      - R7, R11
    * - ``jobs``
-     - STOP with no job, jobs backtoback_a and backtoback_b back to back, START with STOP while busy, a 4-round job whose decoders stop after round 1 and then STOP, STOP in the middle of round 2 while the decoders keep sending, then a short job
+     - STOP with no job and a STATUS read in its wait state, jobs backtoback_a and backtoback_b back to back, START with STOP while busy, a 4-round job whose decoders stop after round 1 and then STOP, STOP in the middle of round 2 while the decoders keep sending, then a short job
      - results, DONE and its interrupt, ROUND_COUNT, STOPPED, equal numbers of extrinsics on every link after STOP, later beats taken and dropped
      - R6, round limit, STOP
    * - ``discard``
@@ -102,6 +104,8 @@ Test plan
      - sensor readout
 
 Each check was seen to fail once, with a port wrapper that injected one fault at a time outside the repository: a flipped extrinsic bit, an ``east_valid`` dropped during a stall, a handshake blocked every third cycle, ``irq`` stuck low, ``west_ready`` low for a cycle while idle, a one-cycle ERROR response, an ``east_valid`` with no beat due and a ``west_ready`` held high while ``core_rst_n`` is low.
+The wait-state checks were seen to fail with copies of the register block outside the repository: one without the wait state on CONTROL (caught by every run tried), one whose START took effect a cycle after the wait state (caught by fabric_reset) and one that answered a refused START at once, without the wait state (caught by registers, core_reset and jobs).
+The master hold check was seen to fail with a copy of the bench that changed its write data and the waiting address in a wait state.
 
 Rules the bench settles
 -----------------------
@@ -112,6 +116,7 @@ The specification leaves a few points open, and the bench takes them as follows:
 * After STOP, ROUND_COUNT is the number of whole rounds whose beat sets entered, which is the number of extrinsics on a link divided by 256.
 * After a START cut by a fabric reset, RUNNING is not visible, so the decoders wait for STATUS.BUSY before they send.
 * A START in the second transfer after a core reset gets ERROR, since BUSY or a clear CORE_READY refuses it at that time.
+* An accepted START sets BUSY, or CONFIG_ERROR for an illegal configuration, at the end of its wait state, so the transfer whose address phase waits beside it already sees the new value.
 * West beats that follow the last beat set of a job are sent at least eight cycles after a link's last job beat. The fate of a beat that arrives for a following job before the last beat set has entered is not specified, so no run sends one.
 
 Not covered here

@@ -155,7 +155,6 @@ module ahb_registers (
   logic       address_error;
   logic       address_start_refusal;
   logic       start_accept;
-  logic       busy_ahead;
 
   assign transfer = hsel && hready && htrans[1];
   assign address_index = haddr[6:2];
@@ -166,14 +165,11 @@ module ahb_registers (
                           || (address_index == INDEX_DROOP);
   assign address_configuration = (address_index >= INDEX_MEMBER_COUNT) && (address_index <= INDEX_OFFSET);
 
-  // A START that completes at this edge makes BUSY set for the transfer
-  // whose address phase ends here.
-  assign busy_ahead = busy || start_accept;
 
   assign address_error = !address_aligned || !address_mapped
                       || (hwrite && address_read_only)
-                      || (hwrite && address_configuration && busy_ahead);
-  assign address_start_refusal = hwrite && (address_index == INDEX_CONTROL) && (busy_ahead || !ready_synchronized);
+                      || (hwrite && address_configuration && busy);
+  assign address_start_refusal = hwrite && (address_index == INDEX_CONTROL) && (busy || !ready_synchronized);
 
   // DATA PHASE
   logic       phase_valid;
@@ -181,20 +177,25 @@ module ahb_registers (
   logic [4:0] phase_index;
   logic       phase_error;
   logic       phase_start_refusal;
-  logic       error_first;
-  logic       error_held;       // error known at the address phase, or second error cycle
+  logic       phase_control;    // CONTROL write, in its wait cycle
+  logic       control_error;    // refused START, first error cycle
+  logic       error_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_valid <= 1'b0;
       phase_error <= 1'b0;
       phase_start_refusal <= 1'b0;
-      error_held <= 1'b0;
+      phase_control <= 1'b0;
+      control_error <= 1'b0;
+      error_second <= 1'b0;
     end else begin
       phase_valid <= transfer;
       phase_error <= transfer && address_error;
       phase_start_refusal <= transfer && address_start_refusal;
-      error_held <= (transfer && address_error) || error_first;
+      phase_control <= transfer && !address_error && hwrite && (address_index == INDEX_CONTROL);
+      control_error <= phase_control && phase_start_refusal && hwdata[0];
+      error_second <= phase_error || control_error;
     end
   end
 
@@ -203,18 +204,19 @@ module ahb_registers (
     phase_index <= address_index;
   end
 
-  // START is only known from the write data, so its refusal reaches the
-  // response combinationally in the first cycle of the data phase. Every other
-  // term is registered to leave that path one gate deep.
-  assign error_first = phase_error || (phase_start_refusal && hwdata[0]);
-  assign hreadyout = !error_first;
-  assign hresp = error_held || (phase_start_refusal && hwdata[0]);
+  // RESPONSE
+  // A refused START is only known from the write data, so a CONTROL write takes
+  // one wait state and both response outputs come straight from flops. The
+  // pins are far from the register block, and 0.9 ns in plus 0.9 ns out leave
+  // no time for logic between them.
+  assign hreadyout = !(phase_error || phase_control || control_error);
+  assign hresp = phase_error || control_error || error_second;
 
   // WRITE DECODE
   logic        write_strobe;
   logic [16:0] write_select;
 
-  assign write_strobe = phase_valid && phase_write && !error_first;
+  assign write_strobe = phase_valid && phase_write && !phase_error;
 
   always_comb begin
     for (int index = 0; index <= 16; index++) begin
@@ -226,7 +228,7 @@ module ahb_registers (
   logic start_illegal;
   logic stop_command;
 
-  assign start_command = write_select[INDEX_CONTROL] && hwdata[0];
+  assign start_command = write_select[INDEX_CONTROL] && hwdata[0] && !phase_start_refusal;
   assign start_accept = start_command && configuration_legal;
   assign start_illegal = start_command && !configuration_legal;
   assign stop_command = write_select[INDEX_CONTROL] && hwdata[1] && !hwdata[0];

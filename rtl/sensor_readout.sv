@@ -104,4 +104,15 @@ module sensor_readout (
   capture_outside_settling: assert property (@(posedge clk) disable iff (reset)
     !(capture_previous && sensor_rose));
 
+  // The enable may only have changed as the divider wrapped to 0, eight core
+  // cycles from either sensor clock edge, which its multicycle path relies on.
+  logic enable_previous;
+
+  always_ff @(posedge clk) begin
+    enable_previous <= sensor_enable;
+  end
+
+  enable_away_from_edges: assert property (@(posedge clk) disable iff (reset)
+    (sensor_enable == enable_previous) || (divider == 4'd0));
+
 endmodule

@@ -565,13 +565,14 @@ module stripe_recovery_tb;
   // One process owns the register port. A request starts at the next rising
   // fabric edge with its address phase and completes in the last cycle of its
   // data phase, so the next address phase follows without an idle cycle.
+  // A request may carry a second transfer, whose address phase is placed
+  // beside the first one's data phase and held through its wait state.
   localparam int RESPONSE_OKAY = 0;
   localparam int RESPONSE_ERROR = 1;
   localparam int RESPONSE_EITHER = 2;
 
   bit bus_pending = 1'b0;
   bit bus_write = 1'b0;
-  bit bus_read_back = 1'b0;          // a read of the same register overlaps the write's data phase
   logic [11:0] bus_address = '0;
   logic [31:0] bus_data = '0;
   logic [2:0] bus_size = 3'd2;
@@ -579,16 +580,46 @@ module stripe_recovery_tb;
   bit bus_compare = 1'b0;
   logic [31:0] bus_expected = '0;
   string bus_name = "";
+  bit bus_follow = 1'b0;             // second transfer in the first one's data phase
+  bit bus_follow_write = 1'b0;
+  logic [11:0] bus_follow_address = '0;
+  logic [31:0] bus_follow_data = '0;
+  int bus_follow_response = RESPONSE_OKAY;
+  bit bus_follow_compare = 1'b0;
+  logic [31:0] bus_follow_expected = '0;
   logic [31:0] bus_read_data = '0;
   bit bus_error = 1'b0;
 
-  task automatic bus_data_phase(input string what);
+  function automatic string bus_describe(input bit write, input logic [11:0] address, input logic [2:0] size);
+    string text;
+    if (write)
+      text = $sformatf("write 0x%03h", address);
+    else
+      text = $sformatf("read 0x%03h", address);
+    if (size != 3'd2)
+      text = $sformatf("%s hsize %0d", text, size);
+    return text;
+  endfunction
+
+  // Exactly one wait state for a word write to CONTROL, none for anything else.
+  task automatic bus_data_phase(input string what, input bit control_write);
+    int waits;
+    waits = 0;
     @(negedge fabric_clk);
+    while (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0 && waits < 16) begin
+      waits = waits + 1;
+      @(negedge fabric_clk);
+    end
+    if (waits != int'(control_write))
+      fail($sformatf("%s took %0d wait states, %0d expected", what, waits, int'(control_write)));
+
     bus_read_data = ahb_hrdata;
     if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
       bus_error = 1'b0;
     end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
       bus_error = 1'b1;
+      @(posedge fabric_clk);
+      #(DRIVE_DELAY_NS);
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
       @(negedge fabric_clk);
@@ -603,13 +634,24 @@ module stripe_recovery_tb;
     end
   endtask
 
+  task automatic bus_check(input string what, input int response, input bit compare, input logic [31:0] expected);
+    if (response == RESPONSE_OKAY && bus_error)
+      fail($sformatf("%s got ERROR", what));
+    if (response == RESPONSE_ERROR && !bus_error)
+      fail($sformatf("%s got OKAY, ERROR expected", what));
+    if (compare && !bus_error && bus_read_data !== expected)
+      fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, bus_read_data, expected));
+  endtask
+
   initial begin
     string what;
+    string follow_what;
     forever begin
       wait (bus_pending);
-      what = $sformatf("%s 0x%03h", bus_write ? "write" : "read", bus_address);
+      what = bus_describe(bus_write, bus_address, bus_size);
       if (bus_name != "")
         what = {bus_name, " (", what, ")"};
+      follow_what = {bus_describe(bus_follow_write, bus_follow_address, 3'd2), " after ", what};
 
       // address phase
       @(posedge fabric_clk);
@@ -632,43 +674,62 @@ module stripe_recovery_tb;
       #(DRIVE_DELAY_NS);
       if (bus_write)
         ahb_hwdata = bus_data;
-      if (bus_read_back) begin
-        ahb_hwrite = 1'b0;
+      if (bus_follow) begin
+        ahb_haddr = bus_follow_address;
+        ahb_hwrite = bus_follow_write;
+        ahb_hsize = 3'd2;
       end else begin
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
       end
-      bus_data_phase(what);
+      bus_data_phase(what, bus_write && bus_address == REG_CONTROL && bus_size == 3'd2);
+      bus_check(what, bus_response, bus_compare, bus_expected);
 
-      // overlapped read
-      if (bus_read_back) begin
+      // overlapped transfer
+      if (bus_follow) begin
         if (bus_error) begin
-          fail($sformatf("%s got ERROR", what));
+          fail($sformatf("%s cancelled by an ERROR", follow_what));
         end else begin
-          what = $sformatf("%s read back", what);
           @(posedge fabric_clk);
           #(DRIVE_DELAY_NS);
+          if (bus_follow_write)
+            ahb_hwdata = bus_follow_data;
           ahb_hsel = 1'b0;
           ahb_htrans = 2'b00;
-          bus_data_phase(what);
+          bus_data_phase(follow_what, bus_follow_write && bus_follow_address == REG_CONTROL);
+          bus_check(follow_what, bus_follow_response, bus_follow_compare, bus_follow_expected);
         end
       end
-
-      if (bus_response == RESPONSE_OKAY && bus_error)
-        fail($sformatf("%s got ERROR", what));
-      if (bus_response == RESPONSE_ERROR && !bus_error)
-        fail($sformatf("%s with hsize %0d got OKAY, ERROR expected", what, bus_size));
-      if (bus_compare && !bus_error && bus_read_data !== bus_expected)
-        fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, bus_read_data, bus_expected));
       bus_pending = 1'b0;
     end
+  end
+
+  // MASTER HOLD
+  // The bench checks its own side of the port. While hready is low the write
+  // data stays, and in a wait state so does the address phase beside it.
+  bit write_data_phase = 1'b0;
+  bit hold_data = 1'b0;
+  bit hold_address = 1'b0;
+  logic [31:0] held_data = '0;
+  logic [18:0] held_address = '0;
+
+  always @(negedge fabric_clk) begin
+    if (fabric_checks_on && hold_data && ahb_hwdata !== held_data)
+      fail($sformatf("write data changed from 0x%08h to 0x%08h while hready was low", held_data, ahb_hwdata));
+    if (fabric_checks_on && hold_address && {ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_haddr} !== held_address)
+      fail("address phase changed during a wait state");
+    hold_data = (ahb_hready === 1'b0) && write_data_phase;
+    hold_address = (ahb_hready === 1'b0) && (ahb_hresp === 1'b0) && ahb_hsel && ahb_htrans[1];
+    held_data = ahb_hwdata;
+    held_address = {ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_haddr};
+    if (ahb_hready === 1'b1)
+      write_data_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite;
   end
 
   task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, input int response, input bit compare,
                               input logic [31:0] expected, input string name);
     bus_write = write;
-    bus_read_back = 1'b0;
     bus_address = address;
     bus_data = data;
     bus_size = size;
@@ -676,6 +737,31 @@ module stripe_recovery_tb;
     bus_compare = compare;
     bus_expected = expected;
     bus_name = name;
+    bus_follow = 1'b0;
+    bus_pending = 1'b1;
+    wait (!bus_pending);
+  endtask
+
+  // A word write whose data phase carries the address phase of a second
+  // transfer. bus_read_data is left from the second one.
+  task automatic bus_overlap(input logic [11:0] address, input logic [31:0] data, input bit follow_write,
+                             input logic [11:0] follow_address, input logic [31:0] follow_data,
+                             input int follow_response, input bit follow_compare,
+                             input logic [31:0] follow_expected, input string name);
+    bus_write = 1'b1;
+    bus_address = address;
+    bus_data = data;
+    bus_size = 3'd2;
+    bus_response = RESPONSE_OKAY;
+    bus_compare = 1'b0;
+    bus_name = name;
+    bus_follow = 1'b1;
+    bus_follow_write = follow_write;
+    bus_follow_address = follow_address;
+    bus_follow_data = follow_data;
+    bus_follow_response = follow_response;
+    bus_follow_compare = follow_compare;
+    bus_follow_expected = follow_expected;
     bus_pending = 1'b1;
     wait (!bus_pending);
   endtask
@@ -700,17 +786,7 @@ module stripe_recovery_tb;
 
   task automatic write_then_read(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
                                  input string name);
-    bus_write = 1'b1;
-    bus_read_back = 1'b1;
-    bus_address = address;
-    bus_data = data;
-    bus_size = 3'd2;
-    bus_response = RESPONSE_OKAY;
-    bus_compare = 1'b1;
-    bus_expected = data & mask;
-    bus_name = name;
-    bus_pending = 1'b1;
-    wait (!bus_pending);
+    bus_overlap(address, data, 1'b0, address, 32'h0, RESPONSE_OKAY, 1'b1, data & mask, name);
   endtask
 
   task automatic serve_check_irq();
@@ -921,16 +997,27 @@ module stripe_recovery_tb;
     return 1'b1;
   endfunction
 
-  task automatic serve_start_job();
+  // START sets BUSY at the end of its wait state, so the transfer overlapped
+  // with it already sees BUSY. With config_behind that transfer is a refused
+  // MEMBER_COUNT write, otherwise a STATUS read.
+  task automatic serve_start_job(input bit config_behind);
     logic [31:0] status;
     expect_idle = 1'b0;
-    ahb_write(REG_CONTROL, CONTROL_START);
-    for (int i = 0; i < 100; i++) begin
+    if (config_behind) begin
+      bus_overlap(REG_CONTROL, CONTROL_START, 1'b1, REG_MEMBER_COUNT, case_members ^ 32'h1, RESPONSE_ERROR, 1'b0,
+                  32'h0, "START");
       ahb_read(REG_STATUS, status);
+    end else begin
+      bus_overlap(REG_CONTROL, CONTROL_START, 1'b0, REG_STATUS, 32'h0, RESPONSE_OKAY, 1'b0, 32'h0, "START");
+      status = bus_read_data;
+    end
+
+    for (int i = 0; i < 100; i++) begin
       if (status !== (STATUS_CORE_READY | STATUS_BUSY) && status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING))
         fail($sformatf("STATUS 0x%08h while job %s starts", status, case_name));
       if (status[1])
         break;
+      ahb_read(REG_STATUS, status);
     end
     if (!status[1])
       fail($sformatf("RUNNING not set for job %s", case_name));
@@ -1074,7 +1161,7 @@ module stripe_recovery_tb;
         STEP_WAIT_STATUS: serve_wait_status(step_mask, step_value, step_first, step_text, step_result);
         STEP_LOAD_CASE: serve_load_case(step_text);
         STEP_PROGRAM_CASE: serve_program_case();
-        STEP_START_JOB: serve_start_job();
+        STEP_START_JOB: serve_start_job(step_first != 0);
         STEP_WAIT_JOB_END: serve_wait_job_end(step_first != 0, step_second, step_third != 0);
         STEP_WAIT_WEST: serve_wait_west_finished(step_first);
         STEP_SEND_JUNK: serve_send_junk(step_first);
@@ -1116,6 +1203,10 @@ module stripe_recovery_tb;
 
   task automatic start_job();
     request_step(STEP_START_JOB, 0, 0, 0, "");
+  endtask
+
+  task automatic start_job_config_behind();
+    request_step(STEP_START_JOB, 1, 0, 0, "");
   endtask
 
   task automatic wait_job_end(input bit stopped, input int rounds, input bit all_delivered);
@@ -1378,8 +1469,15 @@ module stripe_recovery_tb;
     load_case("short");
     program_case();
     expect_idle = 1'b0;
-    ahb_write(REG_CONTROL, CONTROL_START);
-    fabric_reset(3);
+    fork
+      ahb_write(REG_CONTROL, CONTROL_START);
+      begin
+        do
+          @(negedge fabric_clk);
+        while (!(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0));
+        fabric_reset(3);
+      end
+    join
     ahb_read(REG_STATUS, status);
     wait_status(STATUS_BUSY, STATUS_BUSY, 50, "the core to take a START cut by a fabric reset", status);
     arm_traffic();
@@ -1456,8 +1554,8 @@ module stripe_recovery_tb;
       check_read_write(WRITABLE_ADDRESS[index], WRITABLE_MASK[index], "read and write");
     ahb_write(REG_TEMPERATURE_LIMIT, 32'hFFF);
     ahb_write(REG_DROOP_LIMIT, 32'h3FF);
-    ahb_write(REG_CONTROL, 32'h0);
-    check_register(REG_CONTROL, 32'h0, "CONTROL after a write");
+    write_then_read(REG_CONTROL, 32'h0, 32'h0, "CONTROL");
+    write_then_read(REG_CONTROL, 32'hFFFF_FFFC, 32'h0, "CONTROL");
 
     // read-only registers
     ahb_expect_error(1'b1, REG_ID, 32'h0, 3'd2);
@@ -1510,8 +1608,8 @@ module stripe_recovery_tb;
         default: ahb_write(REG_ROUND_LIMIT, 32'd0);
       endcase
       ahb_read(REG_STATUS, status_before);
-      ahb_write(REG_CONTROL, CONTROL_START);
-      wait_status(STATUS_CONFIG_ERROR, STATUS_CONFIG_ERROR, 4, "CONFIG_ERROR", status);
+      bus_overlap(REG_CONTROL, CONTROL_START, 1'b0, REG_STATUS, 32'h0, RESPONSE_OKAY, 1'b0, 32'h0, "illegal START");
+      status = bus_read_data;
       if (status !== (status_before | STATUS_CONFIG_ERROR))
         fail($sformatf("STATUS 0x%08h after illegal configuration %0d, 0x%08h before", status, index, status_before));
       check_register(REG_IRQ_STATUS, IRQ_CONFIG_ERROR, "IRQ_STATUS after an illegal configuration");
@@ -1533,7 +1631,10 @@ module stripe_recovery_tb;
       check_irq();
 
       program_case();
-      start_job();
+      if (index == 0)
+        start_job_config_behind();
+      else
+        start_job();
       if (index == 0) begin
         for (limit = 0; limit < 20000 && east_position[0] < 40; limit++)
           @(negedge core_clk);
@@ -1555,8 +1656,8 @@ module stripe_recovery_tb;
     int delivered;
 
     // STOP with no job does nothing
-    ahb_write(REG_CONTROL, CONTROL_STOP);
-    check_register(REG_STATUS, STATUS_CORE_READY, "STATUS after STOP with no job");
+    bus_overlap(REG_CONTROL, CONTROL_STOP, 1'b0, REG_STATUS, 32'h0, RESPONSE_OKAY, 1'b1, STATUS_CORE_READY,
+                "STOP with no job");
 
     // back-to-back jobs on different stripes
     east_low_percent = 5;
