@@ -79,6 +79,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sre_model.py",
   "macros": [
+    "page_channel",
+    "combiner",
     "fakeregfile_128x64",
     "fakeram_256x64",
     "thermal_droop_sensor"

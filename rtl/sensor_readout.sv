@@ -101,7 +101,19 @@ module sensor_readout (
                     || (sensor_clk_history[1] && !sensor_clk_history[2])
                     || (sensor_clk_history[2] && !sensor_clk_history[3]);
 
-  capture_outside_settling: assert property (@(posedge clk) disable iff (reset)
+  // The checks start once a reset has been seen, since the history registers
+  // hold no meaning before it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  capture_outside_settling: assert property (@(posedge clk) disable iff (reset || !checking)
     !(capture_previous && sensor_rose));
 
   // The enable may only have changed as the divider wrapped to 0, eight core
@@ -112,7 +124,7 @@ module sensor_readout (
     enable_previous <= sensor_enable;
   end
 
-  enable_away_from_edges: assert property (@(posedge clk) disable iff (reset)
+  enable_away_from_edges: assert property (@(posedge clk) disable iff (reset || !checking)
     (sensor_enable == enable_previous) || (divider == 4'd0));
 
 endmodule
