@@ -1,0 +1,63 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+if {$mode eq "shift"} {
+  create_clock -name core_clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name core_clk -period 909 [get_ports clk]
+}
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The correction macro has a typical view only, so it takes twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODES
+if {$mode eq "shift"} {
+  # Shift mode: the scan enable is held high.
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  # Functional mode: the scan enable is held low.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free, so that the shift paths get hold repair. Its
+  # setup is never timed at sign-off, where both modes hold it constant.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+if {![info exists ::env(NO_DRIVING_CELLS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+set_load 5 [all_outputs]
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 3000 [all_outputs]
+} else {
+  # Every pin runs between levels, from a register in one to a register in the other.
+  set_input_delay {*}$outside -max 450 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 450 [all_outputs]
+}
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,154 @@
+# MACRO CLOCK OFFSET
+
+# The tree builder balances the macro clock pins with the registers, and pads
+# their branches with delay buffers to do so. Taking some of those buffers out
+# again clocks the macros a little early, which widens the read path out of
+# them and covers the 50 ps hold of their write pins without delay cells.
+
+proc clock_pin_latency {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc buffer_loads {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc buffer_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match *BUF* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# Clock pins of the macros, and the tree buffers whose loads are only those
+# pins or other such buffers.
+proc macro_clock_pins {pin_names} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $pin_names {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc macro_only_buffers {pins} {
+  set only {}
+  set frontier {}
+  foreach iterm $pins {
+    set driver [buffer_driver $iterm]
+    if {$driver ne "" && $driver ni $frontier} {
+      lappend frontier $driver
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      set pure 1
+      foreach load [buffer_loads $inst] {
+        if {$load ni $pins && [$load getInst] ni $only} {
+          set pure 0
+        }
+      }
+      if {$pure && $inst ni $only} {
+        lappend only $inst
+        set driver [buffer_driver [$inst findITerm A]]
+        if {$driver ne ""} {
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $only
+}
+
+# Remove a buffer, its loads taking its input net.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [buffer_loads $inst]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc buffer_depth {inst} {
+  set depth 0
+  while {[set inst [buffer_driver [$inst findITerm A]]] ne ""} {
+    incr depth
+  }
+  return $depth
+}
+
+proc drives_any {inst pins} {
+  foreach load [buffer_loads $inst] {
+    if {$load in $pins} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Bypass macro-only buffers, nearest the root first, until every macro clock pin
+# arrives at least offset ahead of the mean flop clock pin at the slow corner.
+# The buffers that drive the pins themselves stay.
+proc advance_macro_clocks {pin_names offset} {
+  estimate_parasitics -placement
+  set flops {}
+  foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+    lappend flops [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set target [expr {$mean - $offset}]
+
+  set pins [macro_clock_pins $pin_names]
+  set removed 0
+  while 1 {
+    set late {}
+    foreach iterm $pins {
+      if {[clock_pin_latency $iterm] > $target} {
+        lappend late $iterm
+      }
+    }
+    set candidate ""
+    foreach inst [macro_only_buffers $late] {
+      if {[drives_any $inst $pins]} {
+        continue
+      }
+      if {$candidate eq "" || [buffer_depth $inst] < [buffer_depth $candidate]} {
+        set candidate $inst
+      }
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    bypass_buffer $candidate
+    incr removed
+    estimate_parasitics -placement
+  }
+
+  set latencies [lmap iterm $pins {clock_pin_latency $iterm}]
+  utl::info FLW 930 [format "Removed %d macro clock buffers. Macro clock pins at %.0f to %.0f ps, flops' mean %.0f ps" \
+    $removed [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $mean]
+}

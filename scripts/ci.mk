@@ -1,0 +1,34 @@
+CI_CORES ?= 8
+CI_ONLY ?= lock,design,bench,mutants
+CI_LEVELS := page_channel combiner stripe_recovery
+CI_REPORTS := build/signoff
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+
+ci: ci-function ci-flow ci-early ci-checks
+
+# FUNCTION AT EVERY LEVEL
+ci-function:
+	for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_ONLY) -j $(CI_CORES) --out $(CI_REPORTS)/ci-$$level || exit 1; \
+	done
+
+# MAIN PARTITION THROUGH PLACEMENT
+ci-flow:
+	$(MAKE) page_channel-place NUM_CORES=$(CI_CORES)
+
+# CONSTRAINTS AND TAPS OF EVERY LEVEL
+# The page channel is judged as placed, the others on their synthesized netlists.
+ci-early: ci-flow
+	$(MAKE) combiner-synth NUM_CORES=$(CI_CORES)
+	$(MAKE) stripe_recovery-synth-early NUM_CORES=$(CI_CORES)
+	signoff run signoff/page_channel.toml --early build/page_channel/results/asap7/page_channel/base/3_place.odb --out $(CI_REPORTS)/ci-early-page_channel
+	signoff run signoff/combiner.toml --early build/combiner/results/asap7/combiner/base/1_2_yosys.v --out $(CI_REPORTS)/ci-early-combiner
+	signoff run signoff/stripe_recovery.toml --early $(STRIPE_RECOVERY_EARLY_NETLIST) --out $(CI_REPORTS)/ci-early-stripe_recovery
+
+# FLOORPLAN, SCAN AND RESET TARGETS
+ci-checks: ci-flow
+	$(MAKE) check-floorplan-page_channel
+	$(MAKE) check-slvt-page_channel
+	$(MAKE) check-reset-x
+	$(MAKE) check-failures
