@@ -70,8 +70,12 @@ if {$mode eq "shift"} {
 
 # DRIVERS AND LOADS
 if {![info exists ::env(HANDOFF_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {west_* east_* ahb_*}]
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode scan_in[*]}]
+  if {$mode eq "shift"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  } else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {west_* east_* ahb_*}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk core_rst_n fabric_rst_n scan_en test_mode scan_in[*]}]
+  }
 }
 set_load 5 [all_outputs]
 set_max_transition 250 [current_design]

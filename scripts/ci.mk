@@ -32,3 +32,22 @@ ci-checks: ci-flow
 	$(MAKE) check-slvt-page_channel
 	$(MAKE) check-reset-x
 	$(MAKE) check-failures
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, partitions first, then the
+# command and the project's own checks. It takes hours and runs outside CI.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-partitions signoff-top
+
+signoff: signoff-partitions signoff-top checks
+
+signoff-partitions:
+	$(MAKE) partitions views
+	for level in page_channel combiner; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level || exit 1; \
+	done
+
+signoff-top: signoff-partitions
+	$(MAKE) stripe_recovery-gds
+	signoff run signoff/stripe_recovery.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/stripe_recovery

@@ -31,7 +31,14 @@ place_pins_in_span [concat [bus_bit intrinsic_valid 2] [bus_bit intrinsic_valid 
 place_pins_in_span [bus_bits west_valid] M4 west 1.0 [expr {$height - 1.0}]
 
 # EAST EDGE: CLOCK, JOB, CONFIGURATION, STATUS AND TEST
-place_pins_in_span [remaining_ports {clk reset_in job_start job_stop east_ready}] M4 east 1.0 [expr {$height - 1.0}]
+# The sensor and its keep-out abut this edge at the die center, which the top
+# puts at mid-height of the combiner, so the pins leave a band of 36 um there.
+set east_ports [remaining_ports {clk reset_in job_start job_stop east_ready}]
+set half [expr {[llength $east_ports] / 2}]
+set band_south [expr {$height / 2.0 - 18.0}]
+set band_north [expr {$height / 2.0 + 18.0}]
+place_pins_in_span [lrange $east_ports 0 [expr {$half - 1}]] M4 east 1.0 $band_south
+place_pins_in_span [lrange $east_ports $half end] M4 east $band_north [expr {$height - 1.0}]
 
 if {[llength [unplaced_ports]]} {
   utl::error FLW 940 "Ports left unplaced: [unplaced_ports]"

@@ -42,6 +42,22 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_VIEWS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
+# EARLY SYNTHESIS
+# With TOP_EARLY = 1 the top is synthesized before any partition has views, as
+# in CI. The partitions are then black boxes with their RTL's ports, and only
+# the netlist is written. The whole RTL is read, because slang resolves every
+# module below a black box too. The sensor keeps its committed Liberty view,
+# through which slang also takes the standard cells in the RTL as black boxes.
+ifeq ($(TOP_EARLY),1)
+export VERILOG_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json, os; \
+  print(" ".join(os.path.join("$(PROJECT_ROOT)", f) for f in json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))') \
+  $(PROJECT_ROOT)/models/fakeregfile_128x64.sv $(PROJECT_ROOT)/models/fakeram_256x64.sv
+export SYNTH_BLACKBOXES = page_channel combiner thermal_droop_sensor
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/early_blackboxes.tcl
+export ADDITIONAL_LEFS = $(SENSOR_VIEWS).lef
+export ADDITIONAL_LIBS = $(SENSOR_VIEWS)_ss.lib
+endif
+
 # FLOORPLAN
 # floorplan.tcl sizes the die from the partitions' abstracts and initializes
 # it again, so this first outline only satisfies the flow's floorplan step.
@@ -60,6 +76,14 @@ export POST_PDN_TCL = $(TOP_FLOW)/vdda.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+
+# CLOCK TREE
+# Port budgets count from the tree, so the SDC is read again once it is built
+# and the timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -14,13 +14,47 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/config.mk \
 	PROJECT_ROOT=$(STRIPE_RECOVERY_ROOT) \
 	PARTITION_BUILD=$(PARTITION_BUILD) \
-	WORK_HOME=$(TOP_WORK) \
+	WORK_HOME=$(or $(2),$(TOP_WORK)) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(1)
 
-TOP_ABSTRACTS = $(foreach p,page_channel combiner,\
-	$(foreach view,.lef _slow.lib _fast.lib,$(PARTITION_BUILD)/$(p)/results/asap7/$(p)/base/$(p)$(view)))
+# PARTITION VIEWS
+# The top reads each partition as an abstract and one timing model a corner,
+# written from the partition's routed database one corner a session. VIEW_SOURCE
+# names another database of one partition, such as its 4_cts.odb while it is
+# still being routed.
+TOP_PARTITIONS = page_channel combiner
+partition_base = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base
+partition_views = $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(call partition_base,$(1))/$(1)$(view))
+partition_source = $(or $(VIEW_SOURCE),$(call partition_base,$(1))/6_final.odb)
+
+partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(STRIPE_RECOVERY_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(PARTITION_BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES) \
+	$(2)
+
+write_partition_views = $(foreach corner,slow typical fast,$(call partition_orfs,$(1),run \
+	RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/partition_views.tcl \
+	RUN_LOG_NAME_STEM=top_views_$(corner) CORNERS=$(corner) \
+	VIEW_SOURCE=$(call partition_source,$(1))) &&) true
+
+define partition_view_rules
+.PHONY: $(1)-top-views
+$(1)-top-views:
+	$$(call write_partition_views,$(1))
+
+$(call partition_views,$(1)) &: $(call partition_source,$(1))
+	$$(call write_partition_views,$(1))
+endef
+
+$(foreach p,$(TOP_PARTITIONS),$(eval $(call partition_view_rules,$(p))))
+
+.PHONY: partition-top-views
+partition-top-views: $(addsuffix -top-views,$(TOP_PARTITIONS))
+
+TOP_ABSTRACTS = $(foreach p,$(TOP_PARTITIONS),$(call partition_views,$(p)))
 
 .PHONY: stripe_recovery-synth stripe_recovery-floorplan stripe_recovery-place \
 	stripe_recovery-cts stripe_recovery-grt stripe_recovery-route stripe_recovery-gds \
@@ -57,3 +91,14 @@ stripe_recovery-orfs-%:
 
 stripe_recovery-clean:
 	rm -rf $(TOP_WORK)
+
+# EARLY NETLIST
+# CI has no partition views, so it synthesizes the top with the partitions and
+# the sensor as black boxes and runs signoff --early on that netlist.
+EARLY_WORK ?= $(TOP_WORK)/early
+STRIPE_RECOVERY_EARLY_NETLIST = $(EARLY_WORK)/results/asap7/stripe_recovery/base/1_2_yosys.v
+export STRIPE_RECOVERY_EARLY_NETLIST
+
+.PHONY: stripe_recovery-synth-early
+stripe_recovery-synth-early:
+	$(call top_orfs,$(STRIPE_RECOVERY_EARLY_NETLIST) TOP_EARLY=1,$(EARLY_WORK))

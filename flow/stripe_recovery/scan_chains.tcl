@@ -15,11 +15,27 @@ proc port_behind {net} {
   return ""
 }
 
+# The RTL ties scan_out low, so buffer_ports left those ports without a buffer.
+# Each gets one here, because sign-off wants a buffer at every port that switches.
 proc connect_scan_out {index net} {
   set block [ord::get_db_block]
-  set sink [port_driver_sink [$block findBTerm "scan_out\[$index\]"]]
-  set old_net [$sink getNet]
-  $sink disconnect
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set sink [port_driver_sink $port]
+  if {$sink eq $port} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+    lassign [bterm_center $port] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set old_net [$port getNet]
+    $port disconnect
+    set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+    $port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set sink [$buffer findITerm A]
+  } else {
+    set old_net [$sink getNet]
+    $sink disconnect
+  }
   $sink connect $net
   remove_dead_tie $old_net
 }

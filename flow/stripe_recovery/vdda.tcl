@@ -56,8 +56,10 @@ utl::info FLW 979 [format "VDDA route: M9 strap %.1f um, M8 bar %.1f um, %d V8 a
   $upper_cuts $lower_cuts]
 
 # BUMP SOURCES
-# Each bump feeds its rail at the middle of every M9 strap of that rail under
-# its pad. The points are written for the sign-off configuration's power sources.
+# A pad feeds every M9 strap of its rail that it covers, along the whole of
+# its 16 um. Each strap under a pad gets a source point every 2 um over that
+# length, which the sign-off configuration takes as the power sources.
+set source_step 2.0
 set sources {}
 foreach bump $bumps {
   lassign $bump site array_net net x y
@@ -71,7 +73,12 @@ foreach bump $bumps {
       if {abs($middle - $x) > $pad / 2 || [dbu $y] < [$box yMin] || [dbu $y] > [$box yMax]} {
         continue
       }
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle $y]
+      set half_width [expr {[um [$box getDX]] / 2}]
+      set low [expr {max($y - $pad / 2, [um [$box yMin]]) + $half_width}]
+      set high [expr {min($y + $pad / 2, [um [$box yMax]]) - $half_width}]
+      for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $source_step}]} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle $point]
+      }
       incr found
     }
   }
