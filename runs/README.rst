@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run that reached a stage worth recording is listed here, newest last.
+Slack is at the slow corner (SS) in ``func`` unless stated, hold at the fast corner (FF).
+Runs marked *sign-off* are whole ``signoff`` runs on the routed database; the others are the flow's own reports.
+Records of the runs that decided something are in the numbered files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - ``page_channel``
+     - placement
+     - -308.7
+     - -41,615
+     -
+     -
+     -
+     - 52.7% of 9,665 um2
+     - 01
+   * - C1
+     - ``combiner``
+     - placement
+     - -103.3
+     - -9,199
+     -
+     -
+     -
+     - 46.0% of 11,135 um2
+     - 01
+   * - P2
+     - ``page_channel``
+     - clock tree
+     - +1.5
+     - 0
+     - +9.8
+     -
+     -
+     -
+     - 01
+   * - C2
+     - ``combiner``
+     - clock tree
+     - +0.3
+     - 0
+     - +9.8
+     -
+     -
+     -
+     - 01
+   * - P3
+     - ``page_channel``
+     - global route (failed)
+     -
+     -
+     -
+     - 3,304
+     -
+     - density 0.60
+     - 02
+   * - C3
+     - ``combiner``
+     - GDS, *sign-off*
+     - +13.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 52.4% of 10,695 um2, 36,302 cells
+     - 04
+   * - T1
+     - ``stripe_recovery``
+     - placement on interim views
+     - -155 to -269
+     -
+     -
+     -
+     -
+     - die 233.8 x 304.0 um
+     - 03
+   * - P4
+     - ``page_channel``
+     - GDS
+     - -12.2
+     - -16.0
+     -
+     - 0
+     - 0
+     - 56% after tree and repair
+     - 02
