@@ -34,12 +34,12 @@ The engine is built in two levels.
    * - ``combiner``
      - hardened partition
      - ``u_combiner``
-     - 19,000
+     - 36,000 (19,000 before the first placement)
      - 1 x ``fakeram_256x64`` (1RW, 256 x 64)
    * - ``stripe_recovery``
      - top
      -
-     - 12,000 of its own
+     - 5,000 of its own (12,000 before the first placement)
      - none
 
 The top also holds the thermal and droop sensor, a black box named ``thermal_droop_sensor`` (instance ``u_sensor``).
@@ -50,6 +50,7 @@ The combiner contains the min-sum core (64 position slices), the correction stor
 
 The top contains the AHB-Lite register block (fabric clock domain), the stripe sequencer, the sensor readout with the divide-by-16 sensor clock, the core reset synchronizer and its pipelined distribution, and the clock-domain crossings between the register block and the core.
 
+The planned sizes of the combiner and the top were corrected from their first placements, and the engine then comes to about 121,000 placed cells.
 The egress depth ``EGRESS_DEPTH`` (skid entries of a page channel) is the sizing parameter.
 It is planned at 6 and may lie between 4 and 7.
 It is set in the package ``sre_pkg``, so that every copy of the stream controller uses the same value and no instance overrides a parameter.

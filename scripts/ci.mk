@@ -1,5 +1,5 @@
 CI_CORES ?= 8
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_LEVELS := page_channel combiner stripe_recovery
 CI_REPORTS := build/signoff
 
