@@ -50,7 +50,7 @@ The combiner contains the min-sum core (64 position slices), the correction stor
 
 The top contains the AHB-Lite register block (fabric clock domain), the stripe sequencer, the sensor readout with the divide-by-16 sensor clock, the core reset synchronizer and its pipelined distribution, and the clock-domain crossings between the register block and the core.
 
-The planned sizes of the combiner and the top were corrected from their first placements, and the engine then comes to about 121,000 placed cells.
+The planned sizes of the combiner and the top were corrected from their first placements, and the engine then comes to about 125,000 placed cells.
 The egress depth ``EGRESS_DEPTH`` (skid entries of a page channel) is the sizing parameter.
 It is planned at 6 and may lie between 4 and 7.
 It is set in the package ``sre_pkg``, so that every copy of the stream controller uses the same value and no instance overrides a parameter.

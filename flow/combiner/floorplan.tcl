@@ -1,7 +1,8 @@
 source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 
-# SCAN FLOPS
+# SCAN FLOPS AND CLOCK GATES
 scan_replace scan_en
+swap_clock_gates L
 
 # CORRECTION MACRO
 # Every slice takes one bit of the correction word, so the macro stands at the

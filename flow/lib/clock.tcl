@@ -152,3 +152,19 @@ proc advance_macro_clocks {pin_names offset} {
   utl::info FLW 930 [format "Removed %d macro clock buffers. Macro clock pins at %.0f to %.0f ps, flops' mean %.0f ps" \
     $removed [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $mean]
 }
+
+# CLOCK GATE VT
+
+# The RTL instantiates RVT clock gates. Gates of the flops' Vt have about 15 ps
+# less enable setup, which the enables of the egress skid need.
+proc swap_clock_gates {vt} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> cell]} {
+      $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_$vt]
+      incr swapped
+    }
+  }
+  utl::info FLW 932 "Clock gates in $vt: $swapped"
+}

@@ -3,4 +3,4 @@
 # reserve than the layers above.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.1

@@ -1,7 +1,8 @@
 source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 
-# SCAN FLOPS
+# SCAN FLOPS AND CLOCK GATES
 scan_replace scan_en
+swap_clock_gates L
 
 # STORE MACROS
 # Four mirrored pairs stand on the south edge within the combiner's x range,

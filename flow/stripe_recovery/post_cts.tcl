@@ -7,7 +7,8 @@ estimate_parasitics -placement
 
 # PARTITION CLOCK BALANCE
 # A partition's registers are clocked at its clock pin plus the insertion delay
-# that its slow view states. The top's own registers should see the same mean.
+# that its slow view states. They should see the same mean as the top's own
+# core registers, from which the port budgets count.
 proc insertion_delay {master} {
   foreach lib $::env(ADDITIONAL_LIBS) {
     if {[file tail $lib] ne "${master}_slow.lib"} {
@@ -20,31 +21,66 @@ proc insertion_delay {master} {
       return $delay
     }
   }
-  return 0
+  utl::error FLW 994 "No insertion delay for $master in its slow view"
 }
 
-proc clock_balance {} {
+proc top_register_mean {} {
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![string match *SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
-    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc partition_skew {name mean} {
+  set inst [[ord::get_db_block] findInst $name]
+  set pin [get_property [get_pins $name/clk] arrival_max_rise]
+  return [expr {$pin + [insertion_delay [[$inst getMaster] getName]] - $mean}]
+}
+
+proc partition_names {} {
+  set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni {page_channel combiner}} {
-      continue
+    if {[[$inst getMaster] getName] in {page_channel combiner}} {
+      lappend names [$inst getName]
     }
-    set pin [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set inside [expr {$pin + [insertion_delay $master]}]
-    utl::info FLW 995 [format "%s clock pin %.0f ps, its registers %.0f ps, %+.0f ps from the top's registers (%.0f ps)" \
-      [$inst getName] $pin $inside [expr {$inside - $flop_mean}] $flop_mean]
+  }
+  return [lsort $names]
+}
+
+proc report_partition_skews {} {
+  set mean [top_register_mean]
+  foreach name [partition_names] {
+    utl::info FLW 995 [format "%s registers %+.0f ps from the top's core registers (%.0f ps)" \
+      $name [partition_skew $name $mean] $mean]
   }
 }
 
-clock_balance
+# A partition clocked early gets buffers in front of its clock pin, one at a
+# time, until it lies within the tolerance. The tree builder balances against
+# the views' insertion delay only coarsely.
+set skew_tolerance 8.0
+set block [ord::get_db_block]
+foreach name [partition_names] {
+  set iterm [[$block findInst $name] findITerm clk]
+  for {set step 0} {$step < 6} {incr step} {
+    if {[partition_skew $name [top_register_mean]] > -$skew_tolerance} {
+      break
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lassign [[$other getInst] getLocation] x y
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+      -location [list [um $x] [um $y]] \
+      -buffer_name ${name}_clock_delay_$step -net_name ${name}_clock
+    estimate_parasitics -placement
+  }
+}
+report_partition_skews
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
@@ -57,7 +93,7 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-clock_balance
+report_partition_skews
 report_worst_slack -max
 report_tns
 report_worst_slack -min
