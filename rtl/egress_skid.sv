@@ -79,8 +79,17 @@ module egress_skid
   assign head_valid = occupied[0];
 
   // CHECKS
+  // The entries mean nothing before the first reset, so the check waits for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       push_only_when_free: assert (!(push && occupied[EGRESS_DEPTH-1]));
     end
   end

@@ -169,8 +169,17 @@ module extrinsic_store
 
   // CHECKS
   // A beat is written seven beat sets after its read, and its address is read again a round later.
+  // The enables mean nothing before the first reset, so the checks wait for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       read_write_apart: assert (!(read_enable && write_enable && read_beat == write_beat));
       read_only_on_advance: assert (!(read_enable && !advance));
     end

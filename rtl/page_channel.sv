@@ -226,9 +226,18 @@ module page_channel
   assign scan_out = '0;
 
   // CHECKS
-  // Every controller copy counts this skid from the registered east_ready.
+  // Every controller copy counts this skid from the registered east_ready. The
+  // counts mean nothing before the first reset, so the check waits for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!local_reset) begin
+    if (local_reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       skid_count_agrees: assert (skid_occupied == EGRESS_DEPTH'((1 << skid_occupancy[channel]) - 1));
     end
   end
