@@ -99,3 +99,33 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 56% after tree and repair
      - 02
+   * - T2
+     - ``stripe_recovery``
+     - clock tree on interim views
+     - -136
+     - -1,291
+     - +9
+     -
+     -
+     - die 233.8 x 304.0 um
+     - 06
+   * - C4
+     - ``combiner``
+     - GDS, *sign-off*
+     - +5.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 52.5% of 10,695 um2, 36,413 cells
+     - 06
+   * - P5
+     - ``page_channel``
+     - GDS, *sign-off*
+     - -0.3
+     - -0.3
+     - +4.2
+     - 0
+     - 0
+     - 56.2% of 9,779 um2, 20,830 cells
+     - 06
