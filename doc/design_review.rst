@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
 Each finding below was shown with a failing case, and the plan was changed as stated.
 A second set of cases, found by reading the plan and the requirements, was worked through the specification afterwards (S1 to S6).
-The last column names the testbench run (``+test=NAME``) or flow run that covers the finding, and the result of its latest run is kept in the README.
+The last column names the testbench run (``+test=NAME``) or flow run that covers the finding.
+Every testbench run named here passes on the RTL and on the partitions' netlists, and the results of the flow runs are kept in the README.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - moderate
      - Accumulation always read and wrote the correction store, so a second job XORed into the first job's words, and the first job read X.
      - The first pass writes without reading.
-     - ``jobs`` (back-to-back stripes), ``reset_x`` four-state run from power-up
+     - ``jobs`` (back-to-back stripes), and the four-state reset simulation (``make check-reset-x``)
    * - R7
      - serious
      - Registers with a synchronous reset behind a write-enabled clock gate never saw a clock edge in reset, so ``irq`` stayed X.
@@ -79,7 +80,7 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
      - moderate
      - A VDDA bump over the sensor stood too close to the VDD and VSS array.
      - VDDA takes one named array site in place of one VDD or VSS bump, recorded in the bump map.
-     - Static IR drop of the top on that bump map
+     - Static IR drop of the top on that bump map; so far only the flow's own estimate on the top's clock tree database (run T2), since the top has had no sign-off run
    * - R14
      - moderate
      - The page channel's units count to about 7,900 synthesized cells, so the egress depth cannot close a gap to 20,000.
