@@ -108,7 +108,17 @@ Records of the runs that decided something are in the numbered files beside this
      -
      -
      - die 233.8 x 304.0 um
-     - 06
+     - 07
+   * - T4
+     - ``stripe_recovery``
+     - global route (stopped)
+     -
+     -
+     -
+     - not converged
+     -
+     -
+     - 07
    * - C4
      - ``combiner``
      - GDS, *sign-off*
