@@ -41,7 +41,7 @@ The design is **not signed off**. No level has reached SIGNOFF PASS yet.
 
 - `combiner`: 26 of 27 judged checks pass. Clock slew at TT is 63.6 ps on 7 of 4,442 pins, against a limit of 60 (run C4).
 - `page_channel`: 24 pass. Still open are one endpoint 0.3 ps short, port-register skew (72 ps against 45 ps), clock slew on 2 pins, the slew of `west_ready`, the fan-out of 14 leaf buffers and one scan port buffer (run P5).
-- `stripe_recovery`: placed and taken through its clock tree, on views of the partitions written in scratch from their databases. It has not been routed, and it has had no whole sign-off run. The open items are setup on `east_ready` to the far rows (-136 ps), the top's IR drop at the page channel's real power, and the `levels` check, which waits for the partitions to pass.
+- `stripe_recovery`: placed and taken through its clock tree, on views of the partitions written in scratch from their databases. Its global route was stopped after 29 minutes without converging (run T4). It has not been routed, and it has had no whole sign-off run. The open items are setup on `east_ready` to the far rows (-136 ps), the top's IR drop at the page channel's real power, and the `levels` check, which waits for the partitions to pass.
 - Mutants at the top catch 25 of 30 against the 26 needed. The five survivors change nothing at the ports under a legal configuration, and `signoff/pending` gives the reason for each.
 - `EGRESS_DEPTH` stays at 6. The page channel routes at 20,830 cells. Four skid entries would come nearer to 20,000 (about 20,100), but that change needs both partitions rebuilt.
 
