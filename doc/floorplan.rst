@@ -3,7 +3,7 @@ Top floorplan
 
 The top, ``stripe_recovery``, is a stack of five rows of hardened partitions with the thermal and droop sensor and the top's own logic in the middle row.
 ``flow/stripe_recovery/floorplan.tcl`` derives every size below from the partitions' abstracts and the sensor's LEF at each run, so the figures here follow the outlines that the partition flows give today: the page channel 225.720 x 45.900 um and the combiner 116.640 x 95.580 um.
-They are taken from a placement on abstracts written from the partitions' placed databases, and will move when the partitions' areas change at RTL freeze.
+They are taken from views written from the partitions' latest databases, and will move if the partitions' areas change.
 
 Die and core
 ------------
@@ -119,14 +119,27 @@ Its y is the die center's, rounded to the row.
      - 120.672, 142.880 to 142.672, 160.880 um
 
 The keep-out is a hard placement blockage with M1 to M6 obstructions over it, and the sensor's instance halo cuts the rows there at the tap cell step.
-It abuts the combiner's east edge, so the combiner must leave that band of its east edge free of pins, 35.3 to 53.5 um above its south edge today.
+It abuts the combiner's east edge, so the combiner's pins leave a 36 um band at mid-height of that edge free, which holds the keep-out's 35.3 to 53.5 um above the combiner's south edge.
 The script stops with an error when a partition pin lies under the keep-out.
 
 Pins
 ----
 
-Each link port sits on the M4 track nearest to the page channel pin that it feeds, on the west or east edge beside that page channel's row.
+Each data port of a link sits on the M4 track nearest to the page channel pin that it feeds, on the west or east edge beside that page channel's row, and so do ``west_ready`` and ``east_valid`` of the link.
+Every partition takes all four ``west_valid`` and all four ``east_ready`` bits, so these eight ports sit at the middle of their edge, within 2 um of the die center's height.
+The farthest partition pin is then about 105 um away, where ports beside the outer rows would be 250 um from the opposite row.
 The south edge carries the rest on M5: scan and test pins in the west half, ``core_rst_n`` and ``core_clk`` at the middle, and the register port with ``fabric_clk``, ``fabric_rst_n`` and ``irq`` in the east half.
+
+Clock tree
+----------
+
+The tree builder counts each partition's insertion delay from its timing view (307 ps in the page channel and 293 ps in the combiner at the slow corner), so the top's own core registers are clocked at about 600 ps.
+It balances the partitions against them only to within 30 to 50 ps, so ``post_cts.tcl`` adjusts the tree before timing repair:
+
+* When the partitions' registers are late on average, buffers go in at the root of the top's own register tree.
+* A partition whose registers are still early by more than 8 ps gets a BUFx12f at its clock pin, one at a time.
+
+After the clock tree stage, the partitions' registers lie within -10 and +17 ps of the mean of the top's core registers.
 
 Power grid
 ----------
@@ -150,19 +163,25 @@ Power grid
      - 0.288
      - 4.32
      - top rows, cut at the partitions
-   * - M7
+   * - M7, top grid
      - 0.544
      - 10.8, VSS 5.4 from VDD
-     - partitions' M6 supply pins, M6 below
+     - M6 in the top's rows, channels
+   * - M7, over each partition
+     - 0.544
+     - 2.7, VDD and VSS in pairs 0.072 apart
+     - partitions' M6 supply pins
    * - M8
-     - 1.6
-     - 5.4
+     - 2.0
+     - 6.0
      - mesh
    * - M9
-     - 1.6
-     - 5.4
+     - 2.0
+     - 6.0
      - mesh, bump sources
 
+M8 and M9 take the widest straps that the deck allows, 2 um at 1 um spacing.
+Over each partition one M7 pair straddles the partition's center line, because the drop analysis draws a partition's whole current there, from every M6 pin (see Static drop).
 V6 arrays have a cut pitch of 0.078 um and V8 arrays 0.114 um, because pdngen's defaults break the deck's cut spacing there.
 M7 is blocked over the sensor while the grid is built, so no strap crosses its pins.
 Its ground joins the M8 straps that cross its VSS pin.
@@ -171,14 +190,16 @@ Bumps
 -----
 
 ``flow/stripe_recovery/bumps.csv`` gives each site from the die center.
-Each rail has a 50 um square array, and the VSS array is shifted by 25 um in x and y against the VDD array, so rows of alternate rails lie 25 um apart from -125 to +125 um.
-The 24 VDD sites lie on rows A, C, E, G, I and K at x of -87.5, -37.5, 12.5 and 62.5 um, and the 20 VSS sites on rows B, D, F, H and J at x of -62.5, -12.5, 37.5 and 87.5 um.
-Every pad is 16 um wide, and its supply enters at the middle of each M9 strap of its rail under the pad, three straps a pad.
-The flow writes those points to ``bump_sources.toml`` beside its results, for the sign-off configuration.
+Each rail has a 50 um square array, and the VSS array is shifted by 25 um in x and y against the VDD array, so rows of alternate rails lie 25 um apart from -137.5 to +137.5 um.
+The 24 VDD sites lie on rows A, C, E, G, I and K at x of -87.5, -37.5, 12.5 and 62.5 um, and the 24 VSS sites on rows B, D, F, H, J and L at x of -62.5, -12.5, 37.5 and 87.5 um.
+Twelve rows give each rail one outer row, so every page channel has a bump row of each rail within about 10 um of its own row.
+Every pad is 20 um wide.
+Its supply enters every M9 strap of its rail that it covers along the whole pad, which the flow models as a point every 2 um on each such strap.
+The flow writes those points to ``bump_sources.toml`` beside its results, and the sign-off configuration holds a copy as its power sources.
 
-VDDA takes site F3, which the array gives to VSS, so VSS keeps 19 bumps.
-F3 lies 22.71 um from the sensor's center and is the nearest of all 44 sites, which ``pdn.tcl`` checks at every run.
-A 2 um M9 strap runs 18 um from the pad to the sensor's height and a 2 um M8 bar runs 19 um from there to the sensor's VDDA pin, joined by 289 V8 cuts and 150 V7 cuts.
+VDDA takes site G3, which the array gives to VDD, so VDD keeps 23 bumps.
+G3 lies 12.84 um from the sensor's center and is the nearest of all 48 sites, which ``pdn.tcl`` checks at every run.
+A 2 um M9 strap runs 24.6 um from the pad to the sensor's height and a 2 um M8 bar runs 10 um from there to the sensor's VDDA pin, joined by 289 V8 cuts and 150 V7 cuts.
 The VDD and VSS mesh keeps 1 um clear of both.
 
 Static drop
@@ -202,26 +223,45 @@ The specification's 2% of each rail is shared out, since a partition's drop adds
      - 1.5% (10.5 mV)
      - 1.5%
 
-We estimated the top's drop with OpenROAD's solver on the placed database, the bump points as sources and the sheet resistances that sign-off uses, for 33 mW a page channel, 20 mW for the combiner, 3 mW of top cells and the sensor's 0.42 mW.
-These are assumed powers on abstracts, so the figures are estimates.
+The sign-off analysis feeds each rail at the bump sources and loads every instance with its power from the workload, a partition with the power of its own sign-off run.
+It draws a partition's whole current at the partition's center line, through the nodes that this line makes on each of the partition's M6 supply pins.
+The top's drop is then set by the grid right around that line: the V6 arrays on the 0.288 um M6 pins next to it, the M7 straps above them and the M8 straps that carry the current sideways to the bumps' M9 straps.
+The center pairs, the 2.7 um M7 pitch over the partitions and the outer bump rows address exactly these.
+
+We estimated the drop with OpenROAD's solver on a placed database, with the bump points as sources, the sheet and via resistances that sign-off uses, 19.7 mW for the combiner (its sign-off run), 3 mW of top cells and the sensor's 0.42 mW.
+The page channel has no sign-off run yet, so its power is a parameter.
+These rest on views and assumed powers, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid
+   * - Grid and bumps
+     - Page channel
      - VDD
      - VSS
      - VDDA
-   * - M7 at 10.8 um (as built)
-     - 2.53%
-     - 4.88%
-     - 0.25%
-   * - M7 at 2.7 um
-     - 2.50%
-     - 2.43%
-     - 0.25%
+   * - 44 sites, 16 um pads, M7 at 10.8 um only
+     - 25 mW
+     - 1.52%
+     - 3.40%
+     - 0.30%
+   * - as built
+     - 25 mW
+     - 1.13%
+     - 0.86%
+     - 0.54%
+   * - as built
+     - 29 mW
+     - 1.31%
+     - 1.00%
+     - 0.54%
+   * - as built
+     - 65 mW
+     - 2.94%
+     - 2.24%
+     - 0.54%
 
-VDDA is well inside its share.
-On VDD and VSS the mesh itself drops little (0.2% on average), and the worst nodes are the single points at which the solver draws each partition's whole current, on the M6 supply pin nearest the partition's center.
-The drop there is set by the 0.288 um M6 pin and the few V6 arrays next to that point, so a denser M7 grid barely lowers it.
-Both rails miss the 1.5% share in this estimate, so the partitions' supply pins are open until their own powers are known.
+The grid meets 1.5% on both rails up to about 33 mW a page channel.
+A page channel draws about 29 mW when each of its eight register files is taken at the specification's 1.6 mW.
+Their Liberty, however, gives 1.345 pJ on each of the two clock pins for every edge, and both clocks run ungated, so a workload power from it would be near 65 mW, and the top's drop then misses its share by about 1.4 points.
+Denser M7 over the partitions (1.35 um) reached 2.60% and 2.11% at 65 mW, at the cost of most M7 tracks that the buses of page channels 0 and 3 need over rows 2 and 4.

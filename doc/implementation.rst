@@ -105,7 +105,7 @@ The eight store macros stand on the south core edge within the combiner's x rang
 Bank 0 is mirrored (MY) and bank 1 is not, so the pin edges of a pair face each other across an 8.42 um channel.
 The channel is kept at half density during global placement, so that the buffers of the macro pins and any hold repair find room there later.
 The 10 um strip west of the first pair takes the APP link's port buffers and landing registers.
-The landing registers are held in it by a placement region, since placed along the row their gated clock reached some of them 75 ps after the mean register.
+The landing registers are moved back into it after global placement, since placed along the row their gated clock reached some of them 75 ps after the mean register.
 Rows stop 1 um short of each macro, and pairs stand back to back 1 um apart.
 
 Combiner

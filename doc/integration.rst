@@ -40,6 +40,10 @@ Views
 The built views lie in ``build/stripe_recovery/results/asap7/stripe_recovery/base/``.
 Each timing model is written in a session with only its corner loaded, from the committed constraints without the ports' driving cells, so that no arc carries the driver's delay.
 
+The top itself reads each partition as an abstract and three timing models, which ``make page_channel-top-views`` and ``make combiner-top-views`` write the same way from the partition's routed database into its own result folder (``page_channel.lef``, ``page_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``, and likewise for the combiner).
+``VIEW_SOURCE`` names another database of one partition and ``PARTITION_BUILD`` another folder, for views of a partition that is still being routed.
+``make stripe_recovery-synth-early`` synthesizes the top with the partitions and the sensor as black boxes from their RTL, for the early constraint check in CI, and writes the netlist named by ``STRIPE_RECOVERY_EARLY_NETLIST``.
+
 Ports
 -----
 
@@ -50,14 +54,22 @@ Ports
      - Side and layer
      - Clock
      - Input, output delay
-   * - ``west_data``, ``west_valid``, ``west_ready``
+   * - ``west_data``, ``west_ready``
      - west, M4, each link beside its page channel
      - ``core_clk``
      - 365 ps, 455 ps
-   * - ``east_data``, ``east_valid``, ``east_ready``
+   * - ``west_valid``
+     - west, M4, middle of the edge
+     - ``core_clk``
+     - 365 ps
+   * - ``east_data``, ``east_valid``
      - east, M4, each link beside its page channel
      - ``core_clk``
-     - 365 ps, 455 ps
+     - 455 ps
+   * - ``east_ready``
+     - east, M4, middle of the edge
+     - ``core_clk``
+     - 365 ps
    * - ``ahb_*``, ``irq``
      - south, M5, east half
      - ``fabric_clk``
@@ -125,8 +137,8 @@ In functional mode ``scan_en`` and ``test_mode`` must be held low, and ``scan_ou
 Supplies and bumps
 ------------------
 
-VDD and VSS (0.7 V) enter from a staggered array of 16 um pads, 50 um apart on each rail, whose sites ``bumps.csv`` gives from the block's center.
-The sensor's supply VDDA (0.7 V, 0.6 mA) has its own bump at site F3, 37.5 um east of the block's center at its height, in place of a VSS bump of the array.
+VDD and VSS (0.7 V) enter from a staggered array of 20 um pads, 50 um apart on each rail, whose 48 sites ``bumps.csv`` gives from the block's center.
+The sensor's supply VDDA (0.7 V, 0.6 mA) has its own bump at site G3, 12.5 um east and 12.5 um north of the block's center, in place of a VDD bump of the array.
 VDDA must connect to that bump alone and never to VDD.
 The sensor shares VSS.
 

@@ -88,3 +88,9 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# FastRoute keeps the buses of page channels 0 and 3 on M5 over rows 2 and 4,
+# where only M7 is free, and does not converge. CUGR takes them to M7 and
+# leaves a few tens of overflowing edges in the channels for the detailed
+# router.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose

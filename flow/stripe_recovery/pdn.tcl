@@ -21,9 +21,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP MAP
-# Sites are given from the die center. Each bump is a 16 um pad whose supply
+# Sites are given from the die center. Each bump is a 20 um pad whose supply
 # enters the M9 straps under it.
-set pad 16.0
+set pad 20.0
 set die [$block getDieArea]
 set die_center_x [expr {[um [$die xMax]] / 2}]
 set die_center_y [expr {[um [$die yMax]] / 2}]
@@ -100,15 +100,16 @@ lappend pdn_blockages [odb::dbObstruction_create $block [$tech findLayer M7] {*}
 # TOP GRID
 # M1 and M2 rails with M5 and M6 straps feed the top's rows in the channels and
 # the top logic region. M7 straps land on the partitions' M6 supply pins, and
-# the M8 and M9 mesh carries the bumps' current.
+# the M8 and M9 mesh carries the bumps' current. M8 and M9 take the widest
+# straps that the deck allows (2 um, 1 um apart).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -118,8 +119,47 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-define_pdn_grid -macro -cells {page_channel combiner} -name partitions -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Each partition gets VDD and VSS M7 straps in pairs, 0.072 um apart, every
+# 2.7 um, and one pair straddles its center. The drop analysis draws a
+# partition's whole current at its center line, from every M6 pin, so vias of
+# both rails must stand right beside that line.
+set pair_half [expr {0.544 / 2 + 0.072 / 2}]
+set pair_pitch 2.7
+
+# The buses of the outer page channels cross the two page channels next to
+# the combiner on M7, west of their center line. Those two keep the dense pairs
+# east of that line only, and a pair every 10.8 um west of it.
+set combiner_y [lindex [inst_center [$block findInst [lindex [macro_insts combiner] 0]]] 1]
+set by_distance {}
+foreach name [macro_insts page_channel] {
+  set y [lindex [inst_center [$block findInst $name]] 1]
+  lappend by_distance [list [expr {abs($y - $combiner_y)}] $name]
+}
+set crossed [lmap entry [lrange [lsort -real -index 0 $by_distance] 0 1] {lindex $entry 1}]
+set uncrossed [concat [macro_insts combiner] [lmap entry [lrange [lsort -real -index 0 $by_distance] 2 end] {lindex $entry 1}]]
+
+foreach name $uncrossed {
+  set width [um [[[$block findInst $name] getBBox] getDX]]
+  define_pdn_grid -macro -instances $name -name $name -voltage_domains CORE
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.072 -pitch $pair_pitch \
+    -offset [expr {fmod($width / 2 - $pair_half, $pair_pitch)}]
+}
+
+set sparse_pitch [expr {4 * $pair_pitch}]
+foreach name $crossed {
+  set width [um [[[$block findInst $name] getBBox] getDX]]
+  set center_pair [expr {$width / 2 - $pair_half}]
+  define_pdn_grid -macro -instances $name -name $name -voltage_domains CORE
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.072 -pitch $pair_pitch \
+    -offset $center_pair -number_of_straps [expr {int(($width - $center_pair) / $pair_pitch)}]
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.072 -pitch $sparse_pitch \
+    -offset [expr {fmod($center_pair, $sparse_pitch)}] -number_of_straps [expr {int($center_pair / $sparse_pitch)}]
+}
+
+foreach name [concat $uncrossed $crossed] {
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $name -layers {M7 M8}
+}
 
 # SENSOR
 # Only its ground joins the mesh here, from the M8 straps that cross its pin.

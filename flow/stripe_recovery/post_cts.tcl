@@ -50,6 +50,12 @@ proc partition_names {} {
   return [lsort $names]
 }
 
+proc mean_partition_skew {} {
+  set mean [top_register_mean]
+  set skews [lmap name [partition_names] {partition_skew $name $mean}]
+  return [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
+}
+
 proc report_partition_skews {} {
   set mean [top_register_mean]
   foreach name [partition_names] {
@@ -58,23 +64,36 @@ proc report_partition_skews {} {
   }
 }
 
-# A partition clocked early gets buffers in front of its clock pin, one at a
-# time, until it lies within the tolerance. The tree builder balances against
-# the views' insertion delay only coarsely.
+# The tree builder balances against the views' insertion delay only coarsely.
+# When the partitions are late on average, the top's core registers get
+# buffers at the root of their own tree. A partition that is still early then
+# gets buffers at its clock pin, one at a time. Each sits at the pin, which
+# the legalizer moves just outside the partition, because a buffer at the
+# driver's end of the long branch would add several times its own delay.
 set skew_tolerance 8.0
 set block [ord::get_db_block]
+report_partition_skews
+
+set register_root [$block findNet core_clk_regs]
+for {set step 0} {$step < 6 && $register_root ne "NULL"} {incr step} {
+  set skew [mean_partition_skew]
+  utl::info FLW 996 [format "Partitions %+.0f ps from the top's core registers on average" $skew]
+  if {$skew < $skew_tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net core_clk_regs \
+    -buffer_name register_clock_delay_$step -net_name register_clock
+  estimate_parasitics -placement
+}
+
 foreach name [partition_names] {
   set iterm [[$block findInst $name] findITerm clk]
   for {set step 0} {$step < 6} {incr step} {
     if {[partition_skew $name [top_register_mean]] > -$skew_tolerance} {
       break
     }
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        lassign [[$other getInst] getLocation] x y
-      }
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+    lassign [inst_center $iterm] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name/clk] \
       -location [list [um $x] [um $y]] \
       -buffer_name ${name}_clock_delay_$step -net_name ${name}_clock
     estimate_parasitics -placement
