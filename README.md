@@ -10,7 +10,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 The picture is the top after its clock tree (run T2), drawn by `flow/lib/picture.py` from the database: the four page channels span the die, the combiner stands at the west of the middle row, the sensor with its halo east of it, and the top's own cells around the sensor.
 
-Figures are from the runs named in the last column, listed in `runs/README.rst`, and stand at commit of this README.
+Figures are from the runs named in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 
 | Target | Limit | Measured | Run |
@@ -18,7 +18,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the l
 | Core clock, setup at SS, page channel | 909 ps, slack >= 0 | -0.3 ps (1 of 9,709 endpoints) | P5 sign-off |
 | Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +5.7 ps | C4 sign-off |
 | Hold at FF, page channel / combiner | slack >= 0 | +4.2 ps / +3.9 ps | P5, C4 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | -136 ps, interim views, after clock tree | T2 |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | -114 ps, interim views, after clock tree | T3 |
 | Shift mode at 100 MHz | slack >= 0 | met at both partitions | P5, C4 sign-off |
 | West beat to its extrinsic | at most 14 cycles | 11 (13 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 267 | bench `workload` |
@@ -29,7 +29,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the l
 | Top channels | at most 12 um | 4.5 um widest | `check-floorplan` on T2 |
 | Sensor center from die center | at most 30 um | 14.8 um | `check-floorplan` on T2 |
 | Static IR drop in a partition | 0.5% per rail | 0.36% page channel, 0.32% combiner | P5, C4 sign-off |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.13% VDD, 0.86% VSS at 25 mW a page channel; 2.9% / 2.2% at the 72 mW that the page channel's own run gives (own estimate, not sign-off) | T2 probe |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.13% VDD, 0.86% VSS at 25 mW a page channel, 2.9% / 2.2% at 65 mW, near the 72 mW that the page channel's sign-off run measures (the flow's own estimate, not sign-off) | T3 |
 | Coverage | 90% of lines and branches | 99.3% / 98.9% page channel, 99.2% / 99.0% combiner | P5, C4 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 97% / 90% page channel, 97% / 85% combiner, 83% / 95% top | sign-off, CI |
 | DRC, LVS | no marker | clean at both partitions | P5, C4 sign-off |
@@ -41,7 +41,7 @@ The design is **not signed off**. No level has reached SIGNOFF PASS yet.
 
 - `combiner`: 26 of 27 judged checks pass. Clock slew at TT is 63.6 ps on 7 of 4,442 pins, against a limit of 60 (run C4).
 - `page_channel`: 24 pass. Still open are one endpoint 0.3 ps short, port-register skew (72 ps against 45 ps), clock slew on 2 pins, the slew of `west_ready`, the fan-out of 14 leaf buffers and one scan port buffer (run P5).
-- `stripe_recovery`: placed and taken through its clock tree, on views of the partitions written in scratch from their databases. Its global route was stopped after 29 minutes without converging (run T4). It has not been routed, and it has had no whole sign-off run. The open items are setup on `east_ready` to the far rows (-136 ps), the top's IR drop at the page channel's real power, and the `levels` check, which waits for the partitions to pass.
+- `stripe_recovery`: placed and taken through its clock tree, on views of the partitions written in scratch from their databases. Its global route was stopped after 29 minutes without converging (run T4). It has not been routed, and it has had no whole sign-off run. The open items are setup on `east_ready` to the far rows (-114 ps, run T3), the top's IR drop at the page channel's real power, and the `levels` check, which waits for the partitions to pass.
 - Mutants at the top catch 25 of 30 against the 26 needed. The five survivors change nothing at the ports under a legal configuration, and `signoff/pending` gives the reason for each.
 - `EGRESS_DEPTH` stays at 6. The page channel routes at 20,830 cells. Four skid entries would come nearer to 20,000 (about 20,100), but that change needs both partitions rebuilt.
 
