@@ -8,7 +8,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ## Targets and results
 
-The picture is the top after its clock tree (run T2), drawn by `flow/lib/picture.py` from the database: the four page channels span the die, the combiner stands at the west of the middle row, the sensor with its halo east of it, and the top's own cells around the sensor.
+The picture is the top after its clock tree (run T4, before its global route), drawn by `flow/lib/picture.py` from the database: the four page channels span the die, the combiner stands at the west of the middle row, the sensor with its halo east of it, and the top's own cells around the sensor.
 
 Figures are from the runs named in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
