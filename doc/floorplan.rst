@@ -122,6 +122,10 @@ The keep-out is a hard placement blockage with M1 to M6 obstructions over it, an
 It abuts the combiner's east edge, so the combiner's pins leave a 36 um band at mid-height of that edge free, which holds the keep-out's 35.3 to 53.5 um above the combiner's south edge.
 The script stops with an error when a partition pin lies under the keep-out.
 
+The sensor's signal pins stand on M7 at its north and south edges, the two rows in the same columns, and its VSS and VDDA pins run across it from south to north.
+M7 is therefore blocked over the sensor between the two pin rows, everywhere but over the supply pins and a 0.08 um gap beside them.
+A net that crossed the sensor on M7 would meet a pin of another net in its column, which the detailed router could not clear.
+
 Pins
 ----
 
@@ -171,6 +175,10 @@ Power grid
      - 0.544
      - 2.7, VDD and VSS in pairs 0.072 apart
      - partitions' M6 supply pins
+   * - M7, rows 2 and 4 west of the center line
+     - 0.544
+     - 10.8, in pairs
+     - partitions' M6 supply pins
    * - M8
      - 2.0
      - 6.0
@@ -182,6 +190,7 @@ Power grid
 
 M8 and M9 take the widest straps that the deck allows, 2 um at 1 um spacing.
 Over each partition one M7 pair straddles the partition's center line, because the drop analysis draws a partition's whole current there, from every M6 pin (see Static drop).
+The buses of page channels 0 and 3 cross rows 2 and 4 on M7 west of that line, about 650 nets each over 110 um, so those two page channels keep the 2.7 um pairs only from the center line eastwards.
 V6 arrays have a cut pitch of 0.078 um and V8 arrays 0.114 um, because pdngen's defaults break the deck's cut spacing there.
 M7 is blocked over the sensor while the grid is built, so no strap crosses its pins.
 Its ground joins the M8 straps that cross its VSS pin.
@@ -248,17 +257,17 @@ These rest on views and assumed powers, so the figures are estimates.
    * - as built
      - 25 mW
      - 1.13%
-     - 0.86%
+     - 0.90%
      - 0.54%
    * - as built
      - 29 mW
      - 1.31%
-     - 1.00%
+     - 1.04%
      - 0.54%
    * - as built
      - 65 mW
-     - 2.94%
-     - 2.24%
+     - 2.95%
+     - 2.33%
      - 0.54%
 
 The grid meets 1.5% on both rails up to about 33 mW a page channel.

@@ -57,7 +57,7 @@ The tree, the hold buffers and the routing repair come later and are not counted
      - 48.7%
 
 Placed cells, taps left out, are 17,649 in a page channel and 33,866 in the combiner.
-The tree and hold repair then add about 1,800 cells to the page channel and 2,300 to the combiner.
+The tree and hold repair then add about 3,300 cells to the page channel and 2,400 to the combiner, most of them delay cells on the boundary inputs, whose minimum input delay is 0.
 The combiner is well over the 19,000 cells of the plan, and its core is sized from what it is.
 
 The widths follow from the die.
@@ -71,6 +71,7 @@ The heights then follow from the core areas, and the die height, 1.3 W, must hol
   1.3 W = 4 Hp + Hc + 22 um
 
 With the core areas above and a core margin of 1.08 um on every side, this gives W = 233.7 um, so the die grows from the plan's 214 by 278 um to about 234 by 304 um, because of the combiner's size.
+The outlines below give 4 x 45.90 + 95.58 + 22 = 301.2 um against 1.3 x 233.72 = 303.8 um, and the top's channels take up the difference.
 
 .. list-table:: Partition outlines
    :header-rows: 1
@@ -104,8 +105,7 @@ Page channel
 The eight store macros stand on the south core edge within the combiner's x range, the two banks of lane l in quarter l of the span from 11.08 to 115.64 um, under the positions that the lane holds.
 Bank 0 is mirrored (MY) and bank 1 is not, so the pin edges of a pair face each other across an 8.42 um channel.
 The channel is kept at half density during global placement, so that the buffers of the macro pins and any hold repair find room there later.
-The 10 um strip west of the first pair takes the APP link's port buffers and landing registers.
-The landing registers are moved back into it after global placement, since placed along the row their gated clock reached some of them 75 ps after the mean register.
+The 10 um strip west of the first pair is left for the APP link's port buffers and landing registers.
 Rows stop 1 um short of each macro, and pairs stand back to back 1 um apart.
 
 Combiner
@@ -215,6 +215,8 @@ We compared pitches on the built clock trees, fed at the M6 pins, at TT with an 
      - 0.34%
      -
 
+On the final layouts, with the same activity and extracted parasitics, the page channel drops 0.45% on VDD and 0.37% on VSS, and the combiner 0.35% and 0.33%.
+
 The worst points were rail ends beside a macro with a large clock buffer on them.
 These are estimates until the sign-off run has the activity of the workload.
 A propagated activity gave XOR trees over 50 transitions a cycle and is not used for this.
@@ -261,6 +263,10 @@ After the tree is built, ``advance_macro_clocks`` takes those buffers out again,
 The early macro clock widens the read path out of the stores, which is the page channel's critical path, and covers the 50 ps hold of the macros' write pins without delay cells.
 Writes lose the same 60 ps, which their short paths can spare.
 The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the built tree, and timing is repaired for setup at the slow corner and hold at both corners with a margin of 10 ps.
+
+The landing registers of a page channel are placed along the row, up to x = 140 um.
+In one run their gated clock reached some of them 76 ps after the mean register, and in the final run every register on a port path lay within 21 ps of it.
+Moving them back to the west strip after global placement left global routing congested over the stores (``GRT-0232``), and a placement region for them stopped the global placer (``GPL-0305``), so their spread is watched rather than held.
 
 Scan
 ----

@@ -52,3 +52,6 @@ What stays open, each with its figure in ``signoff/pending``:
 
 Each of these wants a tree built with a slew, fan-out and port-register skew target, or an ECO on the routed database; neither fitted this pass.
 The top was taken through its clock tree on interim views of these partitions (run T2, -136 ps on ``east_ready`` to the far rows), and its routing and whole sign-off run were not reached in this pass.
+
+Pulling the page channel's landing registers to the west strip after global placement made the next global route fail (GRT-0232), and a placement region for them stopped the placer (GPL-0305), so both were taken out again.
+The flow now also repairs slews to 80% of the limit and holds the tree's clusters to 30 sinks, for the slew and fan-out misses above; no run has used those settings yet.

@@ -54,24 +54,3 @@ proc release_reserved_areas {} {
   }
   utl::info FLW 921 "Released $released reserved areas"
 }
-
-# PLACEMENT GUIDANCE
-
-# Move the instances whose names match a pattern west of x_max, in microns,
-# keeping their rows. Detailed placement then legalizes them.
-proc pull_west {pattern x_max} {
-  set limit [dbu $x_max]
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    if {$x + $width > $limit} {
-      $inst setLocation [expr {$limit - $width}] $y
-      incr moved
-    }
-  }
-  utl::info FLW 922 "Moved $moved instances of $pattern west of $x_max um"
-}

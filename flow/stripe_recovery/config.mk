@@ -94,3 +94,9 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # leaves a few tens of overflowing edges in the channels for the detailed
 # router.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+# The resizer cannot build its trees from some of CUGR's routes (RSZ-0074), so
+# the repair at global route is skipped. Timing is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The detailed router clears what it can within about ten iterations, and at
+# two minutes an iteration the stock 64 would only repeat what is stuck.
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -122,6 +122,40 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keep_out
 }
 
+# SENSOR M7
+# The sensor's signal pins stand on M7 at its north and south edges, in the
+# same columns, and its supply pins run north to south across it. A net that
+# crosses the sensor on M7 would meet another net's pin or a supply pin, so M7
+# is blocked over the sensor between the two pin rows, except over the supply
+# pins and a gap beside them that no wire fits into.
+set signal_bottom [$sensor_box yMin]
+set signal_top [$sensor_box yMax]
+set supply_columns {}
+foreach iterm [$sensor getITerms] {
+  set box [$iterm getBBox]
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    lappend supply_columns [list [$box xMin] [$box xMax]]
+  } elseif {[$box yMax] < ([$sensor_box yMin] + [$sensor_box yMax]) / 2} {
+    set signal_bottom [expr {max($signal_bottom, [$box yMax])}]
+  } else {
+    set signal_top [expr {min($signal_top, [$box yMin])}]
+  }
+}
+set gap [dbu 0.08]
+set left [$sensor_box xMin]
+foreach column [lsort -integer -index 0 $supply_columns] {
+  lassign $column column_left column_right
+  if {$column_left - $gap > $left} {
+    odb::dbObstruction_create $block [$tech findLayer M7] $left [expr {$signal_bottom + $gap}] \
+      [expr {$column_left - $gap}] [expr {$signal_top - $gap}]
+  }
+  set left [expr {$column_right + $gap}]
+}
+if {$left < [$sensor_box xMax]} {
+  odb::dbObstruction_create $block [$tech findLayer M7] $left [expr {$signal_bottom + $gap}] \
+    [$sensor_box xMax] [expr {$signal_top - $gap}]
+}
+
 # A partition pin under the keep-out, or on its edge, could not be reached.
 set reach [dbu 0.1]
 lassign $keep_out keep_x1 keep_y1 keep_x2 keep_y2
