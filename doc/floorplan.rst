@@ -137,13 +137,17 @@ The south edge carries the rest on M5: scan and test pins in the west half, ``co
 Clock tree
 ----------
 
-The tree builder counts each partition's insertion delay from its timing view (307 ps in the page channel and 293 ps in the combiner at the slow corner), so the top's own core registers are clocked at about 600 ps.
+The tree builder counts each partition's insertion delay from its timing view (343 ps in the page channel and 298 ps in the combiner at the slow corner, from their routed databases), so the top's own core registers are clocked at about 635 ps.
 It balances the partitions against them only to within 30 to 50 ps, so ``post_cts.tcl`` adjusts the tree before timing repair:
 
-* When the partitions' registers are late on average, buffers go in at the root of the top's own register tree.
-* A partition whose registers are still early by more than 8 ps gets a BUFx12f at its clock pin, one at a time.
+* When the partitions' registers are later than their target on average, buffers go in at the root of the top's own register tree.
+* A partition whose registers are still early by more than 8 ps against the target gets a BUFx12f at its clock pin, one at a time.
 
-After the clock tree stage, the partitions' registers lie within -10 and +17 ps of the mean of the top's core registers.
+The target is ``PARTITION_CLOCK_LAG``, 45 ps after the top's core registers.
+The link inputs count from the mean register arrival on the late tree, and the partitions capture them on the early tree, 5% faster along about 300 ps of the top's clock path.
+With the partitions balanced to the top's registers, ``east_ready`` to the page channels missed setup by 40 ps after the clock tree (run T5, first pass), while the inputs still had 16 ps of hold slack and the partitions' outputs 113 ps of setup slack.
+With the lag, the partitions sit 36 to 55 ps after the top's registers, and the worst slack after the clock tree is -8 ps.
+The hold repair pays for it with 629 hold buffers, against 61 with balanced clocks (run T4).
 
 Power grid
 ----------

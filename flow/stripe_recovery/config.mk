@@ -82,6 +82,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 # and the timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# The partitions' registers are clocked this many ps after the top's core
+# registers. The east_ready inputs count from the mean register arrival late,
+# while the partitions capture them on the early tree, and they missed setup by
+# 40 ps with balanced clocks. Inputs had 16 ps or more of hold slack and the
+# partitions' outputs 113 ps of setup slack to give.
+export PARTITION_CLOCK_LAG = 45
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

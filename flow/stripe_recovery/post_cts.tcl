@@ -65,12 +65,14 @@ proc report_partition_skews {} {
 }
 
 # The tree builder balances against the views' insertion delay only coarsely.
-# When the partitions are late on average, the top's core registers get
+# The partitions' registers are meant to run PARTITION_CLOCK_LAG behind the
+# top's core registers. When the partitions are later than that on average, the top's core registers get
 # buffers at the root of their own tree. A partition that is still early then
 # gets buffers at its clock pin, one at a time. Each sits at the pin, which
 # the legalizer moves just outside the partition, because a buffer at the
 # driver's end of the long branch would add several times its own delay.
 set skew_tolerance 8.0
+set partition_lag $::env(PARTITION_CLOCK_LAG)
 set block [ord::get_db_block]
 report_partition_skews
 
@@ -78,7 +80,7 @@ set register_root [$block findNet core_clk_regs]
 for {set step 0} {$step < 6 && $register_root ne "NULL"} {incr step} {
   set skew [mean_partition_skew]
   utl::info FLW 996 [format "Partitions %+.0f ps from the top's core registers on average" $skew]
-  if {$skew < $skew_tolerance} {
+  if {$skew - $partition_lag < $skew_tolerance} {
     break
   }
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net core_clk_regs \
@@ -89,7 +91,7 @@ for {set step 0} {$step < 6 && $register_root ne "NULL"} {incr step} {
 foreach name [partition_names] {
   set iterm [[$block findInst $name] findITerm clk]
   for {set step 0} {$step < 6} {incr step} {
-    if {[partition_skew $name [top_register_mean]] > -$skew_tolerance} {
+    if {[partition_skew $name [top_register_mean]] - $partition_lag > -$skew_tolerance} {
       break
     }
     lassign [inst_center $iterm] x y
