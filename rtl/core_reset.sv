@@ -4,7 +4,8 @@ module core_reset (
   input  logic reset_n,
   input  logic test_mode,
   output logic partition_reset,
-  output logic local_reset
+  output logic local_reset,
+  output logic reset_active     // high from the moment reset_n falls
 );
 
   // SYNCHRONIZER
@@ -19,6 +20,7 @@ module core_reset (
 
   // Scan controls the reset straight from the port.
   assign source_reset = test_mode ? !reset_n : synchronized_reset;
+  assign reset_active = source_reset;
 
   // STRETCH
   logic [4:0] stretch_count;    // bit 4 set after 16 cycles out of reset

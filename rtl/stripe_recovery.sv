@@ -44,14 +44,26 @@ module stripe_recovery (
   // CORE RESET
   logic partition_reset;
   logic local_reset;
+  logic reset_active;
 
   core_reset u_core_reset (
     .clk             (core_clk),
     .reset_n         (core_rst_n),
     .test_mode       (test_mode),
     .partition_reset (partition_reset),
-    .local_reset     (local_reset)
+    .local_reset     (local_reset),
+    .reset_active    (reset_active)
   );
+
+  // LINK HANDSHAKE
+  // The partitions see the reset two edges after core_rst_n falls and start
+  // from a random state at power-up, so the top holds their ready and valid
+  // low from the synchronizer's asynchronous clear on.
+  logic [3:0] link_west_ready;
+  logic [3:0] link_east_valid;
+
+  assign west_ready = link_west_ready & {4{!reset_active}};
+  assign east_valid = link_east_valid & {4{!reset_active}};
 
   // REGISTER BLOCK
   logic        start_request;
@@ -202,11 +214,11 @@ module stripe_recovery (
     .scan_out        (),
     .channel_index   (2'd0),
     .west_data       (west_data[319:0]),
-    .west_ready      (west_ready[0]),
+    .west_ready      (link_west_ready[0]),
     .west_valid      (west_valid),
     .east_ready      (east_ready),
     .east_data       (east_data[255:0]),
-    .east_valid      (east_valid[0]),
+    .east_valid      (link_east_valid[0]),
     .job_start       (job_start),
     .job_stop        (job_stop),
     .member_count    (member_count),
@@ -226,11 +238,11 @@ module stripe_recovery (
     .scan_out        (),
     .channel_index   (2'd1),
     .west_data       (west_data[639:320]),
-    .west_ready      (west_ready[1]),
+    .west_ready      (link_west_ready[1]),
     .west_valid      (west_valid),
     .east_ready      (east_ready),
     .east_data       (east_data[511:256]),
-    .east_valid      (east_valid[1]),
+    .east_valid      (link_east_valid[1]),
     .job_start       (job_start),
     .job_stop        (job_stop),
     .member_count    (member_count),
@@ -250,11 +262,11 @@ module stripe_recovery (
     .scan_out        (),
     .channel_index   (2'd2),
     .west_data       (west_data[959:640]),
-    .west_ready      (west_ready[2]),
+    .west_ready      (link_west_ready[2]),
     .west_valid      (west_valid),
     .east_ready      (east_ready),
     .east_data       (east_data[767:512]),
-    .east_valid      (east_valid[2]),
+    .east_valid      (link_east_valid[2]),
     .job_start       (job_start),
     .job_stop        (job_stop),
     .member_count    (member_count),
@@ -274,11 +286,11 @@ module stripe_recovery (
     .scan_out        (),
     .channel_index   (2'd3),
     .west_data       (west_data[1279:960]),
-    .west_ready      (west_ready[3]),
+    .west_ready      (link_west_ready[3]),
     .west_valid      (west_valid),
     .east_ready      (east_ready),
     .east_data       (east_data[1023:768]),
-    .east_valid      (east_valid[3]),
+    .east_valid      (link_east_valid[3]),
     .job_start       (job_start),
     .job_stop        (job_stop),
     .member_count    (member_count),
