@@ -54,8 +54,8 @@ Every testbench run named here passes on the RTL and on the partitions' netlists
    * - R8
      - serious
      - The pipelined core reset reaches the partitions some cycles after ``core_rst_n`` falls, and the registered ready and valid stayed high meanwhile.
-     - Each partition ANDs ``west_ready`` and ``east_valid`` with the inverse of its local reset, and the beats accepted meanwhile are discarded.
-     - ``core_reset``: core reset at every pipeline phase, no handshake while the ports are in reset
+     - Each partition ANDs ``west_ready`` and ``east_valid`` with the inverse of its local reset, and the top ANDs them with the inverse of the reset synchronizer's output, which rises at once. The gate at the top was added after the sign-off gatesim of the top's netlist (run top-T5) saw an east beat at the first edge from a random power-up state.
+     - ``core_reset``: core reset at every pipeline phase, no handshake while the ports are in reset; sign-off gatesim from random start states
    * - R9
      - serious
      - A synchronized fabric reset held the register block in reset two cycles after release while ``hreadyout`` was 1, so a transfer right after reset was dropped.

@@ -176,7 +176,7 @@ Link protocol
 Both link groups use a valid and ready handshake.
 A beat is transferred at a rising edge of ``core_clk`` at which valid and ready are both high.
 A source must hold its data and valid until the beat is transferred.
-``west_ready`` and ``east_valid`` are never high while the logic behind the port is in reset.
+``west_ready`` and ``east_valid`` are low from the moment ``core_rst_n`` falls, and never high while the logic behind the port is in reset.
 
 The decoders send the four links in lockstep, with skew of at most 2 cycles between the links of one beat set.
 With ``east_ready`` held high the engine streams one beat per cycle on every link that a round uses, and returns the extrinsic of a beat 11 cycles after the beat was accepted.

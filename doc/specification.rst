@@ -357,7 +357,9 @@ The stretched reset is a register at the top, and every partition registers it o
 
 The local reset of every partition is high from the second core edge after ``core_rst_n`` falls, and low from the twentieth core edge after it rises.
 Each partition ANDs ``west_ready`` and ``east_valid`` with the inverse of its local reset, so no handshake completes while the logic behind the port is in reset.
-Beats accepted on the west in the two cycles before the local reset rises are discarded, and so is every beat in the pipeline.
+The top ANDs both once more with the inverse of the reset synchronizer's output, which rises as soon as ``core_rst_n`` falls.
+The ports are therefore quiet from that moment on, and the random state of a partition at power-up, before the reset has reached it, is never seen at a port.
+A partition may still take a beat in the two cycles before its local reset rises, which no source has sent, and the reset discards it with every beat in the pipeline.
 The synchronizer's two flops are the only flops outside the scan chains, and ``test_mode`` bypasses them.
 
 The start handshake has four phases.
