@@ -16,9 +16,10 @@ view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 
-# Cell outlines, macro pins and block pins.
+# Cell outlines, macro pins and block pins, unless other layers are named.
+shown = set(os.environ.get("PICTURE_LAYERS", "OUTLINE M4 M4.PIN M5.PIN").split())
 for layer in view.each_layer():
-    layer.visible = layer.source.split("@")[0].split()[0] in {"OUTLINE", "M4", "M4.PIN", "M5.PIN"}
+    layer.visible = layer.source.split("@")[0].split()[0] in shown
 
 box = view.active_cellview().layout().top_cell().dbbox()
 view.zoom_box(box.enlarged(2.0, 2.0))

@@ -36,6 +36,11 @@ export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p)
 export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_slow.lib) $(SENSOR_VIEWS)_ss.lib
 TYPICAL_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_typ.lib) $(SENSOR_VIEWS)_tt.lib
 FAST_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_fast.lib) $(SENSOR_VIEWS)_ff.lib
+# The partitions' layouts go into the top's GDS. Their store macros and the
+# sensor have no layout of their own.
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PARTITION_BUILD)/$(p)/results/asap7/$(p)/base/6_final.gds)
+export GDS_ALLOW_EMPTY = fake.*|thermal_droop_sensor
+
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_VIEWS)

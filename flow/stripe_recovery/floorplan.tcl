@@ -64,11 +64,24 @@ if {$combiner_east - $die_center_x > $combiner_reach} {
 
 # PARTITIONS
 # Each page channel takes the row of the link that its west_ready drives.
+# The pin reaches its port through the gate that holds it low in reset.
 proc link_of {inst_name} {
-  set net [[[ord::get_db_block] findInst $inst_name] findITerm west_ready]
-  foreach bterm [[$net getNet] getBTerms] {
-    if {[regexp {^west_ready\[(\d+)\]$} [$bterm getName] -> link]} {
-      return $link
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm west_ready] getNet]
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^west_ready\[(\d+)\]$} [$bterm getName] -> link]} {
+        return $link
+      }
     }
   }
   utl::error FLW 964 "$inst_name drives no west_ready port"

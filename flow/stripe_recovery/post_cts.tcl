@@ -106,6 +106,24 @@ report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
+# FAR CLOCK SINKS
+# The reset synchronizer and its counter sit beside core_rst_n at the south
+# edge, and the tree builder hung them on a leaf 100 um away, whose slew then
+# missed 60 ps at TT. Sinks that far from their leaf get a copy of it beside
+# them.
+source $::env(PROJECT_ROOT)/flow/lib/eco.tcl
+set clock_reach 60.0
+foreach leaf [clock_leaves] {
+  set net [[$leaf findITerm Y] getNet]
+  foreach iterm [clock_sinks $net] {
+    if {[distance [iterm_center $iterm] [inst_center $leaf]] > [dbu $clock_reach]} {
+      serve_far_sinks [$net getName] $clock_reach
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+
 # REPAIR
 # The platform bars every *xp* cell, the HB delay cells among them, which hold
 # repair needs on the port inputs.

@@ -86,8 +86,40 @@ stripe_recovery-gds: stripe_recovery-route
 stripe_recovery-views: stripe_recovery-gds
 	$(foreach corner,slow typ fast,$(call top_orfs,run RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/views.tcl CORNERS=$(corner)) &&) true
 
+# ECO
+# Repeaters along the routed detours and buffers at the partition pins that
+# the router left with markers, on the routed database, as a flow variant of
+# its own.
+TOP_ECO_BASE = $(TOP_WORK)/results/asap7/stripe_recovery/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/stripe_recovery/eco
+
+.PHONY: stripe_recovery-eco
+stripe_recovery-eco:
+	$(call top_orfs,run RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		FLOW_VARIANT=eco ECO_SOURCE=$(TOP_ECO_BASE)/6_final.odb \
+		ECO_MARKERS=$(TOP_WORK)/reports/asap7/stripe_recovery/base/5_route_drc.rpt)
+	$(call top_orfs,do-6_report FLOW_VARIANT=eco)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(call top_orfs,do-gds FLOW_VARIANT=eco)
+
 stripe_recovery-orfs-%:
 	$(call top_orfs,$*)
+
+# LAYOUT PICTURE
+# The routed top with the partitions as outlines, and the top's own routing.
+TOP_PICTURE_STAGE ?= 6_final
+TOP_PICTURE_LAYERS ?= OUTLINE M4 M5 M6 M7
+top_picture_lefs = $(picture_lefs) $(foreach p,$(TOP_PARTITIONS),$(call partition_base,$(p))/$(p).lef) \
+	$(STRIPE_RECOVERY_ROOT)/views/thermal_droop_sensor.lef
+
+.PHONY: stripe_recovery-picture
+stripe_recovery-picture:
+	@stem=$(TOP_WORK)/stripe_recovery_$(TOP_PICTURE_STAGE); \
+	echo "read_db $(TOP_WORK)/results/asap7/stripe_recovery/base/$(TOP_PICTURE_STAGE).odb; write_def $$stem.def" \
+		| openroad -no_init -exit > /dev/null && \
+	PICTURE_DEF=$$stem.def PICTURE_PNG=$$stem.png PICTURE_LEFS="$(top_picture_lefs)" \
+		PICTURE_LAYERS="$(TOP_PICTURE_LAYERS)" klayout -zz -r $(STRIPE_RECOVERY_ROOT)/flow/lib/picture.py > /dev/null && \
+	echo $$stem.png
 
 stripe_recovery-clean:
 	rm -rf $(TOP_WORK)
