@@ -148,7 +148,10 @@ if {$mode ne "shift"} {
   # Every chain leaves its partition or the top through an AND with the scan
   # enable, so scan_out holds 0 outside shift. The partitions' timing models
   # do not show that gate, so the setup of these outputs is cut here too.
-  set_false_path -setup -to [concat $core_scan_outputs $fabric_scan_outputs]
+  # Before the chains are stitched, scan_out is tied low and has no path.
+  if {[llength [get_cells -quiet scan_out_buffer_*]]} {
+    set_false_path -setup -to [concat $core_scan_outputs $fabric_scan_outputs]
+  }
 }
 
 # CORE RESET

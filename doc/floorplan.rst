@@ -274,6 +274,11 @@ These rest on views and assumed powers, so the figures are estimates.
      - 2.33%
      - 0.54%
 
+The sign-off run on the routed top (run T5) confirms the estimate.
+Its configuration gives each partition the power of its own sign-off run with the store macros at the specification's figures in place of their Liberty's internal power, 24.0 mW for a page channel and 16.65 mW for the combiner.
+The drop is then 1.08% on VDD at page channel 0, 0.87% on VSS at page channel 1 and 0.54% on VDDA, so with the partitions' 0.36% the total stays under 2%.
+With the macros' Liberty power (72.4 mW a page channel) the same grid drops 3.27% and 2.62%.
+
 The grid meets 1.5% on both rails up to about 33 mW a page channel.
 A page channel draws about 29 mW when each of its eight register files is taken at the specification's 1.6 mW.
 Their Liberty, however, gives 1.345 pJ on each of the two clock pins for every edge, and both clocks run ungated, so a workload power from it would be near 65 mW, and the top's drop then misses its share by about 1.4 points.

@@ -94,6 +94,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # 40 ps with balanced clocks. Inputs had 16 ps or more of hold slack and the
 # partitions' outputs 113 ps of setup slack to give.
 export PARTITION_CLOCK_LAG = 45
+# The outer rows' page channels still missed setup on east_ready by 30 to
+# 60 ps at global route (run T7), with 40 ps or more of output setup slack.
+export PARTITION_CLOCK_LAG_EXTRA = u_page_channel_0 30 u_page_channel_3 30
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
@@ -109,6 +112,7 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 # The resizer cannot build its trees from some of CUGR's routes (RSZ-0074), so
 # the repair at global route is skipped. Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The detailed router clears what it can within about ten iterations, and at
 # two minutes an iteration the stock 64 would only repeat what is stuck.
 export DETAILED_ROUTE_END_ITERATION = 30

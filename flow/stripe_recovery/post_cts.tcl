@@ -50,12 +50,6 @@ proc partition_names {} {
   return [lsort $names]
 }
 
-proc mean_partition_skew {} {
-  set mean [top_register_mean]
-  set skews [lmap name [partition_names] {partition_skew $name $mean}]
-  return [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
-}
-
 proc report_partition_skews {} {
   set mean [top_register_mean]
   foreach name [partition_names] {
@@ -72,15 +66,31 @@ proc report_partition_skews {} {
 # the legalizer moves just outside the partition, because a buffer at the
 # driver's end of the long branch would add several times its own delay.
 set skew_tolerance 8.0
-set partition_lag $::env(PARTITION_CLOCK_LAG)
 set block [ord::get_db_block]
 report_partition_skews
 
+# The page channels of the outer rows lie farthest from the handshake ports,
+# so PARTITION_CLOCK_LAG_EXTRA gives them more lag still.
+proc partition_lag {name} {
+  foreach {pattern extra} $::env(PARTITION_CLOCK_LAG_EXTRA) {
+    if {[string match $pattern $name]} {
+      return [expr {$::env(PARTITION_CLOCK_LAG) + $extra}]
+    }
+  }
+  return $::env(PARTITION_CLOCK_LAG)
+}
+
+proc mean_partition_lateness {} {
+  set mean [top_register_mean]
+  set lateness [lmap name [partition_names] {expr {[partition_skew $name $mean] - [partition_lag $name]}}]
+  return [expr {[tcl::mathop::+ {*}$lateness] / [llength $lateness]}]
+}
+
 set register_root [$block findNet core_clk_regs]
 for {set step 0} {$step < 6 && $register_root ne "NULL"} {incr step} {
-  set skew [mean_partition_skew]
-  utl::info FLW 996 [format "Partitions %+.0f ps from the top's core registers on average" $skew]
-  if {$skew - $partition_lag < $skew_tolerance} {
+  set lateness [mean_partition_lateness]
+  utl::info FLW 996 [format "Partitions %+.0f ps from their targets on average" $lateness]
+  if {$lateness < $skew_tolerance} {
     break
   }
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net core_clk_regs \
@@ -91,7 +101,7 @@ for {set step 0} {$step < 6 && $register_root ne "NULL"} {incr step} {
 foreach name [partition_names] {
   set iterm [[$block findInst $name] findITerm clk]
   for {set step 0} {$step < 6} {incr step} {
-    if {[partition_skew $name [top_register_mean]] - $partition_lag > -$skew_tolerance} {
+    if {[partition_skew $name [top_register_mean]] - [partition_lag $name] > -$skew_tolerance} {
       break
     }
     lassign [inst_center $iterm] x y

@@ -1,0 +1,501 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# SESSION
+
+# The routed database comes with its extracted SPEF, read for each corner.
+proc eco_begin {source} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $source
+  set ::clock_tree_built 1
+  source $::env(PARTITION_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $source].spef
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  eco_report before
+
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+}
+
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_fanout -violators
+}
+
+# CHANGE RECORD
+
+# Instances that the ECO creates, moves or resizes, and nets whose pins it
+# changes. Every other instance is locked while the changed ones are
+# legalized, and only these nets and the nets on changed instances are
+# routed again.
+set ::eco_changed {}
+set ::eco_nets {}
+
+proc eco_mark {inst} {
+  if {$inst ni $::eco_changed} {
+    lappend ::eco_changed $inst
+  }
+}
+
+proc eco_touch {net} {
+  if {$net ni $::eco_nets} {
+    lappend ::eco_nets $net
+  }
+}
+
+proc eco_snapshot {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Marks the instances that a repair command added or resized since the snapshot.
+proc eco_mark_repairs {before} {
+  set added 0
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      eco_mark $inst
+      incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      eco_mark $inst
+      incr resized
+    }
+  }
+  utl::info FLW 940 "Repair added $added and resized $resized instances"
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc iterm_center {iterm} {
+  return [inst_center [$iterm getInst]]
+}
+
+# CLOCK LEAVES
+
+proc is_clock_buffer {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Leaf buffers of the tree: clock buffers whose loads are all registers,
+# gates or macros.
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [clock_sinks $net] {
+      if {[is_clock_buffer [$iterm getInst]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# The pin that a branch of the tree grows from: the output of its clock gate,
+# or the clock port.
+proc clock_branch_root {inst} {
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
+      return [$net getName]
+    }
+    set inst $driver
+  }
+}
+
+# A copy of a leaf buffer on the same input, which takes over the given sinks
+# on a net of its own. The copy starts at the centre of its sinks.
+proc clone_leaf {inst sinks} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm Y] getNet]
+  set base [$inst getName]
+  set index 0
+  while {[$block findInst ${base}_split$index] ne "NULL"} {
+    incr index
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] ${base}_split$index]
+  set clone_net [odb::dbNet_create $block "[$net getName]_split$index"]
+  $clone_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $clone_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [iterm_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $sinks]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $clone setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
+  $clone setPlacementStatus PLACED
+
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  eco_touch $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  eco_mark $clone
+  return $clone
+}
+
+# Split a leaf net across its longer side at the median sink. The half on the
+# far side of the buffer goes to a copy of it, so the original keeps the
+# sinks nearest to it and needs no move.
+proc split_leaf {inst} {
+  set sinks [clock_sinks [[$inst findITerm Y] getNet]]
+  set xs [lmap iterm $sinks {lindex [iterm_center $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [iterm_center $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set own [lindex [inst_center $inst] $axis]
+
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [iterm_center $iterm] $axis] $iterm]
+  }
+  set sorted [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set median [lindex $sorted $half 0]
+  set far [expr {$own < $median ? $high : $low}]
+  return [clone_leaf $inst [lmap entry $far {lindex $entry 1}]]
+}
+
+proc split_wide_leaves {max_sinks} {
+  set split 0
+  foreach inst [clock_leaves] {
+    set count [llength [clock_sinks [[$inst findITerm Y] getNet]]]
+    if {$count > $max_sinks} {
+      set clone [split_leaf $inst]
+      utl::info FLW 941 "[$inst getName]: $count sinks split with [$clone getName]"
+      incr split
+    }
+  }
+  utl::info FLW 942 "Split $split leaf nets over $max_sinks sinks"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Sinks farther than reach from their leaf buffer get a buffer of their own
+# beside them, a copy of the leaf on the same input. Where every sink is far,
+# the leaf buffer itself moves to them.
+proc serve_far_sinks {leaf_net reach} {
+  set net [[ord::get_db_block] findNet $leaf_net]
+  if {$net eq "NULL"} {
+    utl::error FLW 952 "No clock net $leaf_net"
+  }
+  set driver [net_driver $net]
+  set sinks [clock_sinks $net]
+  set far {}
+  foreach iterm $sinks {
+    if {[distance [iterm_center $iterm] [inst_center $driver]] > [dbu $reach]} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    utl::warn FLW 953 "$leaf_net has no sink farther than $reach um"
+    return
+  }
+  if {[llength $far] < [llength $sinks]} {
+    set clone [clone_leaf $driver $far]
+    utl::info FLW 954 "[llength $far] of [llength $sinks] sinks of $leaf_net moved to [$clone getName]"
+    return
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [iterm_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr {$sum_x / [llength $far] - [$master getWidth] / 2}] \
+    [expr {$sum_y / [llength $far] - [$master getHeight] / 2}]
+  $driver setPlacementStatus PLACED
+  eco_mark $driver
+  utl::info FLW 955 "[$driver getName] moved to its [llength $far] sinks"
+}
+
+# Hand a sink that lies far from its leaf buffer to the nearest other leaf of
+# the same branch that has room for it. Leaves of one branch are balanced by
+# the tree builder, so the sink keeps about the same latency.
+proc move_far_sinks {leaf_net reach max_sinks} {
+  set block [ord::get_db_block]
+  set net [$block findNet $leaf_net]
+  if {$net eq "NULL"} {
+    utl::error FLW 943 "No clock net $leaf_net"
+  }
+  set driver [net_driver $net]
+  set root [clock_branch_root $driver]
+  set siblings {}
+  foreach inst [clock_leaves] {
+    if {$inst ne $driver && [clock_branch_root $inst] eq $root} {
+      lappend siblings $inst
+    }
+  }
+
+  set moved 0
+  foreach iterm [clock_sinks $net] {
+    set at [iterm_center $iterm]
+    if {[distance $at [inst_center $driver]] <= [dbu $reach]} {
+      continue
+    }
+    set best ""
+    foreach inst $siblings {
+      set sibling_net [[$inst findITerm Y] getNet]
+      if {[llength [clock_sinks $sibling_net]] >= $max_sinks} {
+        continue
+      }
+      if {$best eq "" || [distance $at [inst_center $inst]] < [distance $at [inst_center $best]]} {
+        set best $inst
+      }
+    }
+    if {$best eq "" || [distance $at [inst_center $best]] >= [distance $at [inst_center $driver]]} {
+      continue
+    }
+    set best_net [[$best findITerm Y] getNet]
+    eco_touch $net
+    eco_touch $best_net
+    $iterm disconnect
+    $iterm connect $best_net
+    utl::info FLW 944 "[[$iterm getInst] getName] moved from [$driver getName] to [$best getName]"
+    incr moved
+  }
+  utl::info FLW 945 "Moved $moved sinks of $leaf_net"
+}
+
+# PORT BUFFERS
+
+# Put a buffer on a net at a point: the pins named in loads move to a new net
+# that the buffer drives. A port keeps a net of its own name, because the
+# netlist writer names a port's net after the port, and a driver left on an
+# inner net of that name would be joined to the port.
+proc insert_repeater {net loads master name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block ${name}_out]
+  foreach term $loads {
+    $term disconnect
+    $term connect $inner
+    if {[string match *dbBTerm* $term]} {
+      set port_name [$net getName]
+      $net rename ${name}_in
+      $inner rename $port_name
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  eco_mark $buffer
+  eco_touch $net
+  return $buffer
+}
+
+# A port whose net runs farther than reach between the pin and the one cell
+# on it gets a chain of buffers along that run, the first beside the pin and
+# the others at most spacing apart. An input then meets a buffer at its pin,
+# and the top's driver and every buffer see a short wire.
+proc buffer_long_port_nets {reach spacing master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set chained 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set far [lindex $iterms 0]
+    lassign [bterm_center $bterm] pin_x pin_y
+    set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    lassign [iterm_center $far] far_x far_y
+    set gap [expr {abs($far_x - $pin_x) + abs($far_y - $pin_y)}]
+    if {$gap <= [dbu $reach]} {
+      continue
+    }
+    set count [expr {int(ceil(double($gap) / [dbu $spacing]))}]
+    set base "eco_port_[regsub -all {\W} [$bterm getName] _]"
+
+    # Each new buffer takes over the rest of the run: on an input the buffers
+    # are added from the cell back to the pin, on an output from the cell out.
+    for {set i 0} {$i < $count} {incr i} {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set step [expr {$count - 1 - $i}]
+        set at [expr {double($step) / $count}]
+        set x [expr {round($pin_x + ($far_x - $pin_x) * $at)}]
+        set y [expr {round($pin_y + ($far_y - $pin_y) * $at)}]
+        insert_repeater $net [$net getITerms] $master ${base}_$step $x $y
+      } else {
+        set at [expr {double($i + 1) / $count}]
+        set x [expr {round($far_x + ($pin_x - $far_x) * $at)}]
+        set y [expr {round($far_y + ($pin_y - $far_y) * $at)}]
+        insert_repeater [$bterm getNet] [list $bterm] $master ${base}_$i $x $y
+      }
+    }
+    utl::info FLW 946 [format "%s: %d buffers over %.1f um" [$bterm getName] $count [um $gap]]
+    incr chained
+  }
+  utl::info FLW 947 "Buffered $chained port nets longer than $reach um"
+}
+
+# LEGALIZATION
+
+# Only the changed instances may move. Every other one is locked for the
+# detailed placer and gets its own status back afterwards.
+proc legalize_changed {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst in $::eco_changed || ![$inst isPlaced]} {
+      continue
+    }
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $::eco_changed {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+# ROUTING
+
+# Signal and clock nets on the changed instances. Their wires are removed so
+# that the routers take them up again.
+proc changed_nets {} {
+  set nets $::eco_nets
+  foreach inst $::eco_changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc unroute_changed {} {
+  set nets [changed_nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 950 "Removed the wires of [llength $nets] nets on [llength $::eco_changed] changed instances"
+}
+
+# ROUNDS
+
+proc eco_route {} {
+  legalize_changed
+  unroute_changed
+  global_route -end_incremental
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 951 "The ECO left nets unrouted"
+  }
+}
+
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
+}
+
+# Route the edits, then extract and repair on the routed wires. Rerouted
+# clock nets moved some register clocks by 10 to 20 ps, and placement
+# estimates understate long routed wires, so slew, setup and hold are repaired
+# again in a second round and only that round's changes are routed again.
+# No placement estimate is made in the session: the resizer refuses to mix
+# estimated and extracted nets (EST-0104).
+proc eco_finish {slew_margin hold_margin} {
+  eco_route
+  define_process_corner -ext_model_index 0 X
+  eco_extract
+  eco_report routed
+
+  set ::eco_changed {}
+  set ::eco_nets {}
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set before [eco_snapshot]
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -hold -hold_margin $hold_margin
+  eco_mark_repairs $before
+  eco_route
+  eco_extract
+  eco_report final
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}

@@ -1,0 +1,25 @@
+source $::env(PROJECT_ROOT)/flow/lib/eco.tcl
+source $::env(PROJECT_ROOT)/flow/stripe_recovery/detours.tcl
+
+# DETOUR REPEATERS
+# The resizer cannot repair from CUGR's routes (RSZ-0074), so the nets that
+# the global route took round a partition row get their repeaters here, along
+# their own guides, before the detailed route.
+global_route -start_incremental
+repeat_long_nets guide_graph 100.0 70.0 BUFx6f_ASAP7_75t_L
+
+# COMBINER SCAN PINS
+# These pins stand on the combiner's east edge just above the sensor's
+# keep-out. Their nets came up past the keep-out on M7 along that edge and
+# went down beside the pins, where the router left shorts with the combiner
+# (run T5). A buffer beside each pin ends the long run in the open.
+buffer_partition_pins {
+  u_combiner/scan_in[0] u_combiner/scan_in[1] u_combiner/scan_in[2] u_combiner/scan_in[3]
+  u_combiner/scan_out[0] u_combiner/scan_out[1] u_combiner/scan_out[2] u_combiner/scan_out[3]
+} 3.0 BUFx4_ASAP7_75t_R
+
+legalize_changed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
