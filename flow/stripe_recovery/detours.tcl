@@ -1,32 +1,4 @@
 # ROUTE WALKS
-# The routed wire of a net as a graph of its points, whatever the layer.
-proc route_graph {net} {
-  set graph {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $graph
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    set from [$path cget -point]
-    set last [list [$from getX] [$from getY]]
-    dict lappend graph $last
-    while {[$paths getNextShape $shape]} {
-      set to [$shape cget -point]
-      set next [list [$to getX] [$to getY]]
-      if {$next ne $last} {
-        dict lappend graph $last $next
-        dict lappend graph $next $last
-      }
-      set last $next
-    }
-  }
-  return $graph
-}
-
 proc nearest_point {graph xy} {
   set best ""
   foreach point [dict keys $graph] {
@@ -267,38 +239,4 @@ proc buffer_partition_pins {pins offset master} {
     }
     buffer_partition_pin $iterm $offset $master
   }
-}
-
-# The first partition pin of each net.
-proc buffer_at_partition_pins {nets offset master} {
-  set block [ord::get_db_block]
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::warn FLW 986 "No net $name"
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        buffer_partition_pin $iterm $offset $master
-        break
-      }
-    }
-  }
-}
-
-# Nets of the detailed router's markers, from its report.
-proc marker_nets {report} {
-  set nets {}
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    # Names keep their escaped brackets, so the line is not read as a list.
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS VDDA} && $name ni $nets} {
-        lappend nets $name
-      }
-    }
-  }
-  close $stream
-  return $nets
 }

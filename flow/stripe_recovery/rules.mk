@@ -86,22 +86,6 @@ stripe_recovery-gds: stripe_recovery-route
 stripe_recovery-views: stripe_recovery-gds
 	$(foreach corner,slow typ fast,$(call top_orfs,run RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/views.tcl CORNERS=$(corner)) &&) true
 
-# ECO
-# Repeaters along the routed detours and buffers at the partition pins that
-# the router left with markers, on the routed database, as a flow variant of
-# its own.
-TOP_ECO_BASE = $(TOP_WORK)/results/asap7/stripe_recovery/base
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/stripe_recovery/eco
-
-.PHONY: stripe_recovery-eco
-stripe_recovery-eco:
-	$(call top_orfs,run RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		FLOW_VARIANT=eco ECO_SOURCE=$(TOP_ECO_BASE)/6_final.odb \
-		ECO_MARKERS=$(TOP_WORK)/reports/asap7/stripe_recovery/base/5_route_drc.rpt)
-	$(call top_orfs,do-6_report FLOW_VARIANT=eco)
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(call top_orfs,do-gds FLOW_VARIANT=eco)
-
 stripe_recovery-orfs-%:
 	$(call top_orfs,$*)
 
