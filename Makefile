@@ -85,3 +85,4 @@ views: $(addsuffix -views,$(PARTITIONS))
 -include flow/stripe_recovery/rules.mk
 -include scripts/checks.mk
 -include scripts/ci.mk
+-include scripts/eco.mk

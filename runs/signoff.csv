@@ -1,29 +1,29 @@
 name,figure,value
 combiner,bench_latency_cycles,11
 combiner,bench_round_cycles,267
-combiner,cell_area_um2,4866.51
+combiner,cell_area_um2,4866.67
 combiner,core_area_um2,10694.7
 combiner,die_area_um2,11148.5
 combiner,excepted_endpoints,0
 combiner,exceptions,2
-combiner,hold_slack_ns,0.003902
+combiner,hold_slack_ns,0.006703
 combiner,period_ns,0.909
-combiner,power_mw,19.7701
-combiner,setup_slack_ns,0.005683
+combiner,power_mw,19.7747
+combiner,setup_slack_ns,0.00491
 combiner,synth_cells,31683
 combiner,timed_endpoints,20574
-combiner,wire_length_um,224109
+combiner,wire_length_um,223963
 page_channel,bench_latency_cycles,11
 page_channel,bench_round_cycles,267
-page_channel,cell_area_um2,3193.62
+page_channel,cell_area_um2,3212.59
 page_channel,core_area_um2,9778.51
 page_channel,die_area_um2,10360.5
 page_channel,excepted_endpoints,0
 page_channel,exceptions,2
-page_channel,hold_slack_ns,0.004207
+page_channel,hold_slack_ns,0.000432
 page_channel,period_ns,0.909
-page_channel,power_mw,72.42
-page_channel,setup_slack_ns,-0.000295
-page_channel,synth_cells,15955
+page_channel,power_mw,72.4145
+page_channel,setup_slack_ns,0.001919
+page_channel,synth_cells,15957
 page_channel,timed_endpoints,20597
-page_channel,wire_length_um,180595
+page_channel,wire_length_um,184740

@@ -98,8 +98,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched by l
 # The partitions' timing views carry no power. Each copy is given the power
 # that its own sign-off run measured on the workload, with the store macros at
 # the specification's 1.6 mW (128 x 64) and 1.2 mW (256 x 64) in place of
-# their Liberty's internal power: page channel 72.42 - 61.22 + 8 x 1.6 mW
-# (run P5), combiner 19.77 - 4.32 + 1.2 mW (run C4).
+# their Liberty's internal power: page channel 72.41 - 61.22 + 8 x 1.6 mW
+# (run P6), combiner 19.77 - 4.32 + 1.2 mW (run C5).
 [power]
 macro_mw.page_channel = 24.0
 macro_mw.combiner = 16.65

@@ -48,18 +48,11 @@ export MACRO_PLACE_HALO = 0 0
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/place.tcl
 
-# Repair slews to 80% of the limit, since extraction after routing added up to
-# 28 ps to the estimates of placement.
-export SLEW_MARGIN = 20
-
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-
-# Leaf buffers drove up to 40 flops, over the SDC's fanout limit of 32.
-export CTS_CLUSTER_SIZE = 30
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
