@@ -56,6 +56,10 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode: test mode is held high, which also bypasses the core reset synchronizer.
   set_case_analysis 1 [get_ports test_mode]
+  # Shift mode: the tester holds the core reset inactive while the chains
+  # shift. With test mode high it would reach west_ready and east_valid
+  # through the link gates without a register.
+  set_case_analysis 1 [get_ports core_rst_n]
 } elseif {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # Functional mode: the scan enable is held low.
   set_case_analysis 0 [get_ports scan_en]

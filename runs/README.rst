@@ -139,3 +139,53 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 56.2% of 9,779 um2, 20,830 cells
      - 06
+   * - T5
+     - ``stripe_recovery``
+     - GDS, *sign-off*
+     - -128
+     - -281
+     - -0.4
+     - 143
+     - 15
+     - die 233.8 x 304.0 um
+     - top_04
+   * - P6
+     - ``page_channel``
+     - GDS, *sign-off*
+     - +1.9
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 56.4% of 9,779 um2, 20,974 cells
+     - 08
+   * - C5
+     - ``combiner``
+     - GDS, *sign-off*
+     - +4.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 52.5% of 10,695 um2, 36,418 cells
+     - 08
+   * - T6
+     - ``stripe_recovery``
+     - detailed route (stopped)
+     - -12.7 after the tree
+     - -75
+     - -6.9
+     -
+     -
+     - die 233.8 x 304.0 um
+     - top_04
+   * - T7
+     - ``stripe_recovery``
+     - detailed route (stopped)
+     - -57.9 at global route
+     - -421
+     - -7.1
+     - 181
+     -
+     - die 233.8 x 304.0 um
+     - top_04

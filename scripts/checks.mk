@@ -5,11 +5,9 @@ CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_LEVELS := page_channel combiner stripe_recovery
 
 # DATABASES AND NETLISTS
-# Results folders of the flow. The top's flow writes its results without the
-# platform and design folders.
 check_results.page_channel ?= $(CHECKS_BUILD)/page_channel/results/asap7/page_channel/base
 check_results.combiner ?= $(CHECKS_BUILD)/combiner/results/asap7/combiner/base
-check_results.stripe_recovery ?= $(CHECKS_BUILD)/stripe_recovery/results
+check_results.stripe_recovery ?= $(CHECKS_BUILD)/stripe_recovery/results/asap7/stripe_recovery/base
 
 # The floorplan is judged as placed, the rest on the last database built.
 check_placed = $(check_results.$(1))/3_place.odb
@@ -31,7 +29,7 @@ SIGNOFF_REPORTS ?= $(CHECKS_BUILD)/signoff
 CHECKS_ENV = CHECKS_WORK=$(CHECKS_WORK) FLOW_HOME=$(CHECKS_FLOW_HOME)
 
 .PHONY: checks check-reset-x check-flat-timing check-ir check-failures \
-  $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level))
+  $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level) check-wells-$(level))
 
 define check_rules
 check-floorplan-$(1):
@@ -40,6 +38,9 @@ check-floorplan-$(1):
 
 check-slvt-$(1):
 	cd $(CHECKS_ROOT) && python3 scripts/check_slvt.py $(call check_latest,$(1))
+
+check-wells-$(1):
+	cd $(CHECKS_ROOT) && klayout -b -r scripts/check_wells.py -rd gds=$(check_results.$(1))/6_final.gds
 
 check-scan-$(1):
 	cd $(CHECKS_ROOT) && $(CHECKS_ENV) scripts/scan_shift.sh $(1) $(check_scan_inputs.$(1))
@@ -62,7 +63,7 @@ check-flat-timing:
 check-ir:
 	cd $(CHECKS_ROOT) && python3 scripts/ir_split.py --reports $(SIGNOFF_REPORTS)
 
-checks: $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level)) \
+checks: $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level) check-wells-$(level)) \
   check-reset-x check-flat-timing check-ir
 
 # SEEN TO FAIL

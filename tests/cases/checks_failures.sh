@@ -34,6 +34,10 @@ BAD_IN=$placed BAD_OUT=$work/page_channel_bad.odb \
 printf 'read_db %s\nwrite_verilog %s\n' "$placed" "$work/page_channel.v" | \
   openroad -no_init -no_splash -exit > "$work/write_verilog.log" 2>&1
 python3 tests/cases/checks_scan_break.py enable "$work/page_channel.v" "$work/page_channel_enable.v" || exit 1
+klayout -b -r tests/cases/checks_wells_bad.py -rd out="$work/wells_bad.gds" > "$work/wells_bad.log" 2>&1 || {
+  echo "checks_failures: could not write $work/wells_bad.gds, see $work/wells_bad.log"
+  exit 1
+}
 
 # CHECKS
 expect_failure floorplan env CHECK_LEVEL=page_channel CHECK_ODB="$work/page_channel_bad.odb" \
@@ -43,6 +47,7 @@ expect_failure reset scripts/reset_xsim.sh +skip_reset
 expect_failure scan scripts/scan_shift.sh page_channel "$work/page_channel_enable.v"
 expect_failure flat env FLAT_SIGNOFF="$work/no_signoff_run" sta -no_init -no_splash -exit scripts/flat_timing.tcl
 expect_failure ir python3 scripts/ir_split.py --reports tests/cases/checks_ir_bad
+expect_failure wells klayout -b -r scripts/check_wells.py -rd gds="$work/wells_bad.gds"
 
 if [ ${#passed[@]} -gt 0 ]; then
   echo "checks_failures: FAIL (${passed[*]} passed)"
