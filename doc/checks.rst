@@ -33,8 +33,12 @@ Checks
      - ``tests/cases/checks_scan_break.py`` on the page channel's placed netlist: with one flop's SE tied low, chain 2 gave 32 of 65 bits wrong; with its SI tied high, the trace of chain 2 ended after 344 flops
    * - ``scripts/flat_timing.tcl``
      - the kit's Liberty of the corner, the macros' and the sensor's Liberty, each level's ``layout/final.v`` and ``parasitics/CORNER.spef`` from its sign-off run, and ``constraints/stripe_recovery.sdc`` in the mode
-     - setup and hold slack at least 0 at SS and FF, in ``func`` and ``shift``, with every driver annotated
+     - setup and hold slack at least 0 at SS and FF, in ``func`` and ``shift``, with every driver that has a load annotated (outputs that drive nothing, such as a half adder's unused sum, have no parasitics)
      - before any sign-off run: 6 files missing. On the netlists of the first synthesis and placement, with parasitics of one net for each level: 107,380 unannotated drivers and negative slack
+   * - ``scripts/check_wells.py``
+     - the GDS of a level (``6_final.gds``), the partitions' layouts included at the top
+     - every merged n-well (layer 1/0) touches a tap cell instance (``TAPCELL*``) anywhere in the hierarchy. It stands in for the ``lvs`` item ``wells`` at the top, where the sign-off command counts the partitions' n-wells without their taps
+     - ``tests/cases/checks_wells_bad.py`` writes a layout whose only n-well lies 30 um from the tap: 1 n-well without a tap. With ``drop_taps=1`` on the page channel's GDS: 401 of 401
    * - ``scripts/ir_split.py``
      - ``build/signoff/LEVEL/report.json`` of every level
      - static drop at most 0.5% in a partition and 1.5% at the top on each rail (VDD, VSS, VDDA at the top), and the top's drop plus the worst partition's at most 2%
@@ -58,6 +62,8 @@ Running
      - the SLVT share of the level's ``6_final.odb``, or of ``3_place.odb`` before the final stage
    * - ``check-scan-LEVEL``
      - the scan shift on the same database, with the partitions' for the top
+   * - ``check-wells-LEVEL``
+     - the n-well check on the level's ``6_final.gds``
    * - ``check-reset-x``
      - the four-state reset simulation
    * - ``check-flat-timing``

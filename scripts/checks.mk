@@ -57,7 +57,7 @@ check-flat-timing:
 	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SIGNOFF=$(SIGNOFF_REPORTS) FLOW_HOME=$(CHECKS_FLOW_HOME) \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_WORK)/flat_timing_$${corner}_$${mode}.log 2>&1 || status=1; \
-	  grep -v "^Warning" $(CHECKS_WORK)/flat_timing_$${corner}_$${mode}.log | grep "^flat_timing\|^setup\|^hold\|^missing\|^Found"; \
+	  grep -v "^Warning" $(CHECKS_WORK)/flat_timing_$${corner}_$${mode}.log | grep "^flat_timing\|^setup\|^hold\|^missing\|^unannotated"; \
 	done; done; exit $$status
 
 check-ir:

@@ -35,10 +35,18 @@ foreach level $levels {
   }
 }
 
+# The platform's own releases of each library, as its flow reads them.
 set kit $flow_home/platforms/asap7/lib/NLDM
-set libraries [lsort [glob -nocomplain $kit/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_${corner}_nldm_*.lib*]]
-if {[llength $libraries] != 15} {
-  lappend missing "15 ASAP7 $corner libraries in $kit (found [llength $libraries])"
+set libraries {}
+foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+  foreach vt {RVT LVT SLVT} {
+    lappend libraries $kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+foreach library $libraries {
+  if {![file readable $library]} {
+    lappend missing $library
+  }
 }
 foreach file [list $kit/fakeregfile_128x64.lib $kit/fakeram_256x64.lib views/thermal_droop_sensor_[string tolower $corner].lib constraints/stripe_recovery.sdc] {
   if {[file readable $file]} {
@@ -82,12 +90,37 @@ if {[llength $instances] != 5} {
 puts "partitions: $instances"
 
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_all]} {
   give_up "no parasitic annotation report"
 }
-puts [string trim $annotation]
+
+# Outputs that drive nothing, such as a half adder's unused sum, and unread
+# ports have no parasitics to read, so only drivers with a load count.
+set unannotated 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    give_up "unannotated driver $name not found"
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    incr unannotated
+    if {$unannotated <= 10} {
+      puts "unannotated driver with a load: $name"
+    }
+  }
+}
+puts "unannotated drivers $unannotated_all, with a load $unannotated"
 
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) $mode

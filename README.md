@@ -8,46 +8,48 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ## Targets and results
 
-The picture is the top after its clock tree (run T4, before its global route), drawn by `flow/lib/picture.py` from the database: the four page channels span the die, the combiner stands at the west of the middle row, the sensor with its halo east of it, and the top's own cells around the sensor.
+The picture is the routed top (run T8), drawn by `make stripe_recovery-picture` from its database with the cell outlines and M4 to M7: the four page channels span the die, the combiner stands at the west of the middle row, the sensor with its keep-out east of it, and the top's own cells around the sensor. The dense M7 over rows 2 and 4 carries the buses of the outer page channels to the combiner.
 
 Figures are from the runs named in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
+The top is timed by `signoff` on the partitions' timing views; flat timing is the project's own check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | -0.3 ps (1 of 9,709 endpoints) | P5 sign-off |
-| Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +5.7 ps | C4 sign-off |
-| Hold at FF, page channel / combiner | slack >= 0 | +4.2 ps / +3.9 ps | P5, C4 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | -114 ps, interim views, after clock tree | T3 |
-| Shift mode at 100 MHz | slack >= 0 | met at both partitions | P5, C4 sign-off |
+| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +1.9 ps | P6 sign-off |
+| Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +4.9 ps | C5 sign-off |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | -23.0 ps on 3 `east_ready` endpoints | T8 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -104.1 ps (`func`), +614.7 ps (`shift`) | `check-flat-timing` on T8, P6, C5 |
+| Hold at FF | slack >= 0 | +0.4 ps page channel, +6.7 ps combiner, -7.3 ps top (7 `west_data` bits) | P6, C5, T8 sign-off |
+| Shift mode at 100 MHz | slack >= 0 | met at both partitions; top hold as in `func` | P6, C5, T8 sign-off |
 | West beat to its extrinsic | at most 14 cycles | 11 (13 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 267 | bench `workload` |
-| SLVT share | at most 25% of cells | 6.1% page channel, 8.5% combiner, as routed | `check-slvt` on P5, C4 |
-| Utilization, page channel | 52% | 51.9% as placed | `check-floorplan` on P5 |
-| Utilization, combiner | 48% | 48.7% as placed | `check-floorplan` on C4 |
-| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | T2 |
-| Top channels | at most 12 um | 4.5 um widest | `check-floorplan` on T2 |
-| Sensor center from die center | at most 30 um | 14.8 um | `check-floorplan` on T2 |
-| Static IR drop in a partition | 0.5% per rail | 0.36% page channel, 0.32% combiner | P5, C4 sign-off |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.13% VDD, 0.86% VSS at 25 mW a page channel, 2.9% / 2.2% at 65 mW, near the 72 mW that the page channel's sign-off run measures (the flow's own estimate, not sign-off) | T3 |
-| Coverage | 90% of lines and branches | 99.3% / 98.9% page channel, 99.2% / 99.0% combiner | P5, C4 sign-off |
+| SLVT share | at most 25% of cells | 6.4% page channel, 8.5% combiner, 0% top, as routed | `check-slvt` on P6, C5, T8 |
+| Utilization, page channel | 52% | 51.95% as placed | `check-floorplan` on P6 |
+| Utilization, combiner | 48% | 48.73% as placed | `check-floorplan` on C5 |
+| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | T8 |
+| Top channels | at most 12 um | 7.7 um widest (the south strip), 4.0 um between rows | `check-floorplan` on T8 |
+| Sensor center from die center | at most 30 um | 14.8 um | `check-floorplan` on T8 |
+| Static IR drop in a partition | 0.5% per rail | 0.29% page channel, 0.33% combiner | P6, C5 sign-off |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 0.54% VDDA with the store macros at the specification's power (3.27% / 2.62% with the fake macros' Liberty power) | T5 sign-off, `ir` |
+| Coverage | 90% of lines and branches | above 98% at every level | P6, C5, T8 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 97% / 90% page channel, 97% / 85% combiner, 83% / 95% top | sign-off, CI |
-| DRC, LVS | no marker | clean at both partitions | P5, C4 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 20,830 (`EGRESS_DEPTH` 6), 36,413 | P5, C4 sign-off |
+| DRC | no marker beyond a stock block's | clean at every level | P6, C5, T8 sign-off |
+| LVS (traced) | clean | clean at both partitions; at the top only `wells`, a tool row | P6, C5, T8 sign-off |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 20,974 (`EGRESS_DEPTH` 6), 36,418, and 5,876 of the top's own | P6, C5, T8 sign-off |
 
 ## Status
 
-The design is **not signed off**. No level has reached SIGNOFF PASS yet.
+The design is **not signed off**. No level has reached SIGNOFF PASS.
 
-- `combiner`: 26 of 27 judged checks pass. Clock slew at TT is 63.6 ps on 7 of 4,442 pins, against a limit of 60 (run C4).
-- `page_channel`: 24 pass. Still open are one endpoint 0.3 ps short, port-register skew (72 ps against 45 ps), clock slew on 2 pins, the slew of `west_ready`, the fan-out of 14 leaf buffers and one scan port buffer (run P5).
-- `stripe_recovery`: placed and taken through its clock tree, on views of the partitions written in scratch from their databases. Its global route was stopped after 29 minutes without converging (run T4). It has not been routed, and it has had no whole sign-off run. The open items are setup on `east_ready` to the far rows (-114 ps, run T3), the top's IR drop at the page channel's real power, and the `levels` check, which waits for the partitions to pass.
-- Mutants at the top catch 25 of 30 against the 26 needed. The five survivors change nothing at the ports under a legal configuration, and `signoff/pending` gives the reason for each.
-- `EGRESS_DEPTH` stays at 6. The page channel routes at 20,830 cells. Four skid entries would come nearer to 20,000 (about 20,100), but that change needs both partitions rebuilt.
+- `page_channel` (run P6) and `combiner` (run C5) end SIGNOFF OPEN with 25 checks passed. Open are clock slew on a few pins whose registers stand 55 um from their leaf buffer (65.1 and 80.5 ps at TT, limit 60), slews on long port nets, 16 leaf buffers of the page channel over the fan-out limit of 32, and `scan_in[1]` without a port buffer. A scripted ECO (`make LEVEL-eco`, record `runs/08_partition_eco.rst`) fixes these, but its detailed route drops the router's patch shapes, so its databases fail `routing` and are not used.
+- `stripe_recovery` (run T8) is routed to GDS and fails `slack` (`east_ready` to page channel 0, -23 ps; 7 `west_data` hold misses of up to 7.3 ps), `electrical` (56 slew pins, one port without a buffer), `routing` (one M7 spacing marker) and `lvs` `wells`, which stands in `signoff/pending` as a `tool:` row: the command counts the partitions' n-wells without looking inside them for their taps. `scripts/check_wells.py` stands in for that item and passes on the top's GDS. `levels` is open while the partitions are open, and `mutants` catch 25 of 30 against the 26 needed; the five survivors cannot change a port under a legal use of the engine, which `signoff/pending` argues one by one.
+- Flat timing across both levels (`make check-flat-timing`) misses setup by 104 ps at SS in `func` on the same `east_ready` paths, because the views leave out the OCV inside the page channel and the slow edge that the top's wire delivers to its pins.
+- `EGRESS_DEPTH` stays at 6. The page channel routes at 20,974 cells. Four skid entries would come nearer to 20,000, but that change needs both partitions rebuilt.
 
-Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`. The floorplan, SLVT, reset, scan and IR-split checks pass on the current databases. Flat timing across both levels needs the routed top and has not been run.
+Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
-RTL freeze is at commit d465af8 (record `runs/05_rtl_freeze.rst`). After it, the only RTL change is the assertion guards that the sign-off gatesim runs called for.
+RTL freeze is at commit d465af8 (record `runs/05_rtl_freeze.rst`). After it, the RTL changed twice: assertion guards that the partitions' gatesim runs called for, and a gate at the top that holds `west_ready` and `east_valid` low from the fall of `core_rst_n`, after the top's gatesim saw an east beat from a random power-up state (run T5, record `runs/top_04_routed.rst`).
 
 ## Using the repository
 
