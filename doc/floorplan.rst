@@ -143,14 +143,20 @@ It balances the partitions against them only to within 30 to 50 ps, so ``post_ct
 * When the partitions' registers are later than their target on average, buffers go in at the root of the top's own register tree.
 * A partition whose registers are still early by more than 8 ps against the target gets a BUFx12f at its clock pin, one at a time.
 
-The target is ``PARTITION_CLOCK_LAG``, 45 ps after the top's core registers.
+The target is ``PARTITION_CLOCK_LAG``, 45 ps after the top's core registers, and 30 ps more for page channels 0 and 3 (``PARTITION_CLOCK_LAG_EXTRA``), which lie farthest from the handshake ports.
 The link inputs count from the mean register arrival on the late tree, and the partitions capture them on the early tree, 5% faster along about 300 ps of the top's clock path.
 With the partitions balanced to the top's registers, ``east_ready`` to the page channels missed setup by 40 ps after the clock tree (run T5, first pass), while the inputs still had 16 ps of hold slack and the partitions' outputs 113 ps of setup slack.
 With the lag, the partitions sit 36 to 55 ps after the top's registers, and the worst slack after the clock tree is -8 ps.
 The hold repair pays for it with 629 hold buffers, against 61 with balanced clocks (run T4).
 
-Power grid
-----------
+Global route
+------------
+
+FastRoute does not converge on the top, so the flow routes globally with CUGR and lets the detailed router clear its last overflowing edges.
+CUGR takes some buses between the combiner and the outer page channels round a partition row through the channels instead of over it on M7, up to 500 um, and the resizer cannot repair from its routes (RSZ-0074).
+``post_grt.tcl`` therefore walks the guides of every two-pin net over 100 um and puts a BUFx6f every 70 um along them (144 nets in run T8), before the detailed route.
+It also puts a buffer beside each of the combiner's scan pins, which stand on its east edge just above the sensor's keep-out, so that their long runs end in the open top region.
+
 
 .. list-table::
    :header-rows: 1

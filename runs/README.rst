@@ -189,3 +189,13 @@ Records of the runs that decided something are in the numbered files beside this
      -
      - die 233.8 x 304.0 um
      - top_04
+   * - T8
+     - ``stripe_recovery``
+     - GDS, *sign-off*
+     - -23.0
+     - -44
+     - -7.3
+     - 181
+     - 1
+     - die 233.8 x 304.0 um, 5,876 cells of its own
+     - top_04

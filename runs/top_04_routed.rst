@@ -77,3 +77,30 @@ T8's detailed route ended with one marker, an M7 spacing between ``result_data[1
 T8 placed at 8 threads and ran its later stages at 6; the flow's default is 4, so a rebuild need not give the same database.
 
 The hold misses after the tree stay, because the hold repair spends its effort on the sensor enable, which a two-corner session sees 475 ps short and a one-corner sign-off does not (``signoff help closing``).
+
+T8 sign-off
+-----------
+
+The whole run on T8 passes 23 checks, among them ``clocks`` (the far-sink copies cleared the reset synchronizer's slew), ``gatesim`` (the reset gate), ``crossings``, ``structure``, ``drc`` and ``ir``.
+A first run found ``core_rst_n`` reaching ``west_ready`` through the new reset gate in ``shift`` (-2.48 ns), since test mode bypasses the synchronizer; the shift mode now holds the core reset inactive, and the run was repeated on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (run T8)
+   * - ``slack``
+     - setup -23.0 ps on 3 ``east_ready`` endpoints of page channel 0; output setup -0.9 ps on ``east_valid[3]``; hold -7.3 ps at FF on 7 ``west_data`` bits into page channel 3, in both modes
+   * - ``electrical``
+     - 56 pins over the slew limit at SS, worst 887 ps at a repeater on the combiner's ``scan_out[1]`` net; ``scan_in[25]`` without a port buffer
+   * - ``routing``
+     - one M7 spacing marker, ``result_data[1065]`` against a VSS strap end at page channel 2's north edge
+   * - ``lvs``
+     - ``wells``: 1,810 n-wells inside the partitions counted as untied (a ``tool:`` row; ``scripts/check_wells.py`` finds all 2,951 n-wells of the GDS tied)
+   * - ``levels``
+     - open while the partitions' own runs are open
+   * - ``mutants``
+     - 25 of 30 caught, open
+
+The repeaters removed the partition buses' slew misses of T5 (93 pins, up to 1.86 ns), but the incremental global route took some pieces between repeaters round again, and the first piece after a weak partition output is 70 um long.
+The register port's outputs (``ahb_hrdata``, ``irq``) reach 444 ps, since no slew repair runs after the global route.
