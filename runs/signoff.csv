@@ -27,3 +27,20 @@ page_channel,setup_slack_ns,0.001919
 page_channel,synth_cells,15957
 page_channel,timed_endpoints,20597
 page_channel,wire_length_um,184740
+stripe_recovery,bench_latency_cycles,11
+stripe_recovery,bench_round_cycles,267
+stripe_recovery,cell_area_um2,717.846
+stripe_recovery,core_area_um2,69912.6
+stripe_recovery,die_area_um2,71069.5
+stripe_recovery,excepted_endpoints,840
+stripe_recovery,exceptions,17
+stripe_recovery,hold_slack_ns,-0.007309
+stripe_recovery,max_delays_ns,0.909
+stripe_recovery,multicycles,20
+stripe_recovery,period_ns,0.909
+stripe_recovery,power_mw,115.31
+stripe_recovery,round_streaming_cycles,256
+stripe_recovery,setup_slack_ns,-0.023031
+stripe_recovery,synth_cells,2032
+stripe_recovery,timed_endpoints,12909
+stripe_recovery,wire_length_um,171435
