@@ -146,8 +146,9 @@ It balances the partitions against them only to within 30 to 50 ps, so ``post_ct
 The target is ``PARTITION_CLOCK_LAG``, 45 ps after the top's core registers, and 30 ps more for page channels 0 and 3 (``PARTITION_CLOCK_LAG_EXTRA``), which lie farthest from the handshake ports.
 The link inputs count from the mean register arrival on the late tree, and the partitions capture them on the early tree, 5% faster along about 300 ps of the top's clock path.
 With the partitions balanced to the top's registers, ``east_ready`` to the page channels missed setup by 40 ps after the clock tree (run T5, first pass), while the inputs still had 16 ps of hold slack and the partitions' outputs 113 ps of setup slack.
-With the lag, the partitions sit 36 to 55 ps after the top's registers, and the worst slack after the clock tree is -8 ps.
-The hold repair pays for it with 629 hold buffers, against 61 with balanced clocks (run T4).
+With the lag, the partitions sat 36 to 55 ps after the top's registers, and the worst slack after the clock tree was -8 ps (run T5).
+The hold repair paid for it with 629 hold buffers, against 61 with balanced clocks (run T4).
+In run T8, with the outer page channels' extra lag, the partitions sit 28 to 82 ps after the top's registers, the worst slack after the clock tree is -10.8 ps, and the tree stage adds 680 hold buffers.
 
 Global route
 ------------

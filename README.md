@@ -43,7 +43,7 @@ The top is timed by `signoff` on the partitions' timing views; flat timing is th
 The design is **not signed off**. No level has reached SIGNOFF PASS.
 
 - `page_channel` (run P6) and `combiner` (run C5) end SIGNOFF OPEN with 25 checks passed. Open are clock slew on a few pins whose registers stand 55 um from their leaf buffer (65.1 and 80.5 ps at TT, limit 60), slews on long port nets, 16 leaf buffers of the page channel over the fan-out limit of 32, and `scan_in[1]` without a port buffer. A scripted ECO (`make LEVEL-eco`, record `runs/08_partition_eco.rst`) fixes these, but its detailed route drops the router's patch shapes, so its databases fail `routing` and are not used.
-- `stripe_recovery` (run T8) is routed to GDS and fails `slack` (`east_ready` to page channel 0, -23 ps; 7 `west_data` hold misses of up to 7.3 ps), `electrical` (56 slew pins, one port without a buffer), `routing` (one M7 spacing marker) and `lvs` `wells`, which stands in `signoff/pending` as a `tool:` row: the command counts the partitions' n-wells without looking inside them for their taps. `scripts/check_wells.py` stands in for that item and passes on the top's GDS. `levels` is open while the partitions are open, and `mutants` catch 25 of 30 against the 26 needed; the five survivors cannot change a port under a legal use of the engine, which `signoff/pending` argues one by one.
+- `stripe_recovery` (run T8) is routed to GDS and passes 23 checks, among them `drc`, `ir`, `clocks`, `gatesim` and `crossings`. Its misses stand in `signoff/pending`: `slack` (`east_ready` to page channel 0, -23.0 ps; 7 `west_data` hold misses of up to 7.3 ps), `electrical` (56 slew pins, one port without a buffer), `routing` (one M7 spacing marker) and `lvs` `wells`, which is a `tool:` row: the command counts the partitions' n-wells without looking inside them for their taps, and `scripts/check_wells.py` stands in for it and passes on the top's GDS. `levels` is open while the partitions are open, and `mutants` catch 25 of 30 against the 26 needed; the five survivors cannot change a port under a legal use of the engine, which `signoff/pending` argues one by one.
 - Flat timing across both levels (`make check-flat-timing`) misses setup by 104 ps at SS in `func` on the same `east_ready` paths, because the views leave out the OCV inside the page channel and the slow edge that the top's wire delivers to its pins.
 - `EGRESS_DEPTH` stays at 6. The page channel routes at 20,974 cells. Four skid entries would come nearer to 20,000, but that change needs both partitions rebuilt.
 
