@@ -31,8 +31,8 @@ The top is timed by `signoff` on the partitions' timing views; flat timing is th
 | Top channels | at most 12 um | 7.7 um widest (the south strip), 4.0 um between rows | `check-floorplan` on T8 |
 | Sensor center from die center | at most 30 um | 14.8 um | `check-floorplan` on T8 |
 | Static IR drop in a partition | 0.5% per rail | 0.29% page channel, 0.33% combiner | P6, C5 sign-off |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 0.54% VDDA with the store macros at the specification's power (3.27% / 2.62% with the fake macros' Liberty power) | T5 sign-off, `ir` |
-| Coverage | 90% of lines and branches | above 98% at every level | P6, C5, T8 sign-off |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 0.54% VDDA with the store macros at the specification's power (3.27% / 2.62% with the fake macros' Liberty power, run T5); with the combiner's drop, 1.41% VDD in all (`check-ir`) | T8 sign-off |
+| Coverage | 90% of lines and branches | 99% or more at the partitions; 98.0% of lines and 96.5% of branches at the top | P6, C5, T8 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 97% / 90% page channel, 97% / 85% combiner, 83% / 95% top | sign-off, CI |
 | DRC | no marker beyond a stock block's | clean at every level | P6, C5, T8 sign-off |
 | LVS (traced) | clean | clean at both partitions; at the top only `wells`, a tool row | P6, C5, T8 sign-off |
@@ -43,7 +43,7 @@ The top is timed by `signoff` on the partitions' timing views; flat timing is th
 The design is **not signed off**. No level has reached SIGNOFF PASS.
 
 - `page_channel` (run P6) and `combiner` (run C5) end SIGNOFF OPEN with 25 checks passed. Open are clock slew on a few pins whose registers stand 55 um from their leaf buffer (65.1 and 80.5 ps at TT, limit 60), slews on long port nets, 16 leaf buffers of the page channel over the fan-out limit of 32, and `scan_in[1]` without a port buffer. A scripted ECO (`make LEVEL-eco`, record `runs/08_partition_eco.rst`) fixes these, but its detailed route drops the router's patch shapes, so its databases fail `routing` and are not used.
-- `stripe_recovery` (run T8) is routed to GDS and passes 23 checks, among them `drc`, `ir`, `clocks`, `gatesim` and `crossings`. Its misses stand in `signoff/pending`: `slack` (`east_ready` to page channel 0, -23.0 ps; 7 `west_data` hold misses of up to 7.3 ps), `electrical` (56 slew pins, one port without a buffer), `routing` (one M7 spacing marker) and `lvs` `wells`, which is a `tool:` row: the command counts the partitions' n-wells without looking inside them for their taps, and `scripts/check_wells.py` stands in for it and passes on the top's GDS. `levels` is open while the partitions are open, and `mutants` catch 25 of 30 against the 26 needed; the five survivors cannot change a port under a legal use of the engine, which `signoff/pending` argues one by one.
+- `stripe_recovery` (run T8) is routed to GDS and ends SIGNOFF OPEN: it passes 23 checks, among them `drc`, `ir`, `clocks`, `gatesim` and `crossings`. Its misses stand in `signoff/pending`: `slack` (`east_ready` to page channel 0, -23.0 ps; 7 `west_data` hold misses of up to 7.3 ps), `electrical` (56 slew pins, one port without a buffer), `routing` (one M7 spacing marker) and `lvs` `wells`, which is a `tool:` row: the command counts the partitions' n-wells without looking inside them for their taps, and `scripts/check_wells.py` stands in for it and passes on the top's GDS. `levels` is open while the partitions are open, and `mutants` catch 25 of 30 against the 26 needed; the five survivors cannot change a port under a legal use of the engine, which `signoff/pending` argues one by one.
 - Flat timing across both levels (`make check-flat-timing`) misses setup by 104 ps at SS in `func` on the same `east_ready` paths, because the views leave out the OCV inside the page channel and the slow edge that the top's wire delivers to its pins.
 - `EGRESS_DEPTH` stays at 6. The page channel routes at 20,974 cells. Four skid entries would come nearer to 20,000, but that change needs both partitions rebuilt.
 
