@@ -32,7 +32,7 @@ The top is timed by `signoff` on the partitions' timing views; flat timing is th
 | Sensor center from die center | at most 30 um | 14.8 um | `check-floorplan` on T8 |
 | Static IR drop in a partition | 0.5% per rail | 0.29% page channel, 0.33% combiner | P6, C5 sign-off |
 | Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 0.54% VDDA with the store macros at the specification's power (3.27% / 2.62% with the fake macros' Liberty power, run T5); with the combiner's drop, 1.41% VDD in all (`check-ir`) | T8 sign-off |
-| Coverage | 90% of lines and branches | 99% or more at the partitions; 98.0% of lines and 96.5% of branches at the top | P6, C5, T8 sign-off |
+| Coverage | 90% of lines and branches | 99.3% / 98.9% page channel, 99.2% / 99.0% combiner, 98.0% / 96.5% top (lines / branches) | P6, C5, T8 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 97% / 90% page channel, 97% / 85% combiner, 83% / 95% top | sign-off, CI |
 | DRC | no marker beyond a stock block's | clean at every level | P6, C5, T8 sign-off |
 | LVS (traced) | clean | clean at both partitions; at the top only `wells`, a tool row | P6, C5, T8 sign-off |
