@@ -116,3 +116,41 @@ Every testbench run named here passes on the RTL and on the partitions' netlists
      - A core reset shorter than a fabric period was missed by the fabric side, which then waited forever.
      - The internal core reset is stretched to at least 18 core cycles, and a core-ready level is synchronized into the fabric domain. START is refused while it is low.
      - ``core_reset`` with a short pulse
+
+Registered link handshake
+-------------------------
+
+The link handshake was changed after RTL freeze, because the raw ``west_valid`` and ``east_ready`` reached registers and clock-gate enables in all five partitions in the same cycle and missed setup at the top and in flat timing.
+The change (specification, Pipeline and Flow control) was reviewed before its RTL by a reviewer given only the requirements, the specification and a summary of the change.
+The reviewer worked cases by hand and with a small cycle model of the specification's rules, which covers no reset, and ran no timing.
+Resets were worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - STOP while beats stream. The beat accepted in the job's last holding cycle was dropped by the page channel's count at the clear and added to the shared count one edge later, so the next job's first beat set entered before any beat had arrived.
+     - Both counts are zero after every edge after which the job holds no beats, and the job always passes through the drain and idle phases, so the late beat is dropped too.
+     - ``jobs`` (STOP in the middle of round 2 while the decoders keep sending, then a further job), with the assertion ``ingress_counts_agree`` in every page channel
+   * - H2
+     - serious
+     - With three slots, ``west_ready`` counted a beat that a link might have sent in a cycle when its ``valid`` was low, and the link lost a cycle. With three failing pages and skew of 2 cycles, one beat took 15 cycles.
+     - Four ingress slots, with ``west_ready`` high while at most three beats will be held. The alternative of taking the raw ``west_valid`` into the ready register was not taken, so that no raw port reaches the stream controller.
+     - ``skew`` (latency at most 14); the testbench's ``skew`` run also failed at 15 cycles with three slots
+   * - H3
+     - moderate
+     - The plan did not say where the read pointer goes when the counts are cleared, so the next job could read the previous job's beats.
+     - Both slot pointers return to slot 0 whenever the counts are cleared.
+     - ``jobs``, ``discard``
+   * - H4
+     - moderate
+     - Whether a push to a full output register with no slot in use writes a slot depended on the raw ``east_ready``, which put the port back on a clock-gate enable.
+     - Every push writes the slot at the write pointer. Only the pointer, which is a plain register, depends on ``east_ready``.
+     - ``stalls``, ``pages`` (``east_ready`` dropped at random)

@@ -129,9 +129,8 @@ A net that crossed the sensor on M7 would meet a pin of another net in its colum
 Pins
 ----
 
-Each data port of a link sits on the M4 track nearest to the page channel pin that it feeds, on the west or east edge beside that page channel's row, and so do ``west_ready`` and ``east_valid`` of the link.
-Every partition takes all four ``west_valid`` and all four ``east_ready`` bits, so these eight ports sit at the middle of their edge, within 2 um of the die center's height.
-The farthest partition pin is then about 105 um away, where ports beside the outer rows would be 250 um from the opposite row.
+Each port of a link, the handshake included, sits on the M4 track nearest to the page channel pin that it feeds, on the west or east edge beside that page channel's row.
+The top's ``west_taken`` and ``east_taken`` registers stand in the edge channels beside those ports, and their outputs run along the channels to the five partitions with a whole cycle to get there.
 The south edge carries the rest on M5: scan and test pins in the west half, ``core_rst_n`` and ``core_clk`` at the middle, and the register port with ``fabric_clk``, ``fabric_rst_n`` and ``irq`` in the east half.
 
 Clock tree

@@ -135,11 +135,11 @@ The combiner places twenty, so that the pins of the adjacent channel (1 on the n
    * - page channel
      - west
      - M4
-     - ``west_data``, ``west_valid``, ``west_ready``
+     - ``west_data``, ``west_valid``, ``west_ready``, ``west_taken``
    * - page channel
      - east
      - M4
-     - ``east_data``, ``east_valid``, ``east_ready``
+     - ``east_data``, ``east_valid``, ``east_ready``, ``east_taken``
    * - page channel
      - north, 1.08 to 110.16 um
      - M5
@@ -163,11 +163,11 @@ The combiner places twenty, so that the pins of the adjacent channel (1 on the n
    * - combiner
      - west
      - M4
-     - ``west_valid``
+     - ``west_taken``
    * - combiner
      - east
      - M4
-     - ``clk``, ``reset_in``, ``job_start``, ``job_stop``, ``east_ready``, then configuration, status and scan pins, clear of a 36 um band at mid-height where the sensor's keep-out meets the edge at the top
+     - ``clk``, ``reset_in``, ``job_start``, ``job_stop``, ``east_taken``, then configuration, status and scan pins, clear of a 36 um band at mid-height where the sensor's keep-out meets the edge at the top
 
 Power grid
 ----------
@@ -257,7 +257,7 @@ Clock tree
 
 Clock wires are estimated at M5's resistance, where the tree runs.
 The RTL instantiates RVT clock gates, which the floorplan step swaps for the LVT gate of the same drive.
-Their enable setup is about 15 ps shorter, which the skid's entry gates need, since their enables come from the raw ``east_ready``.
+Their enable setup is about 15 ps shorter, which the gates of the pipeline stages, driven by ``advance``, can use.
 The tree builder balances the macros' clock pins with the flops and pads the macro branches with delay buffers to do so.
 After the tree is built, ``advance_macro_clocks`` takes those buffers out again, nearest the root first, until every macro clock pin arrives at least 60 ps ahead of the mean flop.
 The early macro clock widens the read path out of the stores, which is the page channel's critical path, and covers the 50 ps hold of the macros' write pins without delay cells.

@@ -59,7 +59,7 @@ Ports
      - ``core_clk``
      - 365 ps, 455 ps
    * - ``west_valid``
-     - west, M4, middle of the edge
+     - west, M4, each link beside its page channel
      - ``core_clk``
      - 365 ps
    * - ``east_data``, ``east_valid``
@@ -67,7 +67,7 @@ Ports
      - ``core_clk``
      - 455 ps
    * - ``east_ready``
-     - east, M4, middle of the edge
+     - east, M4, each link beside its page channel
      - ``core_clk``
      - 365 ps
    * - ``ahb_*``, ``irq``

@@ -53,19 +53,24 @@ Page channel
      - registered, ANDed with the inverse of the local reset
    * - ``west_valid``
      - in
-     - 4
-     - ports ``west_valid``
-     - all links, registered inside
+     - 1
+     - port ``west_valid`` of the link
+     - registered inside, for the page channel's own count and ``west_ready``
    * - ``east_ready``
      - in
-     - 4
-     - ports ``east_ready``
-     - all links, registered inside; the raw bit of its own link also pops the skid
+     - 1
+     - port ``east_ready`` of the link
+     - pops the egress buffer: read pointer and output register only
+   * - ``west_taken``, ``east_taken``
+     - in
+     - 4 each
+     - top registers beside the link ports
+     - transfers of all links, registered inside for the stream controller
    * - ``east_data``
      - out
      - 256
      - port ``east_data`` of the link
-     - skid head
+     - egress output register
    * - ``east_valid``
      - out
      - 1
@@ -133,11 +138,11 @@ Combiner
      - 4 each
      - top ports
      - scan chains
-   * - ``west_valid``, ``east_ready``
+   * - ``west_taken``, ``east_taken``
      - in
      - 4 each
-     - ports
-     - registered inside
+     - top registers beside the link ports
+     - transfers of all links, registered inside
    * - ``job_start``, ``job_stop``
      - in
      - 1 each
@@ -208,7 +213,8 @@ Stream controller
 -----------------
 
 ``stream_controller`` is one module, instantiated once in each partition.
-Its inputs are the registered ``west_valid``, ``east_ready``, ``job_start`` and ``job_stop``, the local reset and the static configuration.
-It keeps, for all four links, the ingress occupancy and ``west_ready``, and the skid occupancy of each page channel, so it needs no input from other partitions.
-Its outputs give each partition what it needs: ``west_ready[3:0]``, the per-link landing and hold controls, ``enter``, ``advance``, the phase (idle, pass, rounds, drain), the pass's link mask, the first-pass flag, the index of the entering beat, the round-zero flag, the skid push and pop controls, ``job_busy``, ``job_done`` and ``rounds_done``.
-The skid is ``EGRESS_DEPTH`` entries deep, from ``sre_pkg``.
+Its inputs are the registered ``west_taken``, ``east_taken``, ``job_start`` and ``job_stop``, the local reset and the static configuration, and in a page channel the registered raw ``west_valid`` of its own link (zero for the other links and in the combiner).
+It keeps, for all four links, the shared ingress count and the skid count of each page channel, so it needs no input from other partitions.
+For the page channel's own link it also keeps the page channel's count, the slot pointers and ``west_ready``.
+Its outputs give each partition what it needs: ``west_ready[3:0]``, the per-link slot write enables and read slot, ``enter``, ``advance``, the phase (idle, pass, rounds, drain), the pass's link mask, the first-pass flag, the index of the entering beat, the round-zero flag, the skid push, ``job_busy``, ``job_done`` and ``rounds_done``.
+The ingress has ``INGRESS_SLOTS`` slots and the egress buffer ``EGRESS_DEPTH`` entries, both from ``sre_pkg``.

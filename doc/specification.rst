@@ -52,7 +52,7 @@ The top contains the AHB-Lite register block (fabric clock domain), the stripe s
 
 The planned sizes of the combiner and the top were corrected from their first placements, and the engine then comes to about 125,000 placed cells.
 The egress depth ``EGRESS_DEPTH`` (skid entries of a page channel) is the sizing parameter.
-It is planned at 6 and may lie between 4 and 7.
+It may lie between 4 and 7 and is set to 4 (see Egress and stall).
 It is set in the package ``sre_pkg``, so that every copy of the stream controller uses the same value and no instance overrides a parameter.
 
 Arithmetic
@@ -159,6 +159,7 @@ Pipeline
 --------
 
 Edges of ``core_clk`` are counted from the edge that accepts a west beat (edge 0), with no stall and no skew.
+The pipeline stages are numbered from the edge at which the beat set enters, so stage ``n`` is loaded at edge ``n + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -167,60 +168,63 @@ Edges of ``core_clk`` are counted from the edge that accepts a west beat (edge 0
      - Place
      - Register or action
    * - 0
-     - page channel, west edge
-     - ingress landing register
+     - page channel, west edge; top, beside the link's ports
+     - ingress slot; the page channel's registered ``west_valid``; the top's ``west_taken`` register
    * - 1
-     - page channel
-     - beat set enters: APP stage; extrinsic store read
+     - every partition
+     - ``west_taken`` registered at the partition's input
    * - 2
      - page channel
-     - intrinsic (APP minus the stored extrinsic, saturated)
+     - beat set enters: APP stage; extrinsic store read
    * - 3
+     - page channel
+     - intrinsic (APP minus the stored extrinsic, saturated)
+   * - 4
      - page channel, combiner side
      - boundary output register
-   * - 4
-     - combiner
-     - boundary input register
    * - 5
      - combiner
-     - minimum, second minimum, its page, sign product; correction store read
+     - boundary input register
    * - 6
+     - combiner
+     - minimum, second minimum, its page, sign product; correction store read
+   * - 7
      - combiner, page side
      - result with offset and correction, boundary output register
-   * - 7
-     - page channel
-     - boundary input register
    * - 8
      - page channel
-     - apply (saturate to 4 bits); extrinsic store write
+     - boundary input register
    * - 9
      - page channel
-     - transport east
+     - apply (saturate to 4 bits); extrinsic store write
    * - 10
-     - page channel, east edge
-     - egress skid head, which is the east output register; ``east_valid`` high
+     - page channel
+     - transport east
    * - 11
+     - page channel, east edge
+     - egress output register; ``east_valid`` high
+   * - 12
      - sink
      - extrinsic accepted with ``east_ready`` high
 
-Latency counts from the edge that accepts a west beat to the edge that accepts its extrinsic on the east, 11 cycles with ``east_ready`` held.
-At most one transport register may be added where placement calls for it.
+Latency counts from the edge that accepts a west beat to the edge that accepts its extrinsic on the east, 12 cycles with ``east_ready`` held.
 The bound is 14 cycles with lockstep arrival and with west skew of up to 2 cycles, which delays a beat set until its last beat arrives.
+The registered handshake (see Flow control) takes the cycle that was kept for a transport register, so no further register may be added on the path.
 
-The read of the extrinsic store at edge 1, followed by the subtract and saturation into the intrinsic register at edge 2, is the critical path of the page channel.
+The read of the extrinsic store at edge 2, followed by the subtract and saturation into the intrinsic register at edge 3, is the critical path of the page channel.
 The macro's clock-to-output is 218 ps typical, 240 ps with the 10% derate for a view that is only typical, which leaves about 600 ps for pins, wire, subtract and saturation.
 The read address is the index of the entering beat, which the stream controller knows a cycle ahead.
 
 A stall may freeze the pipeline right after a read.
 The macros give X on a disabled read and their Liberty promises no hold of the output, so each memory wrapper keeps the read word valid through a freeze with a hold register.
 
-The extrinsic store is read for beat ``b`` at its edge 1 and written at its edge 8.
+The extrinsic store is read for beat ``b`` at its edge 2 and written at its edge 9.
 The next read of the same address comes a round (256 beat sets) later, so read and write never meet on one address.
 An assertion in the store wrapper checks this in every simulation.
 In round 0 the read word is not used, since the subtracted extrinsic is zero, so the uninitialised store does no harm.
 
-The combiner reads the correction store at edge 5 of every beat of a round.
-In accumulation the first pass writes at edge 5, and later passes read at edge 5 and write the updated word at edge 6.
+The combiner reads the correction store at edge 6 of every beat of a round.
+In accumulation the first pass writes at edge 6, and later passes read at edge 6 and write the updated word at edge 7.
 
 Flow control
 ------------
@@ -229,41 +233,65 @@ Stream controller
 ~~~~~~~~~~~~~~~~~
 
 Every partition runs an identical copy of the stream controller (module ``stream_controller``).
-The top delivers ``west_valid[3:0]``, ``east_ready[3:0]``, the job's start and stop pulses and the core reset to all five partitions with equal latency, and each partition registers them at its input.
+The copies never see a raw handshake port.
+For each link the top registers the transfers at the ports, beside the link's ports: ``west_taken[k]`` is ``west_valid[k]`` and ``west_ready[k]``, and ``east_taken[k]`` is ``east_valid[k]`` and ``east_ready[k]``, both as driven at the ports.
+The top delivers ``west_taken[3:0]``, ``east_taken[3:0]``, the job's start and stop pulses and the core reset to all five partitions with equal latency, with a whole cycle for the wire, and each partition registers them at its input.
+Every copy therefore learns of a transfer at edge ``e`` from its registered inputs during the cycle after edge ``e + 1``.
 The job configuration is held static by the top for the whole job.
 From these every copy computes the same ingress occupancies, skid occupancies, ``enter`` and ``advance`` in the same cycle, with no signal looping between partitions.
 Each copy also derives the job's schedule (passes, link masks, rounds) from the configuration, so phase changes need no message.
 
+Page channel ``k`` alone also takes the raw ``west_valid[k]`` and ``east_ready[k]`` of its own link, through pins beside its link's data pins.
+It registers ``west_valid[k]`` and uses it for its own ingress slots and ``west_ready[k]``, and it pops its egress buffer on ``east_ready[k]``.
+No raw port reaches a clock gate's enable or a stream controller copy in the cycle in which it arrives.
+
 Ingress
 ~~~~~~~
 
-Each link has a 2-entry ingress buffer, a landing register and a hold register.
-The landing register loads ``west_data`` at every edge at which ``west_ready`` is high.
+Each page channel holds its link's beats in ``INGRESS_SLOTS`` (4) ingress slots, used in turn.
+At every edge at which ``west_ready`` is high, ``west_data`` is written into the slot after the last beat that was kept.
 A beat was accepted at an edge if ``west_valid`` and ``west_ready`` were both high there.
-Every copy learns of the acceptance one cycle later from its registered ``west_valid``, and it holds its own copy of ``west_ready``.
+The page channel learns of the acceptance one cycle later from its registered ``west_valid``, and counts the beat then.
+The other copies, and its own copy for the schedule, count it a cycle after that, from ``west_taken``.
+The page channel's count therefore leads the shared count by at most the one beat that ``west_taken`` still carries, and a beat set enters only when the shared count of every link that it uses is not zero, so the slot that enters always holds its beat.
 
-``west_ready[k]`` is registered.
-It is high for the next cycle when the buffer, after the current edge and without the beat that may be accepted at the current edge, will be empty.
-So the buffer never holds more than two beats, and a link streams one beat per cycle when beat sets enter every cycle.
+``west_ready[k]`` is registered in page channel ``k``.
+It is high for the next cycle when the page channel's count after the current edge, plus one for the beat that may be accepted at the current edge whenever ``west_ready`` is high there, is at most three.
+The slots are therefore never overrun.
+A beat waits in its slot from its acceptance until its beat set enters, two edges after the set's last beat was accepted, so with 2 cycles of west skew the earliest link holds a beat for four edges.
+When the latest link of a beat set offers its beat, it holds at most the beats of the two sets before, so the fourth slot keeps its ``west_ready`` high and the skew never grows.
+With three slots, a link whose ``valid`` was low in one cycle lost a cycle of ``west_ready`` to the beat that it might have sent, and the latency reached 15 cycles with skew.
 
-A beat set enters the pipeline at an edge when every link that the current phase uses holds a beat, the pipeline advances, and in a pass the half-rate slot allows it.
+A beat set enters the pipeline at an edge when every link that the current phase uses holds a beat in the shared count, the pipeline advances, and in a pass the half-rate slot allows it.
 A link that the current phase does not use holds its beats.
 In the accumulation a link accepts no more beats than the passes take from it, so a round beat is never accepted before the rounds begin and waits no longer than the skew of its beat set.
 This keeps the latency bound for round 0 too.
-Outside a job, after a job's last beat set has entered and after STOP, beats are accepted and dropped at once, and ``west_ready`` stays high.
+
+A beat is kept when the job holds beats (a pass or the rounds) in the cycle after its acceptance, in both counts alike.
+After every edge after which the job holds no beats, both counts are zero and both slot pointers are back at slot 0, in every page channel.
+A job leaves the passes and rounds through the drain and idle phases, so the job holds no beats for at least two cycles, and the shared count also drops a beat that was accepted in the job's last holding cycle.
+Outside a job, after a job's last beat set has entered and after STOP, beats are therefore accepted and dropped at once, and ``west_ready`` stays high.
 Beats on one link are never reordered.
 
 Egress and stall
 ~~~~~~~~~~~~~~~~
 
-The egress skid of each page channel has ``EGRESS_DEPTH`` entries, of which the first is the east output register.
-The page channel pops its skid on the raw ``east_ready`` of its link at the east port.
-Every copy learns of each pop one cycle later from its registered ``east_ready``, and so knows the occupancy after each edge.
+The egress buffer of each page channel has ``EGRESS_DEPTH`` entries: the east output register and ``EGRESS_DEPTH - 1`` slots used in turn.
+Every push from the transport stage writes the slot at the write pointer, through a clock gate whose enable is the push and the pointer alone.
+The beat goes straight into the output register as well when no slot holds a beat and the output register is empty or being taken, and the write pointer then stays, since the slot holds nothing that is needed.
+Otherwise the write pointer moves on, and the output register loads from the oldest slot when it is empty or being taken.
+The raw ``east_ready`` of the link thus moves only the write and read pointers, the slot count and the output register, which holds its value through a feedback multiplexer and has no clock gate.
 
-``advance`` is high unless some page channel that the round uses has a full skid while a beat waits in the transport stage.
+Every copy counts the beats of every skid from the pushes, which it computes itself, and the pops that ``east_taken`` reports.
+``advance`` is high unless some page channel that the round uses has a full skid by that count while a beat waits in the transport stage.
 When ``advance`` is low, every pipeline register and every memory enable in all five partitions is frozen in the same cycle.
-Because a pop is seen a cycle late, an entry is freed one cycle after the sink takes it, so with ``east_ready`` held the skid holds one beat and the pipeline never stalls.
-Throughput therefore does not depend on ``EGRESS_DEPTH`` while ``east_ready`` is held.
+
+The count sees a pop two edges after it, so after each edge it exceeds the beats in the skid by at most the pop of that edge.
+With ``east_ready`` held, a beat pushed at an edge is taken at the next, so the skid holds one beat after each edge and the count shows two.
+The next push finds the count below ``EGRESS_DEPTH`` for any depth of 3 or more, and the pipeline never stalls.
+Since a push is allowed only while the count is below the depth and the count never falls short of the beats in the skid, the skid is never overrun at any depth.
+``EGRESS_DEPTH`` is therefore set to 4, the smallest value of the permitted range of 4 to 7.
+Throughput does not depend on the depth while ``east_ready`` is held.
 
 Lockstep check
 ~~~~~~~~~~~~~~
@@ -423,7 +451,7 @@ From north to south it holds:
    * - south
      - port buffers, clock roots, scan and register port pins
 
-Channels between rows are about 4 um wide, and 4 um channels run along the west and east edges for the port buffers and the vertical runs of ``west_valid`` and ``east_ready``.
+Channels between rows are about 4 um wide, and 4 um channels run along the west and east edges for the port buffers, the ``west_taken`` and ``east_taken`` registers and their vertical runs to the five partitions.
 No top channel is wider than 12 um.
 
 Each page channel spans the die from west to east, so its APP link enters at its west edge and its extrinsic link leaves at its east edge.
