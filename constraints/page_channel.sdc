@@ -51,10 +51,10 @@ set_max_fanout 32 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set link_inputs [get_ports {west_data[*] west_valid[*] east_ready[*]}]
+set link_inputs [get_ports {west_data[*] west_valid east_ready}]
 set link_outputs [get_ports {west_ready east_data[*] east_valid}]
-set level_inputs [get_ports {reset_in job_start job_stop member_count[*] failing_mask[*] round_limit[*]
-  channel_index[*] result_data[*] scan_en scan_in[*]}]
+set level_inputs [get_ports {reset_in west_taken[*] east_taken[*] job_start job_stop member_count[*]
+  failing_mask[*] round_limit[*] channel_index[*] result_data[*] scan_en scan_in[*]}]
 set level_outputs [get_ports {intrinsic_data[*] intrinsic_valid intrinsic_beat[*] scan_out[*]}]
 
 if {$mode eq "shift"} {

@@ -10,8 +10,8 @@ module combiner
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]                    scan_out,
 
-  input  logic [LINKS-1:0]              west_valid,
-  input  logic [LINKS-1:0]              east_ready,
+  input  logic [LINKS-1:0]              west_taken,       // transfers registered at the top
+  input  logic [LINKS-1:0]              east_taken,
   input  logic                          job_start,
   input  logic                          job_stop,
 
@@ -58,9 +58,10 @@ module combiner
 
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0]                west_ready;
-  logic [3:0]                land_enable;
-  logic [3:0]                hold_enable;
-  logic [3:0]                take_hold;
+  logic [3:0][INGRESS_SLOTS-1:0] slot_write;
+  logic [3:0][1:0]           slot_read;
+  logic [3:0][2:0]           own_count;
+  logic [3:0][2:0]           shared_count;
   logic                      enter;
   logic [3:0]                enter_links;
   logic [7:0]                enter_beat;
@@ -77,8 +78,9 @@ module combiner
   stream_controller u_stream_controller (
     .clk              (clk),
     .reset            (reset),
-    .west_valid       (west_valid),
-    .east_ready       (east_ready),
+    .west_taken       (west_taken),
+    .east_taken       (east_taken),
+    .own_west_valid   ('0),
     .job_start        (job_start),
     .job_stop         (job_stop),
     .member_count     (member_count),
@@ -86,9 +88,10 @@ module combiner
     .round_limit      (round_limit),
     .west_ready       (west_ready),
     .west_ready_next  (),
-    .land_enable      (land_enable),
-    .hold_enable      (hold_enable),
-    .take_hold        (take_hold),
+    .slot_write       (slot_write),
+    .slot_read        (slot_read),
+    .own_count        (own_count),
+    .shared_count     (shared_count),
     .enter            (enter),
     .advance          (advance),
     .enter_links      (enter_links),

@@ -1,4 +1,4 @@
-// Egress skid buffer of the extrinsic link, whose first entry is the east output register.
+// Egress buffer of the extrinsic link: slots used in turn behind the east output register.
 module egress_skid
   import sre_pkg::*;
 (
@@ -10,76 +10,87 @@ module egress_skid
   input  logic                       sink_ready,        // raw east_ready of this link
   output logic [EXTRINSIC_WIDTH-1:0] head_data,
   output logic                       head_valid,
-  output logic [EGRESS_DEPTH-1:0]    occupied           // filled from entry 0 upward
+  output logic [2:0]                 occupancy          // beats held after the last edge
 );
 
-  logic                  pop;
-  logic [EGRESS_DEPTH:0] occupied_behind;    // bit e: entry e + 1 is occupied
-  logic [EGRESS_DEPTH:0] occupied_ahead;     // bit e: entry e - 1 is occupied, or e is the head
+  localparam int SLOTS = EGRESS_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(SLOTS);
 
-  assign pop = occupied[0] & sink_ready;
-  assign occupied_behind = {2'b00, occupied[EGRESS_DEPTH-1:1]};
-  assign occupied_ahead = {occupied, 1'b1};
+  function automatic logic [POINTER_BITS-1:0] next_slot(input logic [POINTER_BITS-1:0] slot);
+    return (slot == POINTER_BITS'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
-  // ENTRY CONTROL
-  // A pop moves every entry one place toward the head, and a push fills the
-  // first entry that is free after the pop.
-  logic [EGRESS_DEPTH-1:0] shift;
-  logic [EGRESS_DEPTH-1:0] fill;
+  // CONTROL
+  // The raw east_ready reaches only the read pointer, the count and the output
+  // register's load, never a clock gate.
+  logic                    pop;
+  logic                    head_free;
+  logic                    slots_empty;
+  logic                    bypass;
+  logic                    head_load;
+  logic                    slot_take;
+  logic                    slot_push;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [2:0]              slot_count;
 
-  always_comb begin
-    for (int entry = 0; entry < EGRESS_DEPTH; entry++) begin
-      shift[entry] = pop & occupied_behind[entry];
-      if (pop) begin
-        fill[entry] = push & occupied[entry] & ~occupied_behind[entry];
-      end else begin
-        fill[entry] = push & ~occupied[entry] & occupied_ahead[entry];
-      end
-    end
-  end
+  assign pop = head_valid & sink_ready;
+  assign head_free = !head_valid | pop;
+  assign slots_empty = (slot_count == 3'd0);
+  assign bypass = push & head_free & slots_empty;
+  assign head_load = head_free & (push | !slots_empty);
+  assign slot_take = head_free & !slots_empty;
+  assign slot_push = push & !bypass;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      occupied <= '0;
-    end else if (push && !pop) begin
-      occupied <= {occupied[EGRESS_DEPTH-2:0], 1'b1};
-    end else if (pop && !push) begin
-      occupied <= {1'b0, occupied[EGRESS_DEPTH-1:1]};
+      write_pointer <= '0;
+      read_pointer <= '0;
+      slot_count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (slot_push) begin
+        write_pointer <= next_slot(write_pointer);
+      end
+      if (slot_take) begin
+        read_pointer <= next_slot(read_pointer);
+      end
+      slot_count <= slot_count + 3'(slot_push) - 3'(slot_take);
+      head_valid <= head_load | (head_valid & !pop);
     end
   end
 
-  // ENTRIES
-  // The data select depends only on the occupancy, so the raw east_ready reaches
-  // nothing but the entry clock gates and the occupancy.
-  logic [EGRESS_DEPTH-1:0][EXTRINSIC_WIDTH-1:0] entry_data;
+  assign occupancy = slot_count + 3'(head_valid);
 
-  for (genvar entry = 0; entry < EGRESS_DEPTH; entry++) begin : gen_entry
-    logic                       entry_clk;
-    logic [EXTRINSIC_WIDTH-1:0] entry_next;
+  // SLOTS
+  // A push always writes the slot at the write pointer. When it goes straight
+  // to the output register that slot is free and the pointer stays.
+  logic [SLOTS-1:0][EXTRINSIC_WIDTH-1:0] slot_data;
 
-    if (entry == EGRESS_DEPTH - 1) begin : gen_last
-      assign entry_next = push_data;
-    end else begin : gen_inner
-      assign entry_next = occupied[entry + 1] ? entry_data[entry + 1] : push_data;
-    end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    logic slot_clk;
 
-    clock_gate u_entry_gate (
+    clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (shift[entry] | fill[entry]),
+      .enable      (push && (write_pointer == POINTER_BITS'(slot))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_data[entry] <= entry_next;
+    always_ff @(posedge slot_clk) begin
+      slot_data[slot] <= push_data;
     end
   end
 
-  assign head_data = entry_data[0];
-  assign head_valid = occupied[0];
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= slots_empty ? push_data : slot_data[read_pointer];
+    end
+  end
 
   // CHECKS
-  // The entries mean nothing before the first reset, so the check waits for it.
+  // The pointers mean nothing before the first reset, so the check waits for it.
   logic reset_seen;
 
   initial begin
@@ -90,7 +101,7 @@ module egress_skid
     if (reset) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
-      push_only_when_free: assert (!(push && occupied[EGRESS_DEPTH-1]));
+      push_only_when_free: assert (!(slot_push && slot_count == 3'(SLOTS)));
     end
   end
 

@@ -1,45 +1,32 @@
-// Landing and hold registers of the APP link, and the APP stage they feed.
+// Ingress slots of the APP link, and the APP stage they feed.
 module ingress_buffer
   import sre_pkg::*;
 (
   input  logic                 clk,
   input  logic                 scan_en,
   input  logic [APP_WIDTH-1:0] west_data,
-  input  logic                 land_enable,
-  input  logic                 hold_enable,
-  input  logic                 take_hold,
+  input  logic [INGRESS_SLOTS-1:0] slot_write,
+  input  logic [1:0]           slot_read,
   input  logic                 app_enable,    // beat set enters on this link
   output logic [APP_WIDTH-1:0] app
 );
 
-  // LANDING REGISTER
-  logic                 land_clk;
-  logic [APP_WIDTH-1:0] land_data;
+  // SLOTS
+  logic [INGRESS_SLOTS-1:0][APP_WIDTH-1:0] slot_data;
 
-  clock_gate u_land_gate (
-    .clk         (clk),
-    .enable      (land_enable),
-    .test_enable (scan_en),
-    .gated_clk   (land_clk)
-  );
+  for (genvar slot = 0; slot < INGRESS_SLOTS; slot++) begin : gen_slot
+    logic slot_clk;
 
-  always_ff @(posedge land_clk) begin
-    land_data <= west_data;
-  end
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
 
-  // HOLD REGISTER
-  logic                 hold_clk;
-  logic [APP_WIDTH-1:0] hold_data;
-
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_enable),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_data <= land_data;
+    always_ff @(posedge slot_clk) begin
+      slot_data[slot] <= west_data;
+    end
   end
 
   // ENTERING BEAT
@@ -47,7 +34,7 @@ module ingress_buffer
   logic [APP_WIDTH-1:0] entering;
   logic [APP_WIDTH-1:0] limited;
 
-  assign entering = take_hold ? hold_data : land_data;
+  assign entering = slot_data[slot_read];
 
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin

@@ -14,12 +14,16 @@ module page_channel
   // APP link
   input  logic [APP_WIDTH-1:0]       west_data,
   output logic                       west_ready,
-  input  logic [3:0]                 west_valid,
+  input  logic                       west_valid,
 
   // Extrinsic link
-  input  logic [3:0]                 east_ready,
+  input  logic                       east_ready,
   output logic [EXTRINSIC_WIDTH-1:0] east_data,
   output logic                       east_valid,
+
+  // Transfers of all links, registered at the top
+  input  logic [3:0]                 west_taken,
+  input  logic [3:0]                 east_taken,
 
   // Job
   input  logic                       job_start,
@@ -51,10 +55,12 @@ module page_channel
   end
 
   // STREAM CONTROLLER
+  logic [3:0]              own_west_valid;
   logic [3:0]              link_west_ready_next;
-  logic [3:0]              land_enable;
-  logic [3:0]              hold_enable;
-  logic [3:0]              take_hold;
+  logic [3:0][INGRESS_SLOTS-1:0] slot_write;
+  logic [3:0][1:0]         slot_read;
+  logic [3:0][2:0]         own_count;
+  logic [3:0][2:0]         shared_count;
   logic                    enter;
   logic                    advance;
   logic [3:0]              enter_links;
@@ -67,12 +73,15 @@ module page_channel
   logic [3:0]              skid_push;
   logic [3:0][2:0]         skid_occupancy;
 
+  assign own_west_valid = 4'(west_valid) << channel;
+
   /* verilator lint_off PINCONNECTEMPTY */
   stream_controller u_controller (
     .clk              (clk),
     .reset            (local_reset),
-    .west_valid       (west_valid),
-    .east_ready       (east_ready),
+    .west_taken       (west_taken),
+    .east_taken       (east_taken),
+    .own_west_valid   (own_west_valid),
     .job_start        (job_start),
     .job_stop         (job_stop),
     .member_count     (member_count),
@@ -80,9 +89,10 @@ module page_channel
     .round_limit      (round_limit),
     .west_ready       (),
     .west_ready_next  (link_west_ready_next),
-    .land_enable      (land_enable),
-    .hold_enable      (hold_enable),
-    .take_hold        (take_hold),
+    .slot_write       (slot_write),
+    .slot_read        (slot_read),
+    .own_count        (own_count),
+    .shared_count     (shared_count),
     .enter            (enter),
     .advance          (advance),
     .enter_links      (enter_links),
@@ -125,9 +135,8 @@ module page_channel
     .clk         (clk),
     .scan_en     (scan_en),
     .west_data   (west_data),
-    .land_enable (land_enable[channel]),
-    .hold_enable (hold_enable[channel]),
-    .take_hold   (take_hold[channel]),
+    .slot_write  (slot_write[channel]),
+    .slot_read   (slot_read[channel]),
     .app_enable  (app_enable),
     .app         (app)
   );
@@ -197,8 +206,8 @@ module page_channel
   );
 
   // EGRESS
-  logic                    head_valid;
-  logic [EGRESS_DEPTH-1:0] skid_occupied;
+  logic       head_valid;
+  logic [2:0] skid_held;
 
   egress_skid u_egress (
     .clk        (clk),
@@ -206,10 +215,10 @@ module page_channel
     .scan_en    (scan_en),
     .push       (skid_push[channel]),
     .push_data  (transport),
-    .sink_ready (east_ready[channel]),
+    .sink_ready (east_ready),
     .head_data  (east_data),
     .head_valid (head_valid),
-    .occupied   (skid_occupied)
+    .occupancy  (skid_held)
   );
 
   // PORT HANDSHAKES
@@ -226,8 +235,10 @@ module page_channel
   assign scan_out = '0;
 
   // CHECKS
-  // Every controller copy counts this skid from the registered east_ready. The
-  // counts mean nothing before the first reset, so the check waits for it.
+  // Every controller copy counts this skid from east_taken, which reports a pop
+  // two edges late, and this link's beats from west_taken, a cycle after the
+  // page channel's own count. The counts mean nothing before the first reset,
+  // so the checks wait for it.
   logic reset_seen;
 
   initial begin
@@ -238,7 +249,8 @@ module page_channel
     if (local_reset) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
-      skid_count_agrees: assert (skid_occupied == EGRESS_DEPTH'((1 << skid_occupancy[channel]) - 1));
+      skid_count_agrees: assert (skid_occupancy[channel] >= skid_held && 4'(skid_occupancy[channel]) <= 4'(skid_held) + 4'd1);
+      ingress_counts_agree: assert (own_count[channel] >= shared_count[channel] && 4'(own_count[channel]) <= 4'(shared_count[channel]) + 4'd1);
     end
   end
 

@@ -1,7 +1,8 @@
 // Shared sizes of the stripe recovery engine.
 package sre_pkg;
 
-  localparam int EGRESS_DEPTH = 6;   // skid entries per page channel, 4 to 7
+  localparam int EGRESS_DEPTH = 4;   // egress entries per page channel, 4 to 7
+  localparam int INGRESS_SLOTS = 4;  // APP beats held per link
 
   localparam int LINKS = 4;
   localparam int POSITIONS = 64;
@@ -12,7 +13,7 @@ package sre_pkg;
   localparam int APP_WIDTH = POSITIONS * APP_BITS;               // 320
   localparam int EXTRINSIC_WIDTH = POSITIONS * EXTRINSIC_BITS;   // 256
 
-  // Pipeline stages, numbered by the edge that loads them
+  // Pipeline stages, numbered by the edge after the beat set enters
   localparam int STAGE_APP = 1;
   localparam int STAGE_INTRINSIC = 2;
   localparam int STAGE_PAGE_OUT = 3;

@@ -5,9 +5,10 @@ module stream_controller
   input  logic                    clk,
   input  logic                    reset,              // local reset, already registered
 
-  // Raw partition pins, registered here
-  input  logic [3:0]              west_valid,
-  input  logic [3:0]              east_ready,
+  // Partition pins, registered here
+  input  logic [3:0]              west_taken,         // transfers registered at the top
+  input  logic [3:0]              east_taken,
+  input  logic [3:0]              own_west_valid,     // raw, only a page channel's own link
   input  logic                    job_start,
   input  logic                    job_stop,
 
@@ -16,12 +17,13 @@ module stream_controller
   input  logic [31:0]             failing_mask,
   input  logic [15:0]             round_limit,
 
-  // Ingress
+  // Ingress, own link
   output logic [3:0]              west_ready,         // before the partition's reset gating
   output logic [3:0]              west_ready_next,    // what west_ready takes at the next edge
-  output logic [3:0]              land_enable,        // landing register loads at this edge
-  output logic [3:0]              hold_enable,        // hold register loads from the landing register
-  output logic [3:0]              take_hold,          // entering beat comes from the hold register
+  output logic [3:0][INGRESS_SLOTS-1:0] slot_write,   // ingress slot loads at this edge
+  output logic [3:0][1:0]         slot_read,          // slot of the entering beat
+  output logic [3:0][2:0]         own_count,          // beats held after the last edge
+  output logic [3:0][2:0]         shared_count,
 
   // Entering beat set
   output logic                    enter,
@@ -62,22 +64,25 @@ module stream_controller
   } phase_t;
 
   // INPUT REGISTERS
-  logic [3:0] valid_q;
-  logic [3:0] ready_q;
+  logic [3:0] west_taken_q;
+  logic [3:0] east_taken_q;
+  logic [3:0] own_valid_q;
   logic       start_q;
   logic       stop_q;
-  logic [3:0] ready_at_edge;    // west_ready that applied to valid_q
+  logic [3:0] ready_at_edge;    // west_ready that applied to own_valid_q
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q <= '0;
-      ready_q <= '0;
+      west_taken_q <= '0;
+      east_taken_q <= '0;
+      own_valid_q <= '0;
       start_q <= 1'b0;
       stop_q <= 1'b0;
       ready_at_edge <= '0;
     end else begin
-      valid_q <= west_valid;
-      ready_q <= east_ready;
+      west_taken_q <= west_taken;
+      east_taken_q <= east_taken;
+      own_valid_q <= own_west_valid;
       start_q <= job_start;
       stop_q <= job_stop;
       ready_at_edge <= west_ready;
@@ -148,26 +153,36 @@ module stream_controller
   endfunction
 
   // INGRESS STATE
-  logic [3:0] hold_full;
-  logic [3:0] land_old;          // landing register still holds an earlier beat
-  logic [3:0] land_full;
-  logic [3:0] has_beat;
+  // A beat is kept when the job holds beats in the cycle after its acceptance.
+  // The page channel sees its own link's beats a cycle before west_taken
+  // reports them, so holding_delayed judges both at the same cycle.
   logic       holding;
+  logic       holding_delayed;
+  logic [3:0] own_kept;
+  logic [3:0] shared_kept;
+  logic [3:0][2:0] own_available;
+  logic [3:0][2:0] shared_available;
+  logic [3:0] has_beat;
 
   assign holding = (phase == PHASE_PASS) || (phase == PHASE_ROUNDS);
-  assign land_full = land_old | (valid_q & ready_at_edge & {4{holding}});
-  assign has_beat = hold_full | land_full;
-  assign land_enable = west_ready;
-  assign take_hold = hold_full;
+  assign own_kept = own_valid_q & ready_at_edge & {4{holding}};
+  assign shared_kept = west_taken_q & {4{holding_delayed}};
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      own_available[link] = own_count[link] + 3'(own_kept[link]);
+      shared_available[link] = shared_count[link] + 3'(shared_kept[link]);
+      has_beat[link] = (shared_available[link] != 3'd0);
+    end
+  end
 
   // EGRESS STATE
-  logic [3:0][2:0] skid_count;   // occupancy before the pop of the last edge
-  logic [3:0]      head_valid;   // skid head was valid in the cycle before the last edge
+  logic [3:0][2:0] skid_count;   // occupancy before the pops that east_taken_q reports
   logic [3:0]      skid_full;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      skid_occupancy[link] = skid_count[link] - 3'(ready_q[link] & head_valid[link]);
+      skid_occupancy[link] = skid_count[link] - 3'(east_taken_q[link]);
       skid_full[link] = (skid_occupancy[link] == 3'(EGRESS_DEPTH));
     end
   end
@@ -290,8 +305,6 @@ module stream_controller
   // INGRESS UPDATE
   logic [3:0] consume;
   logic       holding_next;
-  logic [3:0] hold_full_next;
-  logic [3:0] land_old_next;
 
   assign consume = {4{enter}} & links;
   assign holding_next = (phase_next == PHASE_PASS) || (phase_next == PHASE_ROUNDS);
@@ -299,16 +312,13 @@ module stream_controller
   // ACCUMULATION BUDGET
   // A link takes no more beats in accumulation than the passes use, so a round
   // beat never waits in the buffer through the end of the accumulation and the
-  // latency bound also holds for round 0.
+  // latency bound also holds for round 0. Only a page channel's own link counts.
   logic [3:0][11:0] budget;      // accumulation beats still to accept, acceptances seen
   logic [3:0]       budget_open;
-  logic [3:0]       accepted;
-
-  assign accepted = valid_q & ready_at_edge & {4{holding}};
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      budget_open[link] = (phase_next != PHASE_PASS) || (budget[link] > 12'(accepted[link]) + 12'(west_ready[link]));
+      budget_open[link] = (phase_next != PHASE_PASS) || (budget[link] > 12'(own_kept[link]) + 12'(west_ready[link]));
     end
   end
 
@@ -327,61 +337,69 @@ module stream_controller
       end
     end else if (phase == PHASE_PASS) begin
       for (int link = 0; link < 4; link++) begin
-        budget[link] <= budget[link] - 12'(accepted[link]);
+        budget[link] <= budget[link] - 12'(own_kept[link]);
       end
     end
   end
 
+  // COUNTS AND SLOT POINTERS
+  logic [3:0][2:0] own_count_next;
+  logic [3:0][2:0] shared_count_next;
+  logic [3:0][1:0] write_slot;
+  logic [3:0][1:0] write_pointer;
+
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      hold_enable[link] = 1'b0;
-      hold_full_next[link] = hold_full[link];
-      land_old_next[link] = 1'b0;
-      if (consume[link]) begin
-        if (hold_full[link]) begin
-          hold_enable[link] = land_full[link];
-          hold_full_next[link] = land_full[link];
-        end else begin
-          hold_full_next[link] = 1'b0;
-        end
-      end else if (land_full[link]) begin
-        if (hold_full[link]) begin
-          land_old_next[link] = 1'b1;
-        end else begin
-          hold_enable[link] = 1'b1;
-          hold_full_next[link] = 1'b1;
-        end
-      end
-      if (!holding_next) begin
-        hold_full_next[link] = 1'b0;
-        land_old_next[link] = 1'b0;
-      end
+      own_count_next[link] = holding_next ? own_available[link] - 3'(consume[link]) : 3'd0;
+      shared_count_next[link] = holding_next ? shared_available[link] - 3'(consume[link]) : 3'd0;
+      write_slot[link] = write_pointer[link] + 2'(own_kept[link]);
+      slot_write[link] = west_ready[link] ? INGRESS_SLOTS'(1) << write_slot[link] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      hold_full <= '0;
-      land_old <= '0;
+      own_count <= '0;
+      shared_count <= '0;
+      write_pointer <= '0;
+      slot_read <= '0;
+      holding_delayed <= 1'b0;
       west_ready <= '1;
     end else begin
-      hold_full <= hold_full_next;
-      land_old <= land_old_next;
+      own_count <= own_count_next;
+      shared_count <= shared_count_next;
+      holding_delayed <= holding;
       west_ready <= west_ready_next;
+      for (int link = 0; link < 4; link++) begin
+        if (!holding_next) begin
+          write_pointer[link] <= 2'd0;
+          slot_read[link] <= 2'd0;
+        end else begin
+          write_pointer[link] <= write_slot[link];
+          slot_read[link] <= slot_read[link] + 2'(consume[link]);
+        end
+      end
     end
   end
 
-  assign west_ready_next = reset ? '1 : ~(hold_full_next | land_old_next) & budget_open;
+  // West_ready stays high outside a job, so the beats there are dropped at once.
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      if (reset || !holding_next) begin
+        west_ready_next[link] = 1'b1;
+      end else begin
+        west_ready_next[link] = (own_count_next[link] + 3'(west_ready[link]) < 3'(INGRESS_SLOTS)) && budget_open[link];
+      end
+    end
+  end
 
   // EGRESS UPDATE
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count <= '0;
-      head_valid <= '0;
     end else begin
       for (int link = 0; link < 4; link++) begin
         skid_count[link] <= skid_occupancy[link] + 3'(skid_push[link]);
-        head_valid[link] <= (skid_occupancy[link] != 3'd0);
       end
     end
   end

@@ -65,6 +65,16 @@ module stripe_recovery (
   assign west_ready = link_west_ready & {4{!reset_active}};
   assign east_valid = link_east_valid & {4{!reset_active}};
 
+  // Transfers are registered beside each link's ports, so that the wire to
+  // the five stream controller copies has a whole cycle.
+  logic [3:0] west_taken;
+  logic [3:0] east_taken;
+
+  always_ff @(posedge core_clk) begin
+    west_taken <= west_valid & west_ready;
+    east_taken <= east_valid & east_ready;
+  end
+
   // REGISTER BLOCK
   logic        start_request;
   logic        stop_request;
@@ -215,8 +225,10 @@ module stripe_recovery (
     .channel_index   (2'd0),
     .west_data       (west_data[319:0]),
     .west_ready      (link_west_ready[0]),
-    .west_valid      (west_valid),
-    .east_ready      (east_ready),
+    .west_valid      (west_valid[0]),
+    .east_ready      (east_ready[0]),
+    .west_taken      (west_taken),
+    .east_taken      (east_taken),
     .east_data       (east_data[255:0]),
     .east_valid      (link_east_valid[0]),
     .job_start       (job_start),
@@ -239,8 +251,10 @@ module stripe_recovery (
     .channel_index   (2'd1),
     .west_data       (west_data[639:320]),
     .west_ready      (link_west_ready[1]),
-    .west_valid      (west_valid),
-    .east_ready      (east_ready),
+    .west_valid      (west_valid[1]),
+    .east_ready      (east_ready[1]),
+    .west_taken      (west_taken),
+    .east_taken      (east_taken),
     .east_data       (east_data[511:256]),
     .east_valid      (link_east_valid[1]),
     .job_start       (job_start),
@@ -263,8 +277,10 @@ module stripe_recovery (
     .channel_index   (2'd2),
     .west_data       (west_data[959:640]),
     .west_ready      (link_west_ready[2]),
-    .west_valid      (west_valid),
-    .east_ready      (east_ready),
+    .west_valid      (west_valid[2]),
+    .east_ready      (east_ready[2]),
+    .west_taken      (west_taken),
+    .east_taken      (east_taken),
     .east_data       (east_data[767:512]),
     .east_valid      (link_east_valid[2]),
     .job_start       (job_start),
@@ -287,8 +303,10 @@ module stripe_recovery (
     .channel_index   (2'd3),
     .west_data       (west_data[1279:960]),
     .west_ready      (link_west_ready[3]),
-    .west_valid      (west_valid),
-    .east_ready      (east_ready),
+    .west_valid      (west_valid[3]),
+    .east_ready      (east_ready[3]),
+    .west_taken      (west_taken),
+    .east_taken      (east_taken),
     .east_data       (east_data[1023:768]),
     .east_valid      (link_east_valid[3]),
     .job_start       (job_start),
@@ -309,8 +327,8 @@ module stripe_recovery (
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:20]),
     .scan_out         (),
-    .west_valid       (west_valid),
-    .east_ready       (east_ready),
+    .west_taken       (west_taken),
+    .east_taken       (east_taken),
     .job_start        (job_start),
     .job_stop         (job_stop),
     .member_count     (member_count),

@@ -48,15 +48,27 @@ input_ns = [0.0, 0.415]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "west_valid*"
+name = "west_valid"
 modes = ["func"]
 input_ns = [0.0, 0.415]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "east_ready*"
+name = "east_ready"
 modes = ["func"]
 input_ns = [0.0, 0.415]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "west_taken*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "east_taken*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -28,12 +28,12 @@ place_pins_in_span [concat [bus_bit intrinsic_valid 2] [bus_bit intrinsic_valid 
   M5 south $::env(SLICE_EAST) [expr {$width - 1.0}]
 
 # WEST EDGE
-place_pins_in_span [bus_bits west_valid] M4 west 1.0 [expr {$height - 1.0}]
+place_pins_in_span [bus_bits west_taken] M4 west 1.0 [expr {$height - 1.0}]
 
 # EAST EDGE: CLOCK, JOB, CONFIGURATION, STATUS AND TEST
 # The sensor and its keep-out abut this edge at the die center, which the top
 # puts at mid-height of the combiner, so the pins leave a band of 36 um there.
-set east_ports [remaining_ports {clk reset_in job_start job_stop east_ready}]
+set east_ports [remaining_ports {clk reset_in job_start job_stop east_taken}]
 set half [expr {[llength $east_ports] / 2}]
 set band_south [expr {$height / 2.0 - 18.0}]
 set band_north [expr {$height / 2.0 + 18.0}]

@@ -156,7 +156,7 @@ proc advance_macro_clocks {pin_names offset} {
 # CLOCK GATE VT
 
 # The RTL instantiates RVT clock gates. Gates of the flops' Vt have about 15 ps
-# less enable setup, which the enables of the egress skid need.
+# less enable setup, which the stage gates behind advance can use.
 proc swap_clock_gates {vt} {
   set db [ord::get_db]
   set swapped 0

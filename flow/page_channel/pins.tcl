@@ -5,12 +5,14 @@ set width [um [$die xMax]]
 set height [um [$die yMax]]
 
 # WEST EDGE: APP LINK
-place_pins_in_span [concat [bus_bits west_data] [bus_bits west_valid] [bus_bits west_ready]] \
-  M4 west 1.0 [expr {$height - 1.0}]
+# The registered transfers of all links come from the top's registers beside
+# the west and east ports.
+place_pins_in_span [concat [bus_bits west_data] [bus_bits west_valid] [bus_bits west_ready] \
+  [bus_bits west_taken]] M4 west 1.0 [expr {$height - 1.0}]
 
 # EAST EDGE: EXTRINSIC LINK
-place_pins_in_span [concat [bus_bits east_data] [bus_bits east_valid] [bus_bits east_ready]] \
-  M4 east 1.0 [expr {$height - 1.0}]
+place_pins_in_span [concat [bus_bits east_data] [bus_bits east_valid] [bus_bits east_ready] \
+  [bus_bits east_taken]] M4 east 1.0 [expr {$height - 1.0}]
 
 # NORTH EDGE: COMBINER BUSES
 # The combiner lies north in this frame. Position i of intrinsic_data and

@@ -271,21 +271,12 @@ dict for {link name} $page_channels {
   set lo [$box yMin]
   set hi [$box yMax]
   set west [concat [lrange [bus_bits west_data] [expr {320 * $link}] [expr {320 * $link + 319}]] \
-    [bus_bit west_ready $link]]
+    [bus_bit west_ready $link] [bus_bit west_valid $link]]
   set east [concat [lrange [bus_bits east_data] [expr {256 * $link}] [expr {256 * $link + 255}]] \
-    [bus_bit east_valid $link]]
+    [bus_bit east_valid $link] [bus_bit east_ready $link]]
   place_aligned_pins $west $name M4 west $lo $hi
   place_aligned_pins $east $name M4 east $lo $hi
 }
-
-# HANDSHAKE INPUTS
-# Every partition takes all four west_valid and east_ready bits, so these pins
-# sit at the middle of their edge beside row 3. The farthest partition pin is
-# then about 105 um away instead of the 250 um from the outer rows.
-set handshake_lo [expr {$die_center_y - 2.0}]
-set handshake_hi [expr {$die_center_y + 2.0}]
-place_pins_in_span [bus_bits west_valid] M4 west $handshake_lo $handshake_hi
-place_pins_in_span [bus_bits east_ready] M4 east $handshake_lo $handshake_hi
 
 # SOUTH PINS
 # Scan and test pins take the west half, the core clock and reset the middle,
