@@ -178,16 +178,22 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # SENSOR READINGS
 # The sensor clock rises as the readout's divider becomes 8, and the outputs are
-# captured only as it becomes 12. The readout's assertions no_capture_after_sensor_edge
-# and no_capture_at_sensor_edge prove that no capture falls on a sensor clock edge
-# or within the two core edges after it, so three core cycles are claimed for setup
-# and the hold check stays on the launching edge.
+# captured only as it becomes 12. The readout's assertion capture_outside_settling
+# proves that no capture falls on a sensor clock edge or within the two core edges
+# after it, so three core cycles are claimed for setup and the hold check stays on
+# the launching edge.
 set_multicycle_path -setup 3 -end -from [get_clocks sensor_clk] -to [get_clocks core_clk]
 set_multicycle_path -hold 2 -end -from [get_clocks sensor_clk] -to [get_clocks core_clk]
 
 # SENSOR ENABLE
 # The enable register loads only as the divider wraps to 0, eight core cycles
-# after the sensor clock's rising edge and eight before the next one. Setup gets
-# those eight cycles and the hold check stays on the capturing edge.
+# after the sensor clock's rising edge and eight before the next one, as the
+# readout's assertion enable_away_from_edges checks outside reset. Setup gets
+# those eight cycles. A core reset clears the divider and the enable on the same
+# edge, which comes at least one core cycle after a rising sensor edge, so the
+# hold check allows one core cycle after the capturing edge. Checked on the
+# capturing edge itself, it asked for 140 ps of delay cells at FF, and for 555 ps
+# in the flow, whose two-corner session gives the divided clock its slow latency
+# at the fast corner.
 set_multicycle_path -setup 8 -start -from [get_clocks core_clk] -to [get_clocks sensor_clk]
-set_multicycle_path -hold 7 -start -from [get_clocks core_clk] -to [get_clocks sensor_clk]
+set_multicycle_path -hold 8 -start -from [get_clocks core_clk] -to [get_clocks sensor_clk]
