@@ -68,6 +68,10 @@ endif
 # it again, so this first outline only satisfies the flow's floorplan step.
 export CORE_UTILIZATION = 30
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+# The partitions are tapped with their first Vt's tap cell, and the top takes
+# the same master, because the sign-off wells check counts as taps only the
+# tap masters that the top's own database holds.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_flops.tcl
 export BUMP_MAP = $(TOP_FLOW)/bumps.csv
 # Every macro is placed and fixed by floorplan.tcl. The macro placer still
@@ -89,14 +93,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # The partitions' registers are clocked this many ps after the top's core
-# registers. The east_ready inputs count from the mean register arrival late,
-# while the partitions capture them on the early tree, and they missed setup by
-# 40 ps with balanced clocks. Inputs had 16 ps or more of hold slack and the
-# partitions' outputs 113 ps of setup slack to give.
-export PARTITION_CLOCK_LAG = 45
-# The outer rows' page channels still missed setup on east_ready by 30 to
-# 60 ps at global route (run T7), with 40 ps or more of output setup slack.
-export PARTITION_CLOCK_LAG_EXTRA = u_page_channel_0 30 u_page_channel_3 30
+# registers. With the link transfers registered at the top, every path across
+# the boundary runs from a register to a register within its budgets, so the
+# clocks are balanced.
+export PARTITION_CLOCK_LAG = 0
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

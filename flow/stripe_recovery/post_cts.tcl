@@ -69,14 +69,7 @@ set skew_tolerance 8.0
 set block [ord::get_db_block]
 report_partition_skews
 
-# The page channels of the outer rows lie farthest from the handshake ports,
-# so PARTITION_CLOCK_LAG_EXTRA gives them more lag still.
 proc partition_lag {name} {
-  foreach {pattern extra} $::env(PARTITION_CLOCK_LAG_EXTRA) {
-    if {[string match $pattern $name]} {
-      return [expr {$::env(PARTITION_CLOCK_LAG) + $extra}]
-    }
-  }
   return $::env(PARTITION_CLOCK_LAG)
 }
 
@@ -138,6 +131,68 @@ estimate_parasitics -placement
 # The platform bars every *xp* cell, the HB delay cells among them, which hold
 # repair needs on the port inputs.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# A delay cell is put in front of load until the hold slack at pin reaches
+# target, while the setup slack there allows it.
+proc add_hold_delay {load pin target name} {
+  for {set step 0} {$step < 4} {incr step} {
+    if {[get_property $pin slack_min] >= $target || [get_property $pin slack_max] < 150} {
+      break
+    }
+    lassign [inst_center [sta::sta_to_db_inst [get_cells -of_objects $load]]] x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load \
+      -location [list [um $x] [um $y]] -buffer_name ${name}_$step -net_name $name
+    estimate_parasitics -placement
+  }
+  utl::info FLW 997 [format "%s hold slack %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+}
+
+# HEAVY PARTITION PINS
+# Some west_data pins of the page channels load their net with about 31 fF,
+# more than a delay cell may drive (23 fF), so repair_design puts a buffer
+# beside each and the hold repair leaves them short (RSZ-0064, run T8). Their
+# delay cells go in front of that buffer instead.
+set delay_cell_load 23.0
+set heavy 0
+foreach name [partition_names] {
+  foreach pin [get_pins -filter "direction == input" $name/*] {
+    set port [$pin liberty_port]
+    if {$port eq "NULL" || [get_property $port capacitance] <= $delay_cell_load
+        || [get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN)} {
+      continue
+    }
+    set driver [get_pins -quiet -filter "direction == output" -of_objects [get_nets -of_objects $pin]]
+    if {![llength $driver] || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
+    set load [get_pins -filter "direction == input" -of_objects [get_cells -of_objects $driver]]
+    add_hold_delay $load $pin $::env(HOLD_SLACK_MARGIN) heavy_pin_delay_$heavy
+    incr heavy
+  }
+}
+
+# LEAF COPIES
+# Registers on a leaf copy are clocked through its long wire, about 60 ps after
+# their neighbours on the tree. The scan hops into them lost 18 to 26 ps of hold
+# between the placement estimate and the routed tree (run T8), where the flow
+# has no hold repair, so their scan inputs get a target of 30 ps. Data inputs
+# are left to the repair, since a delay cell would also stand between the two
+# stages of the reset synchronizer.
+set copy_target 30.0
+set copied 0
+foreach leaf [clock_leaves] {
+  if {![string match *_split* [$leaf getName]]} {
+    continue
+  }
+  foreach iterm [clock_sinks [[$leaf findITerm Y] getNet]] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/SI]
+    if {$pin ne "NULL" && [get_property $pin slack_min] < $copy_target} {
+      add_hold_delay $pin $pin $copy_target leaf_copy_delay_$copied
+      incr copied
+    }
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
