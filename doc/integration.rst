@@ -9,36 +9,429 @@ The ports, registers and their protocols are given in the Rurutu-SRE interface s
 Views
 -----
 
+``make views`` writes the hand-off views into ``build/views/`` from the routed databases and sign-off runs that ``make signoff`` leaves, reads each view back and prints the port timing table below.
+``VIEWS_SOURCE`` names another build folder, which is only read.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Written by
+     - File in ``build/views/``
+     - Contents
    * - Layout
-     - ``6_final.gds``
-     - ``make stripe_recovery-gds``
-   * - Netlist and parasitics
-     - ``6_final.v``, ``6_final.spef``
-     - ``make stripe_recovery-gds``
+     - ``stripe_recovery.gds``
+     - The top's final layout with both partitions merged as signed off. The sensor's cell is left empty for its analog layout, and the store macros are empty because the kit gives them no layout.
    * - Abstract
      - ``stripe_recovery.lef``
-     - ``make stripe_recovery-views``
+     - The outline, signal pins on M4 at the west and east edges and on M5 at the south edge, and M1 to M7 obstructed over the whole outline. The VDD, VSS and VDDA pins are the block's M8 and M9 grid, on which the chip's grid lands.
    * - Timing models
-     - ``stripe_recovery_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make stripe_recovery-views``
+     - ``stripe_recovery_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Setup and hold of every input and clock to output of every output in ``func`` mode, with each clock's insertion delay at its pin.
+   * - Netlists
+     - ``netlist/LEVEL.v``
+     - The final netlist of the top and of each partition.
+   * - Parasitics
+     - ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Each level's sign-off extraction. The kit has one extraction rule deck, so the three corners carry the same parasitics.
    * - Constraints
-     - ``constraints/stripe_recovery.sdc``
-     - committed
+     - ``sdc/LEVEL_func.sdc``, ``_shift.sdc``
+     - The committed constraints of each level and mode, written out on the routed layout, so each port budget names its reference register.
    * - Sensor views
-     - ``views/thermal_droop_sensor.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - committed
+     - ``thermal_droop_sensor.lef``, ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Committed under ``views/``, each figure marked with the section of the specification that it comes from.
    * - Bump map
      - ``flow/stripe_recovery/bumps.csv``
-     - committed
+     - Committed.
 
-The built views lie in ``build/stripe_recovery/results/asap7/stripe_recovery/base/``.
-Each timing model is written in a session with only its corner loaded, from the committed constraints without the ports' driving cells, so that no arc carries the driver's delay.
+Each timing model is written in a session with only its corner loaded, with ``scan_en`` and ``test_mode`` held low, and from the committed constraints without the ports' driving cells, which the model would otherwise count into every arc.
+The clock pins carry the insertion delay to the earliest and the latest register, the partitions' registers included.
+``write_timing_model`` gives figures that leave out the partitions' own trees (241 to 297 ps for ``core_clk`` at SS), so they are replaced by those of ``report_clock_latency``.
+The port budgets count from the mean arrival at the top's registers, which lies between the two (529 ps for ``core_clk`` at SS).
+
+The read-back fails on a view that is missing, unreadable or unlike its source:
+
+* The GDS is read by KLayout. It must have one top cell, each partition's cell must hold exactly the shapes and instances of that partition's signed-off GDS, and the sensor's cell must be empty.
+* The abstracts and models are read by OpenROAD at each corner. The engine's pins must lie at its edges on M4 and M5, its supply pins on M8 and M9 alone, and M1 to M7 must be obstructed. Every Liberty view must have exactly the signal pins of its LEF. The sensor's outline, obstructions and VDDA pin are checked, and a timing run of the sensor alone measures its setup and hold time, the settling of its outputs and the power on VDDA.
+* The netlists, parasitics and constraints are read by OpenROAD for each level and mode. The netlist is linked, each corner's SPEF is read and its unannotated drivers are counted (outputs that drive nothing among them), and the SDC is read and its clocks and worst slacks reported.
+
+Port timing
+~~~~~~~~~~~
+
+``make views-table`` prints the tables below from the timing models and a flat run of the three netlists with their sign-off parasitics, in ``func`` mode and without driving cells, as the models are written.
+``PORT_TIMING_DRIVERS=1`` keeps the driving cells, as ``make check-flat-timing`` does.
+The flat figures are taken apart as ``write_timing_model`` takes apart its own.
+For an input, setup is the data delay from the port less the capture clock's latency plus the register's setup time, and hold is the reverse.
+For an output, clock to output counts from the clock pin's edge at the constraints' 5 fF load.
+Each row gives the worst port of its group, and the difference is the model's figure less the flat one.
+The figures below come from the top's run T8 and the partitions' runs P6 and C5.
+
+.. list-table:: Ports at SS in func mode, without driving cells (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Model
+     - Flat
+     - Difference
+     - Flat slack
+   * - ``core_clk``
+     - insertion, earliest
+     - 427
+     - 420
+     - 6
+     - none
+   * - ``core_clk``
+     - insertion, latest
+     - 655
+     - 678
+     - -22
+     - none
+   * - ``fabric_clk``
+     - insertion, earliest
+     - 241
+     - 241
+     - 0
+     - none
+   * - ``fabric_clk``
+     - insertion, latest
+     - 312
+     - 312
+     - 0
+     - none
+   * - ``west_data``
+     - setup
+     - -125
+     - -56
+     - -69
+     - -18
+   * - ``west_data``
+     - hold
+     - 420
+     - 463
+     - -44
+     - 46
+   * - ``west_valid``
+     - setup
+     - -150
+     - -114
+     - -36
+     - 40
+   * - ``west_valid``
+     - hold
+     - 359
+     - 388
+     - -30
+     - 121
+   * - ``west_ready``
+     - clock to output, max
+     - 954
+     - 980
+     - -26
+     - 38
+   * - ``west_ready``
+     - clock to output, min
+     - 895
+     - 798
+     - 97
+     - 272
+   * - ``east_data``
+     - clock to output, max
+     - 770
+     - 782
+     - -12
+     - 235
+   * - ``east_data``
+     - clock to output, min
+     - 696
+     - 611
+     - 84
+     - 86
+   * - ``east_valid``
+     - clock to output, max
+     - 960
+     - 985
+     - -25
+     - 33
+   * - ``east_valid``
+     - clock to output, min
+     - 905
+     - 729
+     - 176
+     - 204
+   * - ``east_ready``
+     - setup
+     - -60
+     - 11
+     - -71
+     - -85
+   * - ``east_ready``
+     - hold
+     - 357
+     - 391
+     - -35
+     - 118
+   * - ``ahb_inputs``
+     - setup
+     - 269
+     - 307
+     - -37
+     - 473
+   * - ``ahb_inputs``
+     - hold
+     - 228
+     - 244
+     - -15
+     - -1
+   * - ``ahb_outputs``
+     - clock to output, max
+     - 933
+     - 993
+     - -60
+     - 373
+   * - ``ahb_outputs``
+     - clock to output, min
+     - 500
+     - 462
+     - 38
+     - 203
+   * - ``irq``
+     - clock to output, max
+     - 507
+     - 595
+     - -88
+     - 771
+   * - ``irq``
+     - clock to output, min
+     - 505
+     - 508
+     - -3
+     - 249
+   * - ``scan_in``
+     - setup
+     - none
+     - none
+     - none
+     - none
+   * - ``scan_in``
+     - hold
+     - 400
+     - 424
+     - -24
+     - 85
+   * - ``scan_out``
+     - clock to output, max
+     - 1426
+     - none
+     - none
+     - none
+   * - ``scan_out``
+     - clock to output, min
+     - 895
+     - none
+     - none
+     - none
+   * - ``scan_en``
+     - setup
+     - none
+     - none
+     - none
+     - none
+   * - ``scan_en``
+     - hold
+     - none
+     - none
+     - none
+     - none
+
+.. list-table:: Ports at FF in func mode, without driving cells (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Model
+     - Flat
+     - Difference
+     - Flat slack
+   * - ``core_clk``
+     - insertion, earliest
+     - 258
+     - 258
+     - 0
+     - none
+   * - ``core_clk``
+     - insertion, latest
+     - 455
+     - 469
+     - -14
+     - none
+   * - ``fabric_clk``
+     - insertion, earliest
+     - 143
+     - 143
+     - 0
+     - none
+   * - ``fabric_clk``
+     - insertion, latest
+     - 191
+     - 191
+     - 0
+     - none
+   * - ``west_data``
+     - setup
+     - -170
+     - -138
+     - -32
+     - 271
+   * - ``west_data``
+     - hold
+     - 283
+     - 312
+     - -29
+     - 13
+   * - ``west_valid``
+     - setup
+     - -95
+     - -66
+     - -28
+     - 199
+   * - ``west_valid``
+     - hold
+     - 258
+     - 278
+     - -20
+     - 47
+   * - ``west_ready``
+     - clock to output, max
+     - 576
+     - 599
+     - -23
+     - 212
+   * - ``west_ready``
+     - clock to output, min
+     - 541
+     - 463
+     - 78
+     - 122
+   * - ``east_data``
+     - clock to output, max
+     - 467
+     - 478
+     - -11
+     - 333
+   * - ``east_data``
+     - clock to output, min
+     - 425
+     - 376
+     - 49
+     - 35
+   * - ``east_valid``
+     - clock to output, max
+     - 566
+     - 583
+     - -18
+     - 228
+   * - ``east_valid``
+     - clock to output, min
+     - 533
+     - 440
+     - 93
+     - 99
+   * - ``east_ready``
+     - setup
+     - -38
+     - 12
+     - -49
+     - 121
+   * - ``east_ready``
+     - hold
+     - 254
+     - 268
+     - -14
+     - 57
+   * - ``ahb_inputs``
+     - setup
+     - 142
+     - 163
+     - -22
+     - 733
+   * - ``ahb_inputs``
+     - hold
+     - 139
+     - 148
+     - -9
+     - -4
+   * - ``ahb_outputs``
+     - clock to output, max
+     - 509
+     - 539
+     - -31
+     - 710
+   * - ``ahb_outputs``
+     - clock to output, min
+     - 289
+     - 272
+     - 17
+     - 112
+   * - ``irq``
+     - clock to output, max
+     - 329
+     - 371
+     - -42
+     - 878
+   * - ``irq``
+     - clock to output, min
+     - 329
+     - 325
+     - 4
+     - 165
+   * - ``scan_in``
+     - setup
+     - none
+     - none
+     - none
+     - none
+   * - ``scan_in``
+     - hold
+     - 260
+     - 275
+     - -16
+     - 50
+   * - ``scan_out``
+     - clock to output, max
+     - 970
+     - none
+     - none
+     - none
+   * - ``scan_out``
+     - clock to output, min
+     - 553
+     - none
+     - none
+     - none
+   * - ``scan_en``
+     - setup
+     - none
+     - none
+     - none
+     - none
+   * - ``scan_en``
+     - hold
+     - none
+     - none
+     - none
+     - none
+
+Every group is optimistic in the model, the top's own ports as much as the links:
+
+* Inputs need up to 71 ps more setup and 44 ps more hold than the model states at SS.
+* Outputs settle up to 88 ps later than the model states at SS. ``irq`` drives a 37 fF port net with 140 ps of wire delay, most of which its model arc leaves out.
+* Each output has a single clock-to-output table, the late one, so the model also gives it as the earliest change. The flat earliest change is up to 176 ps sooner at SS and 93 ps sooner at FF.
+* ``scan_out`` keeps clock-to-output arcs in ``func`` mode because the partitions' models do not show the gate with ``scan_en`` that holds chains 0 to 19 and 20 to 23 at 0. Setup to these outputs is cut in the constraints.
+
+The chip should therefore budget the ports from the flat column, or add the difference to the model's figure.
+The negative flat slacks are misses of the routed top, not faults of the views.
+Setup at ``east_ready`` and ``west_data`` misses in flat timing as well (``make check-flat-timing``).
+The AHB inputs' hold misses by 1 ps at SS and 4 ps at FF only without driving cells, and is met behind the BUFx2 that the constraints assume.
 
 The top itself reads each partition as an abstract and three timing models, which ``make page_channel-top-views`` and ``make combiner-top-views`` write the same way from the partition's routed database into its own result folder (``page_channel.lef``, ``page_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``, and likewise for the combiner).
 ``VIEW_SOURCE`` names another database of one partition and ``PARTITION_BUILD`` another folder, for views of a partition that is still being routed.

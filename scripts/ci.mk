@@ -43,7 +43,7 @@ SIGNOFF_CORES ?= 8
 signoff: signoff-partitions signoff-top checks
 
 signoff-partitions:
-	$(MAKE) partitions views
+	$(MAKE) partitions
 	for level in page_channel combiner; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level || exit 1; \
 	done

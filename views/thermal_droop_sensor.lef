@@ -6,8 +6,14 @@ MACRO thermal_droop_sensor
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   FOREIGN thermal_droop_sensor 0 0 ;
+  # Outline 14 x 10 um, from the sensor sheet as the specification's
+  # Floorplan section gives it. The sheet's 4 um cell-free halo, with M1 to M6
+  # blocked over it, has no LEF statement and is placed around the instance
+  # by the top's floorplan.
   SIZE 14.000 BY 10.000 ;
   SYMMETRY X Y ;
+  # Signal pins sit on M7 at the north and south edges, because M1 to M6 are
+  # blocked over the sensor.
   PIN temperature[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -208,6 +214,8 @@ MACRO thermal_droop_sensor
         RECT 10.816 0.000 10.848 0.400 ;
     END
   END droop[9]
+  # The sensor's own 0.7 V supply on M7, 0.6 mA from its dedicated bump
+  # (specification, Power). Ground is shared with the core.
   PIN VDDA
     DIRECTION INOUT ;
     USE POWER ;
@@ -224,6 +232,7 @@ MACRO thermal_droop_sensor
         RECT 1.024 0.500 1.568 9.500 ;
     END
   END VSS
+  # M1 to M6 blocked over the whole outline (specification, Floorplan).
   OBS
     LAYER M1 ;
       RECT 0.000 0.000 14.000 10.000 ;

@@ -2,7 +2,7 @@ library (thermal_droop_sensor_ff) {
   delay_model : table_lookup;
   capacitive_load_unit (1,ff);
   current_unit : "1mA";
-  leakage_power_unit : "1pW";
+  leakage_power_unit : "1nW";
   pulling_resistance_unit : "1kohm";
   time_unit : "1ps";
   voltage_unit : "1V";
@@ -54,13 +54,22 @@ library (thermal_droop_sensor_ff) {
     downto : true;
   }
 
+  /* Figures from the sensor sheet as the specification gives them: outline
+     and blockage in Floorplan, VDDA in Power, settling, setup and hold in
+     Clocks. Pin capacitances, output slews and the slew and load limits are
+     not on the sheet and are assumed. */
   cell (thermal_droop_sensor) {
-    area : 140;
+    area : 140; /* 14 x 10 um */
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
     is_macro_cell : true;
-    cell_leakage_power : 0;
+    /* VDDA draws 0.6 mA at 0.7 V, 0.42 mW in every mode. */
+    cell_leakage_power : 420000;
+    leakage_power () {
+      related_pg_pin : VDDA;
+      value : 420000;
+    }
     pg_pin (VDDA) {
       pg_type : primary_power;
       voltage_name : VDDA;
@@ -85,6 +94,7 @@ library (thermal_droop_sensor_ff) {
       max_transition : 320;
       related_power_pin : VDDA;
       related_ground_pin : VSS;
+      /* 0.4 ns setup and 0.1 ns hold to the rising edge of clk */
       timing () {
         related_pin : "clk";
         timing_type : setup_rising;
@@ -113,6 +123,8 @@ library (thermal_droop_sensor_ff) {
       related_power_pin : VDDA;
       related_ground_pin : VSS;
       max_capacitance : 92.16;
+      /* The sheet gives the outputs' settling time alone, so the fast view
+         lets them change at the edge, which bounds hold at every corner. */
       timing () {
         related_pin : "clk";
         timing_type : rising_edge;

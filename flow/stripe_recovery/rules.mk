@@ -58,7 +58,7 @@ TOP_ABSTRACTS = $(foreach p,$(TOP_PARTITIONS),$(call partition_views,$(p)))
 
 .PHONY: stripe_recovery-synth stripe_recovery-floorplan stripe_recovery-place \
 	stripe_recovery-cts stripe_recovery-grt stripe_recovery-route stripe_recovery-gds \
-	stripe_recovery-views stripe_recovery-clean
+	stripe_recovery-clean
 
 stripe_recovery-synth: $(TOP_ABSTRACTS)
 	$(call top_orfs,synth)
@@ -80,11 +80,6 @@ stripe_recovery-route: stripe_recovery-cts
 
 stripe_recovery-gds: stripe_recovery-route
 	$(call top_orfs,finish)
-
-# Hand-off views: the abstract and one timing model for each corner, each
-# written in a session of its own.
-stripe_recovery-views: stripe_recovery-gds
-	$(foreach corner,slow typ fast,$(call top_orfs,run RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/views.tcl CORNERS=$(corner)) &&) true
 
 stripe_recovery-orfs-%:
 	$(call top_orfs,$*)
