@@ -52,7 +52,7 @@ The read-back fails on a view that is missing, unreadable or unlike its source:
 
 * The GDS is read by KLayout. It must have one top cell, each partition's cell must hold exactly the shapes and instances of that partition's signed-off GDS, and the sensor's cell must be empty.
 * The abstracts and models are read by OpenROAD at each corner. The engine's pins must lie at its edges on M4 and M5, its supply pins on M8 and M9 alone, and M1 to M7 must be obstructed. Every Liberty view must have exactly the signal pins of its LEF. The sensor's outline, obstructions and VDDA pin are checked, and a timing run of the sensor alone measures its setup and hold time, the settling of its outputs and the power on VDDA.
-* The netlists, parasitics and constraints are read by OpenROAD for each level and mode. The netlist is linked, each corner's SPEF is read and its unannotated drivers are counted (outputs that drive nothing among them), and the SDC is read and its clocks and worst slacks reported.
+* The netlists, parasitics and constraints are read by OpenROAD for each level and mode. The netlist is linked, each corner's SPEF is read and its unannotated drivers are counted, and the SDC is read and its clocks and worst slacks reported. The unannotated drivers (50 at the top, 221 in a page channel, 263 in the combiner) drive nothing, as flat timing confirms.
 
 Port timing
 ~~~~~~~~~~~
