@@ -1,8 +1,9 @@
 Verification
 ============
 
-The top-level testbench (``tb/stripe_recovery_tb.sv``) drives the engine at its ports only and checks it against the cases that the reference model writes into ``tests/cases/``.
+The top-level testbench (``tb/stripe_recovery_tb.sv``) drives the engine at its ports and checks it against the cases that the reference model writes into ``tests/cases/``.
 It was written from the specification and the interface specification, without reference to the RTL.
+The one exception is the ``lockstep`` run, which injects a hardware fault through the top ``lockstep_fault_tb`` (``tb/lockstep_fault_tb.sv``) and takes only the forced signals' hierarchical names from the RTL.
 Each run is selected with ``+test=NAME`` and reads ``+period_ns`` for the core clock, and the fabric clock runs at 2.0 ns.
 
 Testbench
@@ -20,6 +21,7 @@ The bench is built from a few parts:
 * Register master. One process runs AHB-Lite transfers with an address and a data phase and takes ``ahb_hready`` from ``ahb_hreadyout``. It can place the address phase of a second transfer beside a write's data phase, where it waits through any wait state. It checks that a word write to CONTROL has exactly one wait state with ``ahb_hresp`` low, that every other transfer has none, and that an ERROR takes exactly two cycles, after the wait state for a refused START.
 * Master hold check. While ``ahb_hready`` is low the bench must keep its write data, and in a wait state also the address phase beside it. A monitor checks this at every falling fabric edge.
 * Sensor stimulus. The package ``sensor_stimulus`` holds the temperature and droop codes that the sensor model converts.
+* Fault injection. The top ``lockstep_fault_tb`` instantiates the bench and, when the ``lockstep`` run asks for a fault, forces the beat index or the beat valid that one page channel sends to the combiner for three core cycles, then releases it. The data path is untouched, so every extrinsic is still checked against the model. Run under the bench's own top, the ``lockstep`` run fails because no fault arrives.
 
 A run passes when its last line is ``BENCH PASS``.
 Each failed check prints ``ERROR`` with the time, and the run ends with ``BENCH FAIL``.
@@ -34,7 +36,7 @@ Checks in every run
 * While no job runs, ``west_ready`` is high on every link.
 * After reset, ``west_ready``, ``east_valid``, ``irq``, ``ahb_hreadyout`` and ``ahb_hresp`` are never unknown.
 * At the end of every job, STATUS reads exactly CORE_READY and DONE (and STOPPED where expected), only DONE is set among the job bits of IRQ_STATUS, ROUND_COUNT matches, and ``irq`` equals the OR of IRQ_STATUS AND IRQ_ENABLE.
-* Every poll of STATUS during a job reads one of the values of a running or ending job, so a LOCKSTEP_ERROR fails the run.
+* Every poll of STATUS during a job reads one of the values of a running or ending job, so a LOCKSTEP_ERROR fails every run but ``lockstep``, which expects it after each injected fault.
 * The START of a job usually carries a STATUS read in its wait state, and that read must already show BUSY.
 
 Measurement
@@ -45,8 +47,10 @@ Latency is the number of core edges from the acceptance of a west beat to the ac
 For each round, ``round_cycles`` counts from the first west beat accepted in the round to the last extrinsic of the round accepted, both edges included, and the largest over the rounds is printed.
 The limits are 14 cycles of latency, 270 cycles per round and 256 cycles of round streaming beyond the latency.
 
-The decoders stream round 0 straight after their last pass beat, plus two cycles for every trailing beat set that the engine makes itself.
-The engine accepts no round beat before the rounds begin, so round 0 is measured like every other round.
+The decoders offer round 0 straight after their last pass beat, plus two cycles for every trailing beat set that the engine makes itself.
+The engine holds ``west_ready`` low until the last beat set of the accumulation has entered, which is up to eight cycles after a link's last pass beat, so the first round beats wait at the port.
+Latency counts from acceptance, so round 0 is measured like every other round.
+With ``east_ready`` held the workload run gives 12 cycles of latency and 268 cycles per round, and the skew run gives 14 cycles.
 
 Test plan
 ---------
@@ -63,7 +67,7 @@ Test plan
      - results, ``FIGURE latency_cycles`` and ``FIGURE round_cycles`` within their limits, every round beat on every link taken one cycle after the previous one
      - R1, R3, throughput and power activity
    * - ``stalls``
-     - 104 isolated bursts of one to four beat sets, each with a stall of 1 to 8 cycles starting 0 to 12 cycles after the burst's first west beat, on one link or on all, then the rest of the job under random back-pressure
+     - once ``west_ready`` is high on every round link after the accumulation, 104 isolated bursts of one to four beat sets, each with a stall of 1 to 8 cycles starting 0 to 12 cycles after the burst's first west beat, on one link or on all, then the rest of the job under random back-pressure
      - results, each burst taken at the edge it was offered for, hold of east beats
      - R4
    * - ``skew``
@@ -102,10 +106,15 @@ Test plan
      - sensor enabled through SENSOR_CONTROL with set stimulus codes, limits one code above, equal to and below a reading, the sensor disabled, and a reading during a job
      - TEMPERATURE and DROOP with bit 31, alarms at or above the limits only, an alarm that returns while its cause remains, ``irq``
      - sensor readout
+   * - ``lockstep`` (top ``lockstep_fault_tb``)
+     - three jobs of case short: the beat index of page channel 1 inverted in its top bit in the round, then the beat valid of page channel 0 dropped in the pass, then no fault
+     - LOCKSTEP_ERROR in STATUS while the job goes on, its interrupt and ``irq``, the STATUS bit kept after the interrupt is cleared, the job ending with DONE and exact results, START clearing the bit, no error in the clean job
+     - lockstep check
 
 Each check was seen to fail once, with a port wrapper that injected one fault at a time outside the repository: a flipped extrinsic bit, an ``east_valid`` dropped during a stall, a handshake blocked every third cycle, ``irq`` stuck low, ``west_ready`` low for a cycle while idle, a one-cycle ERROR response, an ``east_valid`` with no beat due and a ``west_ready`` held high while ``core_rst_n`` is low.
 The wait-state checks were seen to fail with copies of the register block outside the repository: one without the wait state on CONTROL (caught by every run tried), one whose START took effect a cycle after the wait state (caught by fabric_reset) and one that answered a refused START at once, without the wait state (caught by registers, core_reset and jobs).
 The master hold check was seen to fail with a copy of the bench that changed its write data and the waiting address in a wait state.
+The ``lockstep`` checks were seen to fail with copies of the lockstep check outside the repository: one that never reports a mismatch, and one that ignores the beat valid (caught by the dropped valid alone).
 
 Rules the bench settles
 -----------------------
@@ -121,6 +130,10 @@ The specification leaves a few points open, and the bench takes them as follows:
 
 Not covered here
 ----------------
+
+The sign-off bench may not reach inside the design, because it is also built against netlists, and the mutant check's netlist is flattened with no internal names.
+The ``lockstep`` run is therefore not one of its runs and is started by hand (Verilator, top ``lockstep_fault_tb``, ``+test=lockstep``).
+For the same reason the mutant check cannot see a lockstep check that never reports a mismatch.
 
 The specification asks the testbench to assert that the extrinsic store is never read and written on one address in the same cycle.
 That needs the store's own ports, which a top-level bench may not reach, so the assertion belongs in the store wrapper.

@@ -258,6 +258,7 @@ module stripe_recovery_tb;
   int trailing_empty_lines = 0;
   bit round_open_known = 1'b0;
   int round_open_edge = 0;
+  int last_pass_edge = 0;            // acceptance of the last pass beat
   int schedule_offset [MAX_ROUND_LINES];
   int release_count = 0;
   int release_edge = 0;
@@ -287,6 +288,7 @@ module stripe_recovery_tb;
   bit fabric_checks_on = 1'b0;
   bit irq_must_stay_low = 1'b0;
   bit release_fabric_reset = 1'b0;
+  logic [31:0] status_extra = '0;    // STATUS bits a job keeps once set, such as LOCKSTEP_ERROR
 
   initial begin
     for (int k = 0; k < 4; k++) begin
@@ -475,6 +477,7 @@ module stripe_recovery_tb;
           pass_beats_left = pass_beats_left - 1;
           if (pass_beats_left == 0) begin
             round_open_known = 1'b1;
+            last_pass_edge = edge_index;
             round_open_edge = edge_index + 2 * trailing_empty_lines + ROUND_TURNAROUND;
           end
         end else begin
@@ -966,6 +969,7 @@ module stripe_recovery_tb;
     end
     round_open_known = (pass_beats_left == 0);
     round_open_edge = cycle + 1 + 2 * trailing_empty_lines + ROUND_TURNAROUND;
+    last_pass_edge = cycle + 1;
     release_count = 0;
     release_edge = 0;
     for (int k = 0; k < 4; k++) begin
@@ -1030,11 +1034,11 @@ module stripe_recovery_tb;
     logic [31:0] status;
     logic [31:0] data;
     logic [31:0] ending;
-    ending = STATUS_CORE_READY | STATUS_DONE | (stopped ? STATUS_STOPPED : 32'h0);
+    ending = STATUS_CORE_READY | STATUS_DONE | (stopped ? STATUS_STOPPED : 32'h0) | status_extra;
     status = '0;
     for (int i = 0; i < 40000; i++) begin
       ahb_read(REG_STATUS, status);
-      if (status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING)
+      if (status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING | status_extra)
           && status !== (ending | STATUS_BUSY | STATUS_RUNNING)
           && status !== (ending | STATUS_BUSY) && status !== ending)
         fail($sformatf("STATUS 0x%08h during job %s", status, case_name));
@@ -1262,6 +1266,10 @@ module stripe_recovery_tb;
     end
   endtask
 
+  function automatic bit round_links_ready();
+    return round_open_known && cycle + 1 > last_pass_edge && (west_ready & round_links) === round_links;
+  endfunction
+
   task automatic test_stalls();
     int window;
     int first_line;
@@ -1272,8 +1280,13 @@ module stripe_recovery_tb;
     program_case();
     start_job();
 
-    for (int i = 0; i < 20000 && !(round_open_known && cycle + 1 >= round_open_edge); i++)
+    // The engine takes round beats only once the accumulation's last beat set
+    // has entered, some cycles after the last pass beat. The bursts wait for
+    // west_ready on every round link, so each one can be taken at once.
+    for (int i = 0; i < 20000 && !round_links_ready(); i++)
       @(negedge core_clk);
+    if (!round_links_ready())
+      fail("west_ready never rose on the round links after the accumulation");
 
     // isolated bursts, with a stall starting every cycle from 0 to 12 after the first beat
     window = 0;
@@ -1709,6 +1722,83 @@ module stripe_recovery_tb;
     run_case("short");
   endtask
 
+  // FAULT INJECTION
+  // The lockstep check guards against a hardware fault, which no port can
+  // cause. This bench also runs on netlists that keep no internal names, so
+  // the lockstep run asks the top lockstep_fault_tb, which instantiates this
+  // bench, to force one page channel's beat tag out of step. The tag goes to
+  // the check alone, so every extrinsic stays exact.
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_BEAT_INDEX = 1;   // page channel 1, in a round
+  localparam int FAULT_BEAT_VALID = 2;   // page channel 0, in a pass
+
+  int fault_request = FAULT_NONE;        // cleared by the injecting top when done
+
+  task automatic inject_fault(input int kind, input string what);
+    fault_request = kind;
+    for (int i = 0; i < 20 && fault_request != FAULT_NONE; i++)
+      @(negedge core_clk);
+    if (fault_request != FAULT_NONE) begin
+      fail({"nothing injected ", what, ", the lockstep run needs the top lockstep_fault_tb"});
+      fault_request = FAULT_NONE;
+    end
+  endtask
+
+  // Waits for LOCKSTEP_ERROR in a running job, then checks its interrupt and
+  // that clearing the interrupt leaves the status bit set.
+  task automatic check_lockstep_raised(input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    wait_status(STATUS_LOCKSTEP_ERROR, STATUS_LOCKSTEP_ERROR, 50, {"LOCKSTEP_ERROR after ", what}, status);
+    if (status !== (STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING | STATUS_LOCKSTEP_ERROR))
+      fail($sformatf("STATUS 0x%08h after %s", status, what));
+    status_extra = STATUS_LOCKSTEP_ERROR;
+    ahb_read(REG_IRQ_STATUS, data);
+    if (data !== IRQ_LOCKSTEP_ERROR)
+      fail($sformatf("IRQ_STATUS 0x%08h after %s", data, what));
+    @(negedge fabric_clk);
+    if (irq !== 1'b1)
+      fail($sformatf("irq %b after %s with LOCKSTEP_ERROR enabled", irq, what));
+    check_irq();
+    ahb_write(REG_IRQ_STATUS, IRQ_LOCKSTEP_ERROR);
+    check_register(REG_IRQ_STATUS, 32'h0, {"IRQ_STATUS after clearing LOCKSTEP_ERROR, ", what});
+    check_irq();
+    check_register(REG_STATUS, STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING | STATUS_LOCKSTEP_ERROR,
+                   {"STATUS after clearing the interrupt, ", what});
+  endtask
+
+  task automatic test_lockstep();
+    int limit;
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_LOCKSTEP_ERROR);
+
+    // beat index of page channel 1 out of step in the round
+    load_case("short");
+    program_case();
+    start_job();
+    for (limit = 0; limit < 20000 && round_west_edge[60][1] < 0; limit++)
+      @(negedge core_clk);
+    check_register(REG_STATUS, STATUS_CORE_READY | STATUS_BUSY | STATUS_RUNNING, "STATUS before the fault");
+    inject_fault(FAULT_BEAT_INDEX, "a wrong beat index");
+    check_lockstep_raised("a wrong beat index");
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+    status_extra = '0;
+
+    // valid bit of page channel 0 dropped in the pass; START clears the status bit
+    program_case();
+    start_job();
+    for (limit = 0; limit < 20000 && west_position[0] < 100; limit++)
+      @(negedge core_clk);
+    inject_fault(FAULT_BEAT_VALID, "a dropped beat valid");
+    check_lockstep_raised("a dropped beat valid");
+    wait_job_end(1'b0, case_rounds, 1'b1);
+    wait_west_finished(100);
+    status_extra = '0;
+
+    // the next job has no fault and reports none
+    run_case("short");
+  endtask
+
   task automatic test_discard();
     send_junk(64);
 
@@ -1840,6 +1930,7 @@ module stripe_recovery_tb;
       "jobs": test_jobs();
       "discard": test_discard();
       "sensor": test_sensor();
+      "lockstep": test_lockstep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
