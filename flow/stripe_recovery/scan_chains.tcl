@@ -146,3 +146,30 @@ foreach {port index} {core_clk 24 fabric_clk 25} {
 if {[dict size $domains] != 2} {
   utl::error FLW 989 "Scan flops found on clocks [dict keys $domains], expected core_clk and fabric_clk"
 }
+
+# SCAN INPUT BUFFERS
+# buffer_ports passes by inputs that the RTL leaves unread, and the chains were
+# joined to them afterwards. Sign-off wants a buffer at every port that switches.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[port_inner_net $bterm] ne $net} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_in_buffer_$buffered"]
+  lassign [bterm_center $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "scan_in_inner_$buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  incr buffered
+}
+utl::info FLW 990 "$buffered scan inputs given a port buffer"
