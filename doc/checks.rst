@@ -37,8 +37,12 @@ Checks
      - before any sign-off run: 6 files missing. On the netlists of the first synthesis and placement, with parasitics of one net for each level: 107,380 unannotated drivers and negative slack
    * - ``scripts/check_wells.py``
      - the GDS of a level (``6_final.gds``), the partitions' layouts included at the top
-     - every merged n-well (layer 1/0) touches a tap cell instance (``TAPCELL*``) anywhere in the hierarchy. It stands in for the ``lvs`` item ``wells`` at the top, where the sign-off command counts the partitions' n-wells without their taps
+     - every merged n-well (layer 1/0) touches a tap cell instance (``TAPCELL*``) anywhere in the hierarchy. At the top it stood in for the ``lvs`` item ``wells`` while the top's tap master differed from the partitions' (run T8), which that item took as untapped
      - ``tests/cases/checks_wells_bad.py`` writes a layout whose only n-well lies 30 um from the tap: 1 n-well without a tap. With ``drop_taps=1`` on the page channel's GDS: 401 of 401
+   * - ``scripts/lockstep_sim.sh``
+     - the RTL of ``design.json``, ``tb/lockstep_fault_tb.sv`` with the models in ``models/`` and ``tb/cell_models.sv`` (Verilator)
+     - the run ``lockstep`` ends with ``BENCH PASS``: a page channel's beat index and beat valid are forced out of step for three cycles, and STATUS.LOCKSTEP_ERROR and its interrupt must follow. It stands in for the mutants check at the lockstep detector, whose bench may not reach inside the design
+     - the RTL with the mismatch of ``lockstep_check`` held at 0: a time-out waiting for LOCKSTEP_ERROR
    * - ``scripts/ir_split.py``
      - ``build/signoff/LEVEL/report.json`` of every level
      - static drop at most 0.5% in a partition and 1.5% at the top on each rail (VDD, VSS, VDDA at the top), and the top's drop plus the worst partition's at most 2%

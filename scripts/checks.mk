@@ -28,7 +28,7 @@ SIGNOFF_REPORTS ?= $(CHECKS_BUILD)/signoff
 
 CHECKS_ENV = CHECKS_WORK=$(CHECKS_WORK) FLOW_HOME=$(CHECKS_FLOW_HOME)
 
-.PHONY: checks check-reset-x check-flat-timing check-ir check-failures \
+.PHONY: checks check-reset-x check-lockstep check-flat-timing check-ir check-failures \
   $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level) check-wells-$(level))
 
 define check_rules
@@ -51,6 +51,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
 check-reset-x:
 	cd $(CHECKS_ROOT) && $(CHECKS_ENV) scripts/reset_xsim.sh
 
+check-lockstep:
+	cd $(CHECKS_ROOT) && $(CHECKS_ENV) scripts/lockstep_sim.sh
+
 # Every corner and mode runs, and the target fails if any of them fails.
 check-flat-timing:
 	mkdir -p $(CHECKS_WORK) && cd $(CHECKS_ROOT) && status=0; \
@@ -64,7 +67,7 @@ check-ir:
 	cd $(CHECKS_ROOT) && python3 scripts/ir_split.py --reports $(SIGNOFF_REPORTS)
 
 checks: $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level) check-wells-$(level)) \
-  check-reset-x check-flat-timing check-ir
+  check-reset-x check-lockstep check-flat-timing check-ir
 
 # SEEN TO FAIL
 # Each check on its bad input from tests/cases. The target fails if a check passes.

@@ -31,6 +31,7 @@ ci-checks: ci-flow
 	$(MAKE) check-floorplan-page_channel
 	$(MAKE) check-slvt-page_channel
 	$(MAKE) check-reset-x
+	$(MAKE) check-lockstep
 	$(MAKE) check-failures
 
 # WHOLE SIGN-OFF

@@ -38,6 +38,14 @@ klayout -b -r tests/cases/checks_wells_bad.py -rd out="$work/wells_bad.gds" > "$
   echo "checks_failures: could not write $work/wells_bad.gds, see $work/wells_bad.log"
   exit 1
 }
+# The lockstep check with its mismatch held at 0.
+rm -rf "$work/lockstep_rtl"
+cp -r rtl "$work/lockstep_rtl"
+sed -i 's/mismatch\[link\] = links\[link\] && .*;/mismatch[link] = 1'"'"'b0;/' "$work/lockstep_rtl/lockstep_check.sv"
+grep -q "mismatch\[link\] = 1'b0;" "$work/lockstep_rtl/lockstep_check.sv" || {
+  echo "checks_failures: could not break $work/lockstep_rtl/lockstep_check.sv"
+  exit 1
+}
 
 # CHECKS
 expect_failure floorplan env CHECK_LEVEL=page_channel CHECK_ODB="$work/page_channel_bad.odb" \
@@ -48,6 +56,7 @@ expect_failure scan scripts/scan_shift.sh page_channel "$work/page_channel_enabl
 expect_failure flat env FLAT_SIGNOFF="$work/no_signoff_run" sta -no_init -no_splash -exit scripts/flat_timing.tcl
 expect_failure ir python3 scripts/ir_split.py --reports tests/cases/checks_ir_bad
 expect_failure wells klayout -b -r scripts/check_wells.py -rd gds="$work/wells_bad.gds"
+expect_failure lockstep scripts/lockstep_sim.sh "$work/lockstep_rtl"
 
 if [ ${#passed[@]} -gt 0 ]; then
   echo "checks_failures: FAIL (${passed[*]} passed)"
