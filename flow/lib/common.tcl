@@ -13,6 +13,6 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-foreach part {scan pins macros clock} {
+foreach part {scan pins macros clock ports} {
   source [file join [file dirname [info script]] $part.tcl]
 }

@@ -119,6 +119,25 @@ proc port_driver_sink {bterm} {
   return $bterm
 }
 
+# The RTL reads no scan_in, so buffer_ports left it without a buffer. Sign-off
+# wants one between every port and its first cell, so one goes in beside the pin.
+proc scan_in_buffer {port k} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_in_buffer_$k"]
+  lassign [bterm_center $port] x y
+  move_cell_center $buffer $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $port connect $port_net
+  }
+  [$buffer findITerm A] connect $port_net
+  set inner_net [odb::dbNet_create $block "scan_in_buffered_$k"]
+  [$buffer findITerm Y] connect $inner_net
+  return $inner_net
+}
+
 proc remove_dead_tie {net} {
   if {$net eq "NULL"} {
     return
@@ -151,7 +170,12 @@ proc scan_stitch {chains {band_um 4.32}} {
     set last [expr {($total * ($k + 1)) / $chains - 1}]
     set chain [lrange $flops $first $last]
 
-    set in_net [port_inner_net [$block findBTerm "scan_in\[$k\]"]]
+    set in_port [$block findBTerm "scan_in\[$k\]"]
+    if {[$in_port getNet] ne "NULL" && [port_inner_net $in_port] ne [$in_port getNet]} {
+      set in_net [port_inner_net $in_port]
+    } else {
+      set in_net [scan_in_buffer $in_port $k]
+    }
     set previous $in_net
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
