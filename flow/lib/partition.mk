@@ -48,6 +48,10 @@ export MACRO_PLACE_HALO = 0 0
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/place.tcl
 
+# Slews are repaired to 80% of the limit, because extraction gives long nets
+# about twice the resistance of the placement estimate.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
