@@ -168,3 +168,91 @@ proc swap_clock_gates {vt} {
   }
   utl::info FLW 932 "Clock gates in $vt: $swapped"
 }
+
+# FAR SINKS
+
+# The tree builder leaves some registers far from the buffer that drives them:
+# a lone register in a store channel, or the ends of a small gated net that it
+# covers with the H-tree alone. Clock slew grows with the square of that wire.
+# Register clock pins farther than reach from their tree buffer are grouped by
+# place, at most max_sinks a group, and each group moves to a copy of that
+# buffer, driven from the same net and placed at the group's centre.
+proc split_far_sinks {reach_um max_sinks} {
+  set block [ord::get_db_block]
+  set reach [dbu $reach_um]
+  set copies 0
+  set moved 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_center $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [inst_center $inst] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+
+    # Farthest sink first, with the far sinks around it
+    set far [lsort -integer -decreasing -index 0 $far]
+    set group_index 0
+    while {[llength $far]} {
+      lassign [lindex $far 0] - seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry - x y
+        if {[llength $group] < $max_sinks && abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set name "[$driver getName]_far_$group_index"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      move_cell_center $copy [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block "${name}_clk"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach entry $group {
+        set iterm [lindex $entry 3]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr group_index
+      incr copies
+      incr moved [llength $group]
+    }
+  }
+  utl::info FLW 933 "Moved $moved clock sinks farther than $reach_um um from their buffer to $copies buffer copies"
+}

@@ -58,6 +58,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# The builder's own clustering put up to 40 registers on one leaf, over the
+# SDC's fan-out limit of 32, and spread a leaf over 50 um. Leaves of at most 24
+# sinks within 25 um, and a second clustering level above them, keep every leaf
+# under the limit. CTS_ARGS replaces the flow's arguments, so it names them all.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 25 -sink_clustering_levels 2
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,5 +1,10 @@
 source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 
+# FAR CLOCK SINKS
+# Registers about 55 um from their tree buffer had 65 to 80 ps of clock slew
+# at TT after extraction, against a limit of 60.
+split_far_sinks 35 24
+
 # MACRO CLOCKS
 advance_macro_clocks {clk rclk wclk} 60
 
