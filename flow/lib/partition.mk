@@ -69,6 +69,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_grt.tcl
 
 # BOUNDARY BUSES
 # Position i of the page channel buses lines up with combiner slice i. Both
