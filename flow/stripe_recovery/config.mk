@@ -26,13 +26,15 @@ export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 
 # PARTITIONS AND SENSOR
-# The partitions' abstracts are those that their own flows write at the end.
+# The partitions' abstracts are the routing views written from their routed
+# databases, without the M6 obstruction, which the floorplan puts over each
+# partition instead.
 PARTITION_BUILD ?= $(PROJECT_ROOT)/build
 PARTITIONS = page_channel combiner
 partition_results = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)
 SENSOR_VIEWS = $(PROJECT_ROOT)/views/thermal_droop_sensor
 
-export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p)).lef) $(SENSOR_VIEWS).lef
+export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_routing.lef) $(SENSOR_VIEWS).lef
 export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_slow.lib) $(SENSOR_VIEWS)_ss.lib
 TYPICAL_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_typ.lib) $(SENSOR_VIEWS)_tt.lib
 FAST_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_fast.lib) $(SENSOR_VIEWS)_ff.lib
@@ -104,14 +106,6 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-# FastRoute keeps the buses of page channels 0 and 3 on M5 over rows 2 and 4,
-# where only M7 is free, and does not converge. CUGR takes them to M7 and
-# leaves a few tens of overflowing edges in the channels for the detailed
-# router.
-export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
-# The resizer cannot build its trees from some of CUGR's routes (RSZ-0074), so
-# the repair at global route is skipped. Timing is repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The detailed router clears what it can within about ten iterations, and at
 # two minutes an iteration the stock 64 would only repeat what is stuck.

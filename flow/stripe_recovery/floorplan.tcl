@@ -100,6 +100,15 @@ foreach name [macro_insts page_channel] {
 set combiner_name [lindex [macro_insts combiner] 0]
 place_macro -macro_name $combiner_name -location [list $channel $row3_y] -orientation R0
 
+# PARTITION M6
+# The partitions' routing views leave out their M6 obstruction, so M6 is
+# blocked over each partition here. FastRoute takes an M6 obstruction of a
+# block as blocking M7 too, but not one of the top.
+foreach name [concat [macro_insts page_channel] [macro_insts combiner]] {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block [$tech findLayer M6] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # SENSOR
 # The sensor is placed from the die center and only moved east as far as the
 # combiner and the halo need. Its x is kept on the M7 pitch so that its pins

@@ -46,5 +46,34 @@ set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+  # ROUTING VIEW
+  # The top reads a copy without the M6 obstruction and blocks M6 over each
+  # partition with a routing obstruction of its own. FastRoute takes a block's
+  # obstruction on M6 as blocking M7 above it as well, and M7 is the only layer
+  # on which the top crosses a partition.
+  set stream [open $view_dir/$design.lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set routing_view {}
+  set in_obstructions 0
+  set skip 0
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && $word eq "LAYER"} {
+      set skip [expr {[lindex [string trim $line] 1] eq "M6"}]
+    } elseif {$in_obstructions && $word eq "END"} {
+      set in_obstructions 0
+      set skip 0
+    }
+    if {!$skip} {
+      lappend routing_view $line
+    }
+  }
+  set stream [open $view_dir/${design}_routing.lef w]
+  puts -nonewline $stream [join $routing_view "\n"]
+  close $stream
 }
 utl::info FLW 991 "Wrote the $view_corner view of $design from [file tail $source_db] to $view_dir"

@@ -1,12 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/lib/eco.tcl
 source $::env(PROJECT_ROOT)/flow/stripe_recovery/detours.tcl
 
-# DETOUR REPEATERS
-# The resizer cannot repair from CUGR's routes (RSZ-0074), so the nets that
-# the global route took round a partition row get their repeaters here, along
-# their own guides, before the detailed route.
 global_route -start_incremental
-repeat_long_nets guide_graph 100.0 70.0 BUFx6f_ASAP7_75t_L
 
 # COMBINER SCAN PINS
 # These pins stand on the combiner's east edge just above the sensor's

@@ -21,12 +21,13 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # PARTITION VIEWS
 # The top reads each partition as an abstract and one timing model a corner,
-# written from the partition's routed database one corner a session. VIEW_SOURCE
-# names another database of one partition, such as its 4_cts.odb while it is
-# still being routed.
+# written from the partition's routed database one corner a session. It places
+# and routes with the routing view, the abstract without its M6 obstruction.
+# VIEW_SOURCE names another database of one partition, such as its 4_cts.odb
+# while it is still being routed.
 TOP_PARTITIONS = page_channel combiner
 partition_base = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base
-partition_views = $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(call partition_base,$(1))/$(1)$(view))
+partition_views = $(foreach view,.lef _routing.lef _slow.lib _typ.lib _fast.lib,$(call partition_base,$(1))/$(1)$(view))
 partition_source = $(or $(VIEW_SOURCE),$(call partition_base,$(1))/6_final.odb)
 
 partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
