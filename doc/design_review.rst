@@ -142,8 +142,8 @@ Resets were worked by hand.
    * - H2
      - serious
      - With three slots, ``west_ready`` counted a beat that a link might have sent in a cycle when its ``valid`` was low, and the link lost a cycle. With three failing pages and skew of 2 cycles, one beat took 15 cycles.
-     - Four ingress slots, with ``west_ready`` high while at most three beats will be held. The alternative of taking the raw ``west_valid`` into the ready register was not taken, so that no raw port reaches the stream controller.
-     - ``skew`` (latency at most 14); the testbench's ``skew`` run also failed at 15 cycles with three slots
+     - The page channel's ``west_ready`` register picks between the controller's two candidates by the beat actually taken at the edge (raw ``west_valid`` and ``west_ready``), which keeps the raw port out of the stream controller. Four slots, tried first, overflowed the page channel's global route.
+     - ``skew`` (latency at most 14, seeds 1 to 16); the testbench's ``skew`` run had failed at 15 cycles on the first RTL
    * - H3
      - moderate
      - The plan did not say where the read pointer goes when the counts are cleared, so the next job could read the previous job's beats.

@@ -180,7 +180,6 @@ A source must hold its data and valid until the beat is transferred.
 
 The decoders send the four links in lockstep, with skew of at most 2 cycles between the links of one beat set.
 With ``east_ready`` held high the engine streams one beat per cycle on every link that a round uses, and returns the extrinsic of a beat 12 cycles after the beat was accepted, or at most 14 with the largest skew.
-The engine registers every transfer at the ports and acts on it two cycles later, so ``west_ready`` can fall while a beat is offered and the engine still holds room for it.
 A pass of the accumulation runs at half rate.
 A link takes no round beat before the last beat set of the accumulation has entered the pipeline, which is up to eight cycles after the link's last pass beat was accepted.
 Which member or page a link carries in each phase of a job is given in the engine specification, section Job.

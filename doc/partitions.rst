@@ -215,6 +215,6 @@ Stream controller
 ``stream_controller`` is one module, instantiated once in each partition.
 Its inputs are the registered ``west_taken``, ``east_taken``, ``job_start`` and ``job_stop``, the local reset and the static configuration, and in a page channel the registered raw ``west_valid`` of its own link (zero for the other links and in the combiner).
 It keeps, for all four links, the shared ingress count and the skid count of each page channel, so it needs no input from other partitions.
-For the page channel's own link it also keeps the page channel's count, the slot pointers and ``west_ready``.
-Its outputs give each partition what it needs: ``west_ready[3:0]``, the per-link slot write enables and read slot, ``enter``, ``advance``, the phase (idle, pass, rounds, drain), the pass's link mask, the first-pass flag, the index of the entering beat, the round-zero flag, the skid push, ``job_busy``, ``job_done`` and ``rounds_done``.
+For the page channel's own link it also keeps the page channel's count and the slot pointers, and gives the two candidates for the page channel's ``west_ready`` register.
+Its outputs give each partition what it needs: the candidates for ``west_ready``, the per-link slot write enables and read slot, ``enter``, ``advance``, the phase (idle, pass, rounds, drain), the pass's link mask, the first-pass flag, the index of the entering beat, the round-zero flag, the skid push, ``job_busy``, ``job_done`` and ``rounds_done``.
 The ingress has ``INGRESS_SLOTS`` slots and the egress buffer ``EGRESS_DEPTH`` entries, both from ``sre_pkg``.

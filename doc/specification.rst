@@ -248,7 +248,7 @@ No raw port reaches a clock gate's enable or a stream controller copy in the cyc
 Ingress
 ~~~~~~~
 
-Each page channel holds its link's beats in ``INGRESS_SLOTS`` (4) ingress slots, used in turn.
+Each page channel holds its link's beats in ``INGRESS_SLOTS`` (3) ingress slots, used in turn.
 At every edge at which ``west_ready`` is high, ``west_data`` is written into the slot after the last beat that was kept.
 A beat was accepted at an edge if ``west_valid`` and ``west_ready`` were both high there.
 The page channel learns of the acceptance one cycle later from its registered ``west_valid``, and counts the beat then.
@@ -256,11 +256,12 @@ The other copies, and its own copy for the schedule, count it a cycle after that
 The page channel's count therefore leads the shared count by at most the one beat that ``west_taken`` still carries, and a beat set enters only when the shared count of every link that it uses is not zero, so the slot that enters always holds its beat.
 
 ``west_ready[k]`` is registered in page channel ``k``.
-It is high for the next cycle when the page channel's count after the current edge, plus one for the beat that may be accepted at the current edge whenever ``west_ready`` is high there, is at most three.
-The slots are therefore never overrun.
-A beat waits in its slot from its acceptance until its beat set enters, two edges after the set's last beat was accepted, so with 2 cycles of west skew the earliest link holds a beat for four edges.
-When the latest link of a beat set offers its beat, it holds at most the beats of the two sets before, so the fourth slot keeps its ``west_ready`` high and the skew never grows.
-With three slots, a link whose ``valid`` was low in one cycle lost a cycle of ``west_ready`` to the beat that it might have sent, and the latency reached 15 cycles with skew.
+It is high for the next cycle when the page channel's count after the current edge, plus the beat accepted at the current edge, is at most two.
+The stream controller gives the two candidates, for a beat taken at the edge or not, and the register picks one by the raw ``west_valid`` and its own value, so the raw port reaches only this register.
+The slots are therefore never overrun, and a link streams one beat per cycle when beat sets enter every cycle: each beat enters two edges after it lands, and at each edge one slot is read, one holds the beat that landed at the edge before, and one is written.
+A link whose ``valid`` was low in a cycle keeps its ``west_ready``, so the wait for the late links of a beat set never grows the skew beyond what the decoders sent.
+Counting that beat as if it had come, which needs no raw port at the register, lost a link a cycle of ``west_ready``, and the latency then reached 15 cycles with skew.
+Four slots would avoid that too, at 320 more flops in each page channel, and they overflowed the global route by 1,300 to 2,700 edges over the store macros.
 
 A beat set enters the pipeline at an edge when every link that the current phase uses holds a beat in the shared count, the pipeline advances, and in a pass the half-rate slot allows it.
 A link that the current phase does not use holds its beats.

@@ -57,7 +57,6 @@ module combiner
   logic [STAGES:1][2:0]      stage_pass_index;
 
   // verilator lint_off UNUSEDSIGNAL
-  logic [3:0]                west_ready;
   logic [3:0][INGRESS_SLOTS-1:0] slot_write;
   logic [3:0][1:0]           slot_read;
   logic [3:0][2:0]           own_count;
@@ -86,8 +85,9 @@ module combiner
     .member_count     (member_count),
     .failing_mask     (failing_mask),
     .round_limit      (round_limit),
-    .west_ready       (west_ready),
-    .west_ready_next  (),
+    .west_ready         ('0),
+    .ready_if_taken     (),
+    .ready_if_not_taken (),
     .slot_write       (slot_write),
     .slot_read        (slot_read),
     .own_count        (own_count),

@@ -56,7 +56,9 @@ module page_channel
 
   // STREAM CONTROLLER
   logic [3:0]              own_west_valid;
-  logic [3:0]              link_west_ready_next;
+  logic [3:0]              own_west_ready;
+  logic [3:0]              ready_if_taken;
+  logic [3:0]              ready_if_not_taken;
   logic [3:0][INGRESS_SLOTS-1:0] slot_write;
   logic [3:0][1:0]         slot_read;
   logic [3:0][2:0]         own_count;
@@ -74,6 +76,7 @@ module page_channel
   logic [3:0][2:0]         skid_occupancy;
 
   assign own_west_valid = 4'(west_valid) << channel;
+  assign own_west_ready = 4'(west_ready) << channel;
 
   /* verilator lint_off PINCONNECTEMPTY */
   stream_controller u_controller (
@@ -87,8 +90,9 @@ module page_channel
     .member_count     (member_count),
     .failing_mask     (failing_mask),
     .round_limit      (round_limit),
-    .west_ready       (),
-    .west_ready_next  (link_west_ready_next),
+    .west_ready         (own_west_ready),
+    .ready_if_taken     (ready_if_taken),
+    .ready_if_not_taken (ready_if_not_taken),
     .slot_write       (slot_write),
     .slot_read        (slot_read),
     .own_count        (own_count),
@@ -222,11 +226,17 @@ module page_channel
   );
 
   // PORT HANDSHAKES
-  // No transfer completes while the local reset is high.
-  // The port is registered apart from the controller, so the link select by
-  // channel select stays off the path to the pin.
+  // No transfer completes while the local reset is high. West_ready takes the
+  // controller's choice for a beat taken or not taken at this edge, so the raw
+  // west_valid reaches only this register.
   always_ff @(posedge clk) begin
-    west_ready <= link_west_ready_next[channel] & ~reset_in;
+    if (reset_in) begin
+      west_ready <= 1'b0;
+    end else if (west_valid && west_ready) begin
+      west_ready <= ready_if_taken[channel];
+    end else begin
+      west_ready <= ready_if_not_taken[channel];
+    end
   end
   assign east_valid = head_valid & ~local_reset;
 

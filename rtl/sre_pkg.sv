@@ -2,7 +2,7 @@
 package sre_pkg;
 
   localparam int EGRESS_DEPTH = 4;   // egress entries per page channel, 4 to 7
-  localparam int INGRESS_SLOTS = 4;  // APP beats held per link
+  localparam int INGRESS_SLOTS = 3;  // APP beats held per link
 
   localparam int LINKS = 4;
   localparam int POSITIONS = 64;

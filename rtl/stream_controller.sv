@@ -18,8 +18,9 @@ module stream_controller
   input  logic [15:0]             round_limit,
 
   // Ingress, own link
-  output logic [3:0]              west_ready,         // before the partition's reset gating
-  output logic [3:0]              west_ready_next,    // what west_ready takes at the next edge
+  input  logic [3:0]              west_ready,         // own link's port register, registered
+  output logic [3:0]              ready_if_taken,     // next west_ready if a beat is taken at this edge
+  output logic [3:0]              ready_if_not_taken,
   output logic [3:0][INGRESS_SLOTS-1:0] slot_write,   // ingress slot loads at this edge
   output logic [3:0][1:0]         slot_read,          // slot of the entering beat
   output logic [3:0][2:0]         own_count,          // beats held after the last edge
@@ -314,11 +315,13 @@ module stream_controller
   // beat never waits in the buffer through the end of the accumulation and the
   // latency bound also holds for round 0. Only a page channel's own link counts.
   logic [3:0][11:0] budget;      // accumulation beats still to accept, acceptances seen
-  logic [3:0]       budget_open;
+  logic [3:0]       budget_open_taken;
+  logic [3:0]       budget_open_not_taken;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      budget_open[link] = (phase_next != PHASE_PASS) || (budget[link] > 12'(own_kept[link]) + 12'(west_ready[link]));
+      budget_open_taken[link] = (phase_next != PHASE_PASS) || (budget[link] > 12'(own_kept[link]) + 12'd1);
+      budget_open_not_taken[link] = (phase_next != PHASE_PASS) || (budget[link] > 12'(own_kept[link]));
     end
   end
 
@@ -343,6 +346,10 @@ module stream_controller
   end
 
   // COUNTS AND SLOT POINTERS
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return (slot == 2'(INGRESS_SLOTS - 1)) ? 2'd0 : slot + 2'd1;
+  endfunction
+
   logic [3:0][2:0] own_count_next;
   logic [3:0][2:0] shared_count_next;
   logic [3:0][1:0] write_slot;
@@ -352,7 +359,7 @@ module stream_controller
     for (int link = 0; link < 4; link++) begin
       own_count_next[link] = holding_next ? own_available[link] - 3'(consume[link]) : 3'd0;
       shared_count_next[link] = holding_next ? shared_available[link] - 3'(consume[link]) : 3'd0;
-      write_slot[link] = write_pointer[link] + 2'(own_kept[link]);
+      write_slot[link] = own_kept[link] ? next_slot(write_pointer[link]) : write_pointer[link];
       slot_write[link] = west_ready[link] ? INGRESS_SLOTS'(1) << write_slot[link] : '0;
     end
   end
@@ -364,31 +371,36 @@ module stream_controller
       write_pointer <= '0;
       slot_read <= '0;
       holding_delayed <= 1'b0;
-      west_ready <= '1;
     end else begin
       own_count <= own_count_next;
       shared_count <= shared_count_next;
       holding_delayed <= holding;
-      west_ready <= west_ready_next;
       for (int link = 0; link < 4; link++) begin
         if (!holding_next) begin
           write_pointer[link] <= 2'd0;
           slot_read[link] <= 2'd0;
         end else begin
           write_pointer[link] <= write_slot[link];
-          slot_read[link] <= slot_read[link] + 2'(consume[link]);
+          if (consume[link]) begin
+            slot_read[link] <= next_slot(slot_read[link]);
+          end
         end
       end
     end
   end
 
-  // West_ready stays high outside a job, so the beats there are dropped at once.
+  // WEST_READY
+  // The page channel's port register takes one of the two at each edge, by
+  // whether its link took a beat there, so no raw port reaches this logic.
+  // West_ready stays high outside a job, where beats are dropped at once.
   always_comb begin
     for (int link = 0; link < 4; link++) begin
       if (reset || !holding_next) begin
-        west_ready_next[link] = 1'b1;
+        ready_if_taken[link] = 1'b1;
+        ready_if_not_taken[link] = 1'b1;
       end else begin
-        west_ready_next[link] = (own_count_next[link] + 3'(west_ready[link]) < 3'(INGRESS_SLOTS)) && budget_open[link];
+        ready_if_taken[link] = (own_count_next[link] + 3'd1 < 3'(INGRESS_SLOTS)) && budget_open_taken[link];
+        ready_if_not_taken[link] = (own_count_next[link] < 3'(INGRESS_SLOTS)) && budget_open_not_taken[link];
       end
     end
   end
