@@ -1,5 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# THREADS
+# Every stage of a level runs at the level's own thread count, so that a
+# rebuild repeats the databases that the run records come from.
+CORES.page_channel ?= 5
+CORES.combiner ?= 5
+CORES.stripe_recovery ?= 8
 BUILD := build
 
 PARTITIONS := page_channel combiner
@@ -24,7 +29,7 @@ help:
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(CORES.$(1)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(2)
 

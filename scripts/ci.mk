@@ -15,13 +15,13 @@ ci-function:
 
 # MAIN PARTITION THROUGH PLACEMENT
 ci-flow:
-	$(MAKE) page_channel-place NUM_CORES=$(CI_CORES)
+	$(MAKE) page_channel-place CORES.page_channel=$(CI_CORES)
 
 # CONSTRAINTS AND TAPS OF EVERY LEVEL
 # The page channel is judged as placed, the others on their synthesized netlists.
 ci-early: ci-flow
-	$(MAKE) combiner-synth NUM_CORES=$(CI_CORES)
-	$(MAKE) stripe_recovery-synth-early NUM_CORES=$(CI_CORES)
+	$(MAKE) combiner-synth CORES.combiner=$(CI_CORES)
+	$(MAKE) stripe_recovery-synth-early CORES.stripe_recovery=$(CI_CORES)
 	signoff run signoff/page_channel.toml --early build/page_channel/results/asap7/page_channel/base/3_place.odb --out $(CI_REPORTS)/ci-early-page_channel
 	signoff run signoff/combiner.toml --early build/combiner/results/asap7/combiner/base/1_2_yosys.v --out $(CI_REPORTS)/ci-early-combiner
 	signoff run signoff/stripe_recovery.toml --early $(STRIPE_RECOVERY_EARLY_NETLIST) --out $(CI_REPORTS)/ci-early-stripe_recovery

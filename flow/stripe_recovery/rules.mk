@@ -1,7 +1,7 @@
 STRIPE_RECOVERY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVELS_MORE += stripe_recovery
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+CORES.stripe_recovery ?= 8
 
 TOP_WORK ?= $(STRIPE_RECOVERY_ROOT)/build/stripe_recovery
 PARTITION_BUILD ?= $(STRIPE_RECOVERY_ROOT)/build
@@ -15,7 +15,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PROJECT_ROOT=$(STRIPE_RECOVERY_ROOT) \
 	PARTITION_BUILD=$(PARTITION_BUILD) \
 	WORK_HOME=$(or $(2),$(TOP_WORK)) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(CORES.stripe_recovery) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(1)
 
@@ -33,7 +33,7 @@ partition_source = $(or $(VIEW_SOURCE),$(call partition_base,$(1))/6_final.odb)
 partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(STRIPE_RECOVERY_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(PARTITION_BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(CORES.$(1)) \
 	$(2)
 
 write_partition_views = $(foreach corner,slow typical fast,$(call partition_orfs,$(1),run \
