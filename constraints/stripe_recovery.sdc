@@ -165,6 +165,17 @@ if {$mode ne "shift"} {
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# The synchronizer's release reaches the reset gate of west_ready and
+# east_valid, which spans every row's ports. The partitions hold their ready
+# and valid low for at least 16 more cycles after it (specification, Core
+# reset), so the gate's output does not change in the cycle after the release,
+# as the assertion ports_quiet_at_release in stripe_recovery checks in every
+# simulation, and the release gets two cycles to reach the ports.
+set reset_release [get_pins {u_core_reset.u_reset_synchronizer.u_second_stage/CLK}]
+set reset_gated_ports [get_ports {west_ready[*] east_valid[*]}]
+set_multicycle_path -setup 2 -end -from $reset_release -to $reset_gated_ports
+set_multicycle_path -hold 1 -end -from $reset_release -to $reset_gated_ports
+
 # CORE AND FABRIC CROSSINGS
 # Levels cross through two-flop synchronizers, and held data (job configuration,
 # round count, sensor readings) is sampled only after a synchronized qualifier

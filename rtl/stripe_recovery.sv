@@ -350,4 +350,16 @@ module stripe_recovery (
 
   // verilator lint_on PINCONNECTEMPTY
 
+  // CHECKS
+  // The ports' reset gate opens while every partition still holds its ready
+  // and valid low, which the gate's multicycle path in the SDC relies on.
+  logic reset_active_last;
+
+  always @(posedge core_clk) begin
+    reset_active_last <= reset_active;
+    if (reset_active_last === 1'b1 && reset_active === 1'b0) begin
+      ports_quiet_at_release: assert (link_west_ready == '0 && link_east_valid == '0);
+    end
+  end
+
 endmodule
