@@ -85,21 +85,23 @@ stripe_recovery-gds: stripe_recovery-route
 stripe_recovery-orfs-%:
 	$(call top_orfs,$*)
 
-# LAYOUT PICTURE
-# The routed top with the partitions as outlines, and the top's own routing.
+# LAYOUT PICTURES
+# The routed top with the macros of each partition taken from the partition's
+# own database: one picture of the floorplan, one of the top's M7 over the
+# partition outlines.
 TOP_PICTURE_STAGE ?= 6_final
-TOP_PICTURE_LAYERS ?= OUTLINE M4 M5 M6 M7
-top_picture_lefs = $(picture_lefs) $(foreach p,$(TOP_PARTITIONS),$(call partition_base,$(p))/$(p).lef) \
-	$(STRIPE_RECOVERY_ROOT)/views/thermal_droop_sensor.lef
+top_picture_dbs = $(foreach p,$(TOP_PARTITIONS),$(p) $(call partition_base,$(p))/6_final.odb)
 
 .PHONY: stripe_recovery-picture
 stripe_recovery-picture:
 	@stem=$(TOP_WORK)/stripe_recovery_$(TOP_PICTURE_STAGE); \
-	echo "read_db $(TOP_WORK)/results/asap7/stripe_recovery/base/$(TOP_PICTURE_STAGE).odb; write_def $$stem.def" \
-		| openroad -no_init -exit > /dev/null && \
-	PICTURE_DEF=$$stem.def PICTURE_PNG=$$stem.png PICTURE_LEFS="$(top_picture_lefs)" \
-		PICTURE_LAYERS="$(TOP_PICTURE_LAYERS)" klayout -zz -r $(STRIPE_RECOVERY_ROOT)/flow/lib/picture.py > /dev/null && \
-	echo $$stem.png
+	PICTURE_DB=$(TOP_WORK)/results/asap7/stripe_recovery/base/$(TOP_PICTURE_STAGE).odb \
+	PICTURE_PARTITION_DBS="$(top_picture_dbs)" PICTURE_ROUTING_LAYERS=M7 PICTURE_SHAPES=$$stem.shapes \
+		openroad -no_init -exit $(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/picture_shapes.tcl > $$stem.shapes.log \
+		|| { tail -n 5 $$stem.shapes.log; exit 1; }; \
+	PICTURE_SHAPES=$$stem.shapes PICTURE_FLOORPLAN_PNG=$${stem}_floorplan.png PICTURE_ROUTING_PNG=$${stem}_m7.png \
+		klayout -zz -r $(STRIPE_RECOVERY_ROOT)/flow/lib/floorplan_picture.py > /dev/null && \
+	echo $${stem}_floorplan.png $${stem}_m7.png
 
 stripe_recovery-clean:
 	rm -rf $(TOP_WORK)
