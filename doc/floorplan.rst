@@ -152,10 +152,13 @@ In run T8, with the outer page channels' extra lag, the partitions sit 28 to 82 
 Global route
 ------------
 
-FastRoute does not converge on the top, so the flow routes globally with CUGR and lets the detailed router clear its last overflowing edges.
-CUGR takes some buses between the combiner and the outer page channels round a partition row through the channels instead of over it on M7, up to 500 um, and the resizer cannot repair from its routes (RSZ-0074).
-``post_grt.tcl`` therefore walks the guides of every two-pin net over 100 um and puts a BUFx6f every 70 um along them (144 nets in run T8), before the detailed route.
-It also puts a buffer beside each of the combiner's scan pins, which stand on its east edge just above the sensor's keep-out, so that their long runs end in the open top region.
+FastRoute takes a block's obstruction on one layer as blocking the layer above as well when that layer is the top routing layer.
+With the partitions' abstracts obstructing M1 to M6, it saw no M7 over any partition (M7 436,546 resources on run T8's placement), did not converge, and put the outer page channels' buses on M5.
+The top therefore reads routing abstracts of the partitions without the M6 obstruction and puts one M6 routing obstruction of its own over each partition, which the router does not carry up.
+M7 then has 1,351,306 resources and 7.0 free tracks per GCell in the bus span of rows 2 and 4, against about 3.3 that the buses need, and FastRoute converges with no overflow, with the buses straight on M7 over rows 2 and 4.
+The flow's own repair runs after it.
+The full abstracts stay for sign-off and the hand-off views.
+``post_grt.tcl`` puts a buffer beside each of the combiner's scan pins, which stand on its east edge just above the sensor's keep-out, so that their long runs end in the open top region.
 
 
 .. list-table::

@@ -264,9 +264,18 @@ The early macro clock widens the read path out of the stores, which is the page 
 Writes lose the same 60 ps, which their short paths can spare.
 The SDC is then read again with ``clock_tree_built`` set, so that the port budgets count from the built tree, and timing is repaired for setup at the slow corner and hold at both corners with a margin of 10 ps.
 
-The landing registers of a page channel are placed along the row, up to x = 140 um.
-In one run their gated clock reached some of them 76 ps after the mean register, and in the final run every register on a port path lay within 21 ps of it.
-Moving them back to the west strip after global placement left global routing congested over the stores (``GRT-0232``), and a placement region for them stopped the global placer (``GPL-0305``), so their spread is watched rather than held.
+The tree builder clusters at most 24 sinks within 25 um under each leaf, in two levels (``CTS_ARGS``).
+With its default clusters, leaves drove up to 40 sinks and some sinks stood 79 um (page channel) and 89 um (combiner) from their leaf, which broke the fan-out limit of 32 and the clock slew limit of 60 ps at TT (runs P6 and C5).
+After the tree is built, ``split_far_sinks`` moves every register clock pin that still lies more than 35 um from its tree buffer onto a copy of that buffer placed among them, at most 24 to a copy.
+
+Port registers
+--------------
+
+After global placement, ``place_port_cells`` brings every register that a port reaches through buffers only, and every port buffer, within 30 um of its pin, along the line to it, so that the moved cells stay spread over the rows of their own pins.
+The placer had pulled them towards the logic that reads them, up to 141 um from their pins, and the port nets then broke the slew limit (run P6).
+Registers are found from the port through buffers to a D pin, and a port that reaches more than two registers, such as ``west_data`` with its three ingress slots, is left alone.
+An earlier pull of every landing register onto one column of the 10 um west strip, which was already three quarters full, overflowed global routing over the stores (``GRT-0232``).
+The placement repair fixes slews to 80% of the limit (``SLEW_MARGIN``), and a second ``repair_design`` after the timing repair at global route takes the last few.
 
 Scan
 ----
@@ -280,7 +289,7 @@ Chains invert at every flop, since ``SDFH`` has only QN.
 Routing
 -------
 
-Signal nets use M2 to M6 and clock nets M4 to M6.
+Signal nets use M2 to M6, and clock nets between buffers M4 to M6. Leaf nets are routed like signals, so a leaf whose sinks lie beyond a store macro runs on M2 and M3 round it.
 Global routing keeps 30% of M2, 20% of M3 and 10% of M4 to M6 in reserve.
 These are set just before global routing, so that the placer still sees the platform's 25%.
 In a page channel the horizontal layers run short over the stores, where M2 to M4 are blocked.
@@ -294,7 +303,7 @@ Running the flow
 ``make LEVEL-STAGE`` runs a partition up to a stage, with STAGE one of ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route`` and ``gds``.
 ``make LEVEL-orfs-TARGET`` passes any other target to the flow, for example ``clean_place``.
 ``make LEVEL-picture`` draws a stage (``PICTURE_STAGE``, default ``3_place``) into ``build/LEVEL/``.
-``make LEVEL-views`` writes the abstract LEF and a Liberty view at each of the slow, typical and fast corners into the level's results folder under ``views/``, one corner a session, from the final layout's extracted parasitics and without the SDC's driving cells.
-Each run uses four threads (``NUM_CORES``).
+The top's flow writes each partition's abstract LEF and a Liberty view at each of the slow, typical and fast corners into the partition's results folder, one corner a session, from the final layout's extracted parasitics (``make LEVEL-top-views``), and ``make views`` builds the hand-off views of the engine.
+Each partition's stages run at five threads and the top's at eight (``CORES.LEVEL``), so that a rebuild repeats the recorded databases.
 ``DONT_USE_CELLS`` goes on the command line, because the platform sets it after the design's settings are read, and it adds ``DFFHQx4``, which has no scan twin.
 The hold repair frees the ``HB`` delay cells, which the platform bars with every other ``xp`` cell.

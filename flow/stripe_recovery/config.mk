@@ -95,10 +95,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # The partitions' registers are clocked this many ps after the top's core
-# registers. With the link transfers registered at the top, every path across
-# the boundary runs from a register to a register within its budgets, so the
-# clocks are balanced.
-export PARTITION_CLOCK_LAG = 0
+# registers, as balanced at the clock tree. With balanced clocks the link
+# inputs missed setup at global route by up to 92 ps (west_data, east_ready,
+# west_valid into the page channels), because the top's own tree slows by
+# about 50 ps from the tree's estimate to the global route, and the page
+# channels' inputs pass two hold buffers each. The partitions' outputs had
+# 127 ps of setup slack and their inputs 57 ps of hold slack at FF to give.
+export PARTITION_CLOCK_LAG = 90
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
