@@ -1,18 +1,18 @@
 name,figure,value
-combiner,bench_latency_cycles,11
-combiner,bench_round_cycles,267
-combiner,cell_area_um2,4866.67
+combiner,bench_latency_cycles,12
+combiner,bench_round_cycles,268
+combiner,cell_area_um2,4746.45
 combiner,core_area_um2,10694.7
 combiner,die_area_um2,11148.5
 combiner,excepted_endpoints,0
 combiner,exceptions,2
-combiner,hold_slack_ns,0.006703
+combiner,hold_slack_ns,0.00638
 combiner,period_ns,0.909
-combiner,power_mw,19.7747
-combiner,setup_slack_ns,0.00491
-combiner,synth_cells,31683
-combiner,timed_endpoints,20574
-combiner,wire_length_um,223963
+combiner,power_mw,19.1824
+combiner,setup_slack_ns,0.015307
+combiner,synth_cells,31066
+combiner,timed_endpoints,20354
+combiner,wire_length_um,222793
 page_channel,bench_latency_cycles,11
 page_channel,bench_round_cycles,267
 page_channel,cell_area_um2,3212.59
