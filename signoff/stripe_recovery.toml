@@ -11,16 +11,18 @@ gds = "build/stripe_recovery/results/asap7/stripe_recovery/base/6_final.gds"
 views = "build"
 
 # The partitions' views are written from their routed databases by
-# make page_channel-top-views and combiner-top-views.
+# make page_channel-top-views and combiner-top-views. The top is laid out with
+# the routing abstracts, which leave out the M6 obstruction that the top's
+# floorplan puts over each partition itself (doc/floorplan.rst, Global route).
 [[macro]]
 name = "page_channel"
-lef = "$views/page_channel/results/asap7/page_channel/base/page_channel.lef"
+lef = "$views/page_channel/results/asap7/page_channel/base/page_channel_routing.lef"
 gds = "$views/page_channel/results/asap7/page_channel/base/6_final.gds"
 lib = { slow = "$views/page_channel/results/asap7/page_channel/base/page_channel_slow.lib", typical = "$views/page_channel/results/asap7/page_channel/base/page_channel_typ.lib", fast = "$views/page_channel/results/asap7/page_channel/base/page_channel_fast.lib" }
 
 [[macro]]
 name = "combiner"
-lef = "$views/combiner/results/asap7/combiner/base/combiner.lef"
+lef = "$views/combiner/results/asap7/combiner/base/combiner_routing.lef"
 gds = "$views/combiner/results/asap7/combiner/base/6_final.gds"
 lib = { slow = "$views/combiner/results/asap7/combiner/base/combiner_slow.lib", typical = "$views/combiner/results/asap7/combiner/base/combiner_typ.lib", fast = "$views/combiner/results/asap7/combiner/base/combiner_fast.lib" }
 
