@@ -117,3 +117,77 @@ Open
 * The misses of P6 and C5 stand in ``signoff/pending`` with their figures.
 
 Timing views were written from both ECO databases, one corner a session, into their ``eco`` results folders, and the top still reads the base views.
+
+Lost patch shapes
+-----------------
+
+The ECO's detailed route was not at fault.
+The ECO called ``extract_parasitics`` in its own session after each route and then wrote the database, and extraction rewrites every net's wire into an ordered form (one path per net with ITERM and JUNCTION entries) and drops the RECT entries, where the router keeps its patch shapes.
+Counted with odb's wire decoder over every signal net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Nets with RECT
+     - RECT
+     - PATH
+     - ITERM
+     - JUNCTION
+   * - base ``6_final.odb`` (run P7)
+     - 13,621
+     - 33,194
+     - 461,444
+     - 0
+     - 0
+   * - the same after ``extract_parasitics`` and ``write_db`` only
+     - 0
+     - 0
+     - 21,186
+     - 68,215
+     - 26,395
+   * - old ECO database (PE1)
+     - 0
+     - 0
+     - 22,192
+     - 70,106
+     - 26,453
+   * - new ECO database (PE2)
+     - 13,699
+     - 33,279
+     - 464,475
+     - 0
+     - 0
+
+``eco_extract`` now writes a scratch copy of the routed database, extracts it in a separate OpenROAD process and reads the SPEF back for each corner, so the session's own wires are never extracted.
+The page channel's script no longer names leaves of an old database: it splits leaves over 32 sinks, buffers port nets over 60 um, runs ``repair_design`` with a 20% slew margin and ``repair_timing`` with 5 ps of setup and 8 ps of hold margin, routes, extracts, and repeats the repair once on the routed wires.
+
+PE2 is the ECO on run P7's database, run as two sessions of the one-round form on a copy of the build (the committed two-round script was not run as one session), judged by sign-off's ``routing``, ``slack``, ``electrical``, ``clocks``, ``structure`` and ``equiv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P7
+     - PE2
+   * - routing
+     - pass
+     - pass
+   * - setup, SS
+     - -24.3 ps, 17 endpoints
+     - +7.7 ps
+   * - hold, FF
+     - +6.7 ps
+     - -1.6 ps, 1 endpoint (``west_data[98]`` to ``u_ingress.slot_data[418]``)
+   * - slew over 250 ps, SS / TT / FF
+     - 31 / 16 / 20 pins
+     - 0 / 0 / 0 (worst 200 ps)
+   * - clock slew at TT
+     - 91.1 ps, 10 pins
+     - 91.3 ps, 10 pins, all on the leaf ``clknet_leaf_3_u_store.hold_clk``, which routes round a store macro on M2 and M3
+   * - structure, equiv
+     - pass
+     - pass
+
+The top was built on the base database of P7, so PE2 is not part of the signed-off chain, and the combiner's ECO was not needed and not run.
+The ECO still has no sign-off configuration of its own with a ``[frozen]`` table, and the leaf that routes round a macro needs a split at the macro's edge, which the script does not make.

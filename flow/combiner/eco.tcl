@@ -17,13 +17,20 @@ foreach leaf {
   serve_far_sinks $leaf 45
 }
 
-# SLEW REPAIR
+# FIRST ROUND
 # The first repair reads the extracted parasitics of the routed database.
 # New and moved nets have none yet and are judged again after routing.
-set before [eco_snapshot]
-repair_design -slew_margin 20
-eco_mark_repairs $before
+eco_repair_design 20
+eco_route
+eco_extract
+eco_report routed
 
-# Slews are repaired to 80% of the limit and hold to 4 ps, which covers the
-# difference between the flow's extraction and sign-off's.
-eco_finish 20 4
+# SECOND ROUND
+# Rerouted clock nets moved some register clocks by 10 to 20 ps, so slew,
+# setup and hold are repaired again on the routed wires. Hold is repaired to
+# 4 ps, which covers the difference between the session's extraction and
+# sign-off's.
+eco_next_round
+eco_repair_design 20
+eco_repair_timing 0 4
+eco_finish

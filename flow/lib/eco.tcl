@@ -461,34 +461,60 @@ proc eco_route {} {
   }
 }
 
+# Extraction runs in a session of its own on a copy of the routed database.
+# extract_parasitics reorders every wire of the block it reads and drops the
+# router's patch shapes (RECT entries of dbWire) on the way, so an extraction
+# in this session would leave Min_Area and spacing errors on every net.
 proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  set routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  set script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+  write_db $routed
+  set file [open $script w]
+  puts $file "read_db $routed"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) $script \
+    >& $::env(LOG_DIR)/5_4_eco_extract.log
+  file delete $routed $script
+
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef -corner $corner $spef
   }
 }
 
-# Route the edits, then extract and repair on the routed wires. Rerouted
-# clock nets moved some register clocks by 10 to 20 ps, and placement
-# estimates understate long routed wires, so slew, setup and hold are repaired
-# again in a second round and only that round's changes are routed again.
-# No placement estimate is made in the session: the resizer refuses to mix
-# estimated and extracted nets (EST-0104).
-proc eco_finish {slew_margin hold_margin} {
-  eco_route
-  define_process_corner -ext_model_index 0 X
-  eco_extract
-  eco_report routed
+# REPAIR
+# No placement estimate is made in the session, because the resizer refuses
+# to mix estimated and extracted nets (EST-0104). Nets that a round adds are
+# judged on wire load until the next extraction.
 
+proc eco_repair_design {slew_margin} {
+  set before [eco_snapshot]
+  repair_design -slew_margin $slew_margin
+  eco_mark_repairs $before
+}
+
+# The HB delay cells are freed for hold buffers only.
+proc eco_repair_timing {setup_margin hold_margin} {
+  set before [eco_snapshot]
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  eco_mark_repairs $before
+}
+
+# A further round starts from the routed and extracted design and routes only
+# its own changes.
+proc eco_next_round {} {
   set ::eco_changed {}
   set ::eco_nets {}
   global_route -start_incremental
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  set before [eco_snapshot]
-  repair_design -slew_margin $slew_margin
-  repair_timing -setup -hold -hold_margin $hold_margin
-  eco_mark_repairs $before
+}
+
+proc eco_finish {} {
   eco_route
   eco_extract
   eco_report final
