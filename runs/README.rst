@@ -199,3 +199,43 @@ Records of the runs that decided something are in the numbered files beside this
      - 1
      - die 233.8 x 304.0 um, 5,876 cells of its own
      - top_04
+   * - P7
+     - ``page_channel``
+     - GDS, *sign-off*
+     - -24.3
+     - -182
+     - +6.7
+     - 0
+     - 0
+     - 51.4% of 9,779 um2, 19,993 cells
+     - 09, 10
+   * - C6
+     - ``combiner``
+     - GDS, *sign-off*, PASS
+     - +15.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 48.1% of 10,695 um2, 35,451 cells
+     - 09, 10
+   * - PE2
+     - ``page_channel``
+     - ECO on P7 (copy), sign-off groups
+     - +7.7
+     - 0
+     - -1.6
+     - 
+     - 0
+     - 
+     - 08
+   * - T9
+     - ``stripe_recovery``
+     - GDS, *sign-off*
+     - -9.1 (outputs)
+     - -20
+     - -26.3
+     - 0
+     - 156
+     - die 233.8 x 304.0 um, 5,483 cells of its own
+     - top_06
