@@ -142,12 +142,12 @@ It balances the partitions against them only to within 30 to 50 ps, so ``post_ct
 * When the partitions' registers are later than their target on average, buffers go in at the root of the top's own register tree.
 * A partition whose registers are still early by more than 8 ps against the target gets a BUFx12f at its clock pin, one at a time.
 
-The target is ``PARTITION_CLOCK_LAG``, 45 ps after the top's core registers, and 30 ps more for page channels 0 and 3 (``PARTITION_CLOCK_LAG_EXTRA``), which lie farthest from the handshake ports.
-The link inputs count from the mean register arrival on the late tree, and the partitions capture them on the early tree, 5% faster along about 300 ps of the top's clock path.
-With the partitions balanced to the top's registers, ``east_ready`` to the page channels missed setup by 40 ps after the clock tree (run T5, first pass), while the inputs still had 16 ps of hold slack and the partitions' outputs 113 ps of setup slack.
-With the lag, the partitions sat 36 to 55 ps after the top's registers, and the worst slack after the clock tree was -8 ps (run T5).
-The hold repair paid for it with 629 hold buffers, against 61 with balanced clocks (run T4).
-In run T8, with the outer page channels' extra lag, the partitions sit 28 to 82 ps after the top's registers, the worst slack after the clock tree is -10.8 ps, and the tree stage adds 680 hold buffers.
+The target is ``PARTITION_CLOCK_LAG`` after the top's core registers.
+With the link transfers registered at the top (specification, Flow control), no raw handshake port reaches a partition's clock gate or controller any more, and the first run with balanced clocks added only 40 hold buffers at the tree.
+Its global route still missed the page channels' link inputs by up to 92 ps, because the top's own tree slows by about 50 ps from the tree's estimate to the global route, and every ``west_data`` input of a page channel passes two hold buffers inside it.
+The partitions' outputs had 127 ps of setup slack and their inputs 57 ps of hold slack at FF, so run T9 clocked the partitions 90 ps late: the inputs then met setup with 32 ps to spare, ``west_ready`` missed output setup by 9 ps, and hold at FF on ``west_data`` into page channel 3 missed by 26 ps, while the tree stage added 327 hold buffers (680 in run T8).
+A run at 75 ps, between the two, was stopped in detailed route to land (run T10), so the flow keeps 90 ps, with which T9 was built.
+The hold and setup windows of those inputs close because the page channel clocks its ingress slots 42 ps before its mean register at SS and 59 ps after it at FF, which its own hold repair pays for with delay on every ``west_data`` input.
 
 Global route
 ------------

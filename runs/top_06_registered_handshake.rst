@@ -78,6 +78,43 @@ The cure lies in the page channel: clocking its ingress slots at the same place 
 
 The router left 156 markers where the outer page channels' buses drop from M7 to the combiner's pins and rise from their own, at the edges of rows 2 and 4.
 About half sat at the ends and vias of the sparse M7 strap pairs that the crossed page channels kept every 10.8 um west of their center line, among the bus tracks.
-T10 leaves those pairs out and clocks the partitions 75 ps late, between T9's input setup margin (32 ps) and output setup miss (9 ps).
+T10 left those pairs out and clocked the partitions 75 ps late, between T9's input setup margin (32 ps) and output setup miss (9 ps).
+Its detailed route tracked about 20% fewer markers than T9's at the same iteration (139 against 174 at the eighth), and global route ended at -12.5 ps of setup and +1.3 ps of hold, but it was stopped at the ninth iteration so that the work could land, and neither change was kept: the committed flow is the one that built T9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - T9 markers
+     - 2,172
+     - 482
+     - 452
+     - 194
+     - 178
+     - 174
+     - 174
+     - 174
+     - 174
+   * - T10 markers
+     - 1,960
+     - 464
+     - 353
+     - 160
+     - 145
+     - 144
+     - 143
+     - 139
+     - 139
+
+T9 ended at 156 markers after its 30 iterations.
 
 The ``macros`` check failed because the top was laid out with the routing abstracts while the configuration named the full ones, and ``lvs`` found two shorts at router markers.

@@ -128,9 +128,7 @@ set pair_pitch 2.7
 
 # The buses of the outer page channels cross the two page channels next to
 # the combiner on M7, west of their center line. Those two keep the dense pairs
-# east of that line only. A sparse pair every 10.8 um west of it (run T9) stood
-# among the bus tracks, and the detailed router left 80 spacing and short
-# markers between the buses and those straps' ends and vias at the rows' edges.
+# east of that line only, and a pair every 10.8 um west of it.
 set combiner_y [lindex [inst_center [$block findInst [lindex [macro_insts combiner] 0]]] 1]
 set by_distance {}
 foreach name [macro_insts page_channel] {
@@ -147,12 +145,15 @@ foreach name $uncrossed {
     -offset [expr {fmod($width / 2 - $pair_half, $pair_pitch)}]
 }
 
+set sparse_pitch [expr {4 * $pair_pitch}]
 foreach name $crossed {
   set width [um [[[$block findInst $name] getBBox] getDX]]
   set center_pair [expr {$width / 2 - $pair_half}]
   define_pdn_grid -macro -instances $name -name $name -voltage_domains CORE
   add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.072 -pitch $pair_pitch \
     -offset $center_pair -number_of_straps [expr {int(($width - $center_pair) / $pair_pitch)}]
+  add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.072 -pitch $sparse_pitch \
+    -offset [expr {fmod($center_pair, $sparse_pitch)}] -number_of_straps [expr {int($center_pair / $sparse_pitch)}]
 }
 
 foreach name [concat $uncrossed $crossed] {
