@@ -47,6 +47,8 @@ The design is **not signed off**.
 - `stripe_recovery` (run T9) ends SIGNOFF FAIL with 20 checks passed. The registered link handshake took the old `east_ready` misses away, FastRoute now converges and the flow repairs after it (3 slew pins against 56), and the wells row is gone with the partitions' tap master at the top. Open are hold at FF on the page channels' `west_data` pins, output setup on `west_ready`, port-register skew on `east_taken`, and 156 router markers where the outer buses drop to the combiner at the edges of rows 2 and 4 (`runs/top_06_registered_handshake.rst`).
 - The partitions run 90 ps after the top's registers in T9. The cause is in the page channel: its ingress slots are clocked 42 ps early at SS and 59 ps late at FF against its mean register, so each `west_data` input carries two hold buffers, and the top can meet setup at SS and hold at FF on those pins only by the lag, which leaves no window. Flat timing shows the same paths 51 ps short at SS.
 
+Release 1.0 (record `runs/release_1_0.rst`) goes out from these databases with `signoff run --release` on every level: the combiner passes the release bars, and the page channel and the top fail, so the release is not signed off. Its databases were built stage by stage from the committed flow, not by one clean `make signoff`.
+
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
 RTL freeze is at commit d465af8 (record `runs/05_rtl_freeze.rst`). After it, the RTL changed for failing reports: assertion guards for the partitions' gatesim, the top's reset gate on the link ports (run T5), the registered link handshake with its review (top setup -23.0 ps and flat -104.1 ps in run T8; record `runs/09_registered_handshake.rst`), three ingress slots after four overflowed the page channel's global route, and the port gate's multicycle assertion (run T9's first global route).
