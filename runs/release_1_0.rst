@@ -35,9 +35,9 @@ Commands, from the repository's root:
      - slack (setup -24.3 ps on 17 endpoints), clocks (91.1 ps of clock slew at TT on 10 pins), electrical (31 slew pins at SS, worst 280 ps), record (P7's figures were recorded after the release run)
    * - ``stripe_recovery``
      - T9
-     - TOP_VERDICT
-     - TOP_TIME
-     - TOP_FAILED
+     - SIGNOFF FAIL, 20 checks passed
+     - 33 minutes
+     - slack (output setup -9.1 ps on ``west_ready[1..3]``, hold -26.3 ps at FF on 230 ``west_data`` bits), clocks (port-register skew 73.9 ps on ``east_taken``), electrical (3 slew pins, worst 288 ps), routing (156 markers), drc (40 markers), lvs (2 shorts), levels (page channel), mutants (25 of 30), record (T8's figures are recorded; T9's were not), and macros, whose only item is the pending row on the abstracts that the same run no longer needs
 
 The project's own checks on the same databases:
 
