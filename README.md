@@ -43,7 +43,7 @@ The figures are those of commit c5a0da4's flow files, with the lag noted under S
 The design is **not signed off**.
 
 - `combiner` is signed off: run C6 ended **SIGNOFF PASS** with 28 checks passed, its figures recorded in `runs/signoff.csv`.
-- `page_channel` (run P7) ends SIGNOFF FAIL on three rows of `signoff/pending`: clock slew of 91 ps at TT on 10 pins of one leaf that routes round a store macro, 31 slew pins, and setup -24.3 ps on 17 endpoints. The scripted ECO (`make page_channel-eco`, record `runs/08_partition_eco.rst`) now keeps the router's patch shapes and on a copy of P7 met setup (+7.7 ps) and every slew, with 1.6 ps of hold and that leaf's clock slew left; the top was built on P7's base database, so the ECO is not part of the signed-off chain.
+- `page_channel` (run P7) ends SIGNOFF OPEN, with every miss on three rows of `signoff/pending`: clock slew of 91 ps at TT on 10 pins of one leaf that routes round a store macro, 31 slew pins, and setup -24.3 ps on 17 endpoints. The scripted ECO (`make page_channel-eco`, record `runs/08_partition_eco.rst`) now keeps the router's patch shapes and on a copy of P7 met setup (+7.7 ps) and every slew, with 1.6 ps of hold and that leaf's clock slew left; the top was built on P7's base database, so the ECO is not part of the signed-off chain.
 - `stripe_recovery` (run T9) ends SIGNOFF FAIL with 20 checks passed. The registered link handshake took the old `east_ready` misses away, FastRoute now converges and the flow repairs after it (3 slew pins against 56), and the wells row is gone with the partitions' tap master at the top. Open are hold at FF on the page channels' `west_data` pins, output setup on `west_ready`, port-register skew on `east_taken`, and 156 router markers where the outer buses drop to the combiner at the edges of rows 2 and 4 (`runs/top_06_registered_handshake.rst`).
 - The partitions run 90 ps after the top's registers in T9. The cause is in the page channel: its ingress slots are clocked 42 ps early at SS and 59 ps late at FF against its mean register, so each `west_data` input carries two hold buffers, and the top can meet setup at SS and hold at FF on those pins only by the lag, which leaves no window. Flat timing shows the same paths 51 ps short at SS.
 
