@@ -121,8 +121,8 @@ Registered link handshake
 -------------------------
 
 The link handshake was changed after RTL freeze, because the raw ``west_valid`` and ``east_ready`` reached registers and clock-gate enables in all five partitions in the same cycle and missed setup at the top and in flat timing.
-The change (specification, Pipeline and Flow control) was reviewed before its RTL by a reviewer given only the requirements, the specification and a summary of the change.
-The reviewer worked cases by hand and with a small cycle model of the specification's rules, which covers no reset, and ran no timing.
+The change (specification, Pipeline and Flow control) was reviewed before its RTL from the requirements, the specification and a summary of the change alone.
+The review worked cases by hand and with a small cycle model of the specification's rules, which covers no reset, and ran no timing.
 Resets were worked by hand.
 
 .. list-table::

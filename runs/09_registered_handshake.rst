@@ -16,7 +16,7 @@ The specification's sections Pipeline and Flow control were rewritten before the
 * The ingress holds three slots a link, written in turn, and the egress buffer is the output register and ``EGRESS_DEPTH - 1`` slots used in turn. The raw ``east_ready`` moves only pointers and the output register, which has no clock gate.
 * ``EGRESS_DEPTH`` is 4, the smallest value that the derivation in Egress and stall allows within 4 to 7.
 
-A reviewer given only the requirements, the specification and a summary of the change worked cases by hand and with a small cycle model of the rules, before the RTL.
+The change was reviewed before the RTL from the requirements, the specification and a summary of the change alone, with cases worked by hand and with a small cycle model of the rules.
 Its four findings (H1 to H4) are in the design review with their fixes.
 One of them, a beat that took 15 cycles with three slots and skew, was also seen by the testbench's ``skew`` run on the first RTL, which had three slots:
 
@@ -28,7 +28,7 @@ One of them, a beat that took 15 cycles with three slots and skew, was also seen
 Link 1 was held off by ``west_ready`` for one cycle, because the ready rule counted a beat that it had not sent, and its beat of line 137 arrived three cycles after links 0 and 3.
 Four slots gave 14 cycles on seeds 1 to 16, but the page channel's global route then overflowed by 1,300 to 2,700 horizontal edges at x = 105 to 115 um, over the east store macro, on the store's write data and the apply stage's output (two placements at densities 0.70 and 0.75).
 The 1,280 slot flops had drawn the ingress, the APP stage and the subtract stage 10 um east, into the same rows.
-We went back to three slots and took the reviewer's other fix: the page channel's ``west_ready`` register picks between two candidates from the stream controller by the beat actually taken at the edge, so the raw ``west_valid`` reaches only that register.
+We went back to three slots and took the review's other fix for H2: the page channel's ``west_ready`` register picks between two candidates from the stream controller by the beat actually taken at the edge, so the raw ``west_valid`` reaches only that register.
 Three slots give 14 cycles on seeds 1 to 16 as well.
 
 Results
