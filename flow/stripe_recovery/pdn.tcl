@@ -138,6 +138,20 @@ foreach name [macro_insts page_channel] {
 set crossed [lmap entry [lrange [lsort -real -index 0 $by_distance] 0 1] {lindex $entry 1}]
 set uncrossed [concat [macro_insts combiner] [lmap entry [lrange [lsort -real -index 0 $by_distance] 2 end] {lindex $entry 1}]]
 
+# CROSSED EDGES
+# A bus leaves a crossed page channel on M7 and can step down to M6 only in
+# the channel beyond the edge. The top grid's channel straps ended 48 to 72 nm
+# from these edges, too close for a via, so the bus tracks under them were
+# dead ends (run T9). M7 is blocked beside both edges while the grid is built,
+# which moves those strap ends 0.37 um out, room for vias on three M6 tracks.
+set edge_band [dbu 0.3]
+foreach name $crossed {
+  set box [[$block findInst $name] getBBox]
+  foreach {low high} [list [expr {[$box yMin] - $edge_band}] [$box yMin] [$box yMax] [expr {[$box yMax] + $edge_band}]] {
+    lappend pdn_blockages [odb::dbObstruction_create $block [$tech findLayer M7] [$box xMin] $low [$box xMax] $high]
+  }
+}
+
 foreach name $uncrossed {
   set width [um [[[$block findInst $name] getBBox] getDX]]
   define_pdn_grid -macro -instances $name -name $name -voltage_domains CORE
