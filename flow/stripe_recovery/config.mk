@@ -109,6 +109,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The detailed router clears what it can within about ten iterations, and at
 # two minutes an iteration the stock 64 would only repeat what is stuck.
