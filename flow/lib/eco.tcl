@@ -264,6 +264,205 @@ proc serve_far_sinks {leaf_net reach} {
   utl::info FLW 955 "[$driver getName] moved to its [llength $far] sinks"
 }
 
+# Sinks farther than reach from their leaf buffer are grouped by place, each
+# group within reach of its farthest sink, and each group gets a copy of the
+# leaf at its centre. Where every sink is far, the leaf itself takes the last
+# group. Returns the buffers that now serve far sinks.
+proc serve_far_groups {leaf reach} {
+  set net [[$leaf findITerm Y] getNet]
+  set sinks [clock_sinks $net]
+  set far {}
+  foreach iterm $sinks {
+    set gap [distance [iterm_center $iterm] [inst_center $leaf]]
+    if {$gap > [dbu $reach]} {
+      lappend far [list $gap $iterm]
+    }
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+  set groups {}
+  while {[llength $far]} {
+    set seed [iterm_center [lindex $far 0 1]]
+    set group {}
+    set rest {}
+    foreach entry $far {
+      if {[distance [iterm_center [lindex $entry 1]] $seed] <= [dbu $reach]} {
+        lappend group [lindex $entry 1]
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+
+  set served {}
+  foreach group $groups {
+    if {[llength $group] == [llength $sinks]} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [iterm_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      move_cell_center $leaf [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $leaf setPlacementStatus PLACED
+      eco_mark $leaf
+      lappend served $leaf
+      utl::info FLW 955 "[$leaf getName] moved to its [llength $group] sinks"
+    } else {
+      set clone [clone_leaf $leaf $group]
+      lappend served $clone
+      utl::info FLW 954 "[llength $group] of [llength $sinks] sinks of [$net getName] moved to [$clone getName]"
+    }
+    set sinks [clock_sinks $net]
+  }
+  return $served
+}
+
+# FAR LEAF FEEDS
+
+# Clock nets that a leaf buffer hangs below, its own input net first, up to the
+# last net that a tree buffer drives.
+proc clock_feeds {leaf} {
+  set feeds {}
+  set net [[$leaf findITerm A] getNet]
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer $driver]} {
+      return $feeds
+    }
+    lappend feeds $net
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+proc box_at {x y boxes} {
+  foreach box $boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# A point inside a block goes out over the block's nearest edge by margin.
+proc clear_of_blocks {x y boxes margin} {
+  set box [box_at $x $y $boxes]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  set exits [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+  return [lrange [lindex [lsort -integer -index 0 $exits] 0] 1 2]
+}
+
+# Points evenly along an L-shaped run from one point to another. The run turns
+# at the corner that leaves less of it over blocks.
+proc run_points {from to count boxes} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set step [dbu 1.0]
+  set best ""
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set legs [list [list $x0 $y0 {*}$corner] [list {*}$corner $x1 $y1]]
+    set covered 0
+    foreach leg $legs {
+      lassign $leg ax ay bx by
+      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      for {set at 0} {$at < $length} {incr at $step} {
+        set x [expr {$ax + ($bx - $ax) * $at / max($length, 1)}]
+        set y [expr {$ay + ($by - $ay) * $at / max($length, 1)}]
+        if {[box_at $x $y $boxes] ne ""} {
+          incr covered $step
+        }
+      }
+    }
+    if {$best eq "" || $covered < [lindex $best 0]} {
+      set best [list $covered $legs]
+    }
+  }
+
+  set length [distance $from $to]
+  set points {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1)}]
+    foreach leg [lindex $best 1] {
+      lassign $leg ax ay bx by
+      set leg_length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$along <= $leg_length} {
+        set x [expr {$ax + ($bx - $ax) * $along / max($leg_length, 1)}]
+        set y [expr {$ay + ($by - $ay) * $along / max($leg_length, 1)}]
+        lappend points [clear_of_blocks $x $y $boxes [dbu 1.0]]
+        break
+      }
+      set along [expr {$along - $leg_length}]
+    }
+  }
+  return $points
+}
+
+# Feed a far leaf from the given clock net through a chain of count copies of
+# itself, placed evenly along the run from the net's driver. A chain made
+# before is taken out first.
+proc feed_far_leaf {leaf net count} {
+  set block [ord::get_db_block]
+  unfeed_far_leaf $leaf $net
+  set master [$leaf getMaster]
+  set points [run_points [inst_center [net_driver $net]] [inst_center $leaf] $count [block_boxes]]
+  set input [$leaf findITerm A]
+  set previous $net
+  set index 0
+  foreach point $points {
+    set name "[$leaf getName]_feed$index"
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] \
+      [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_clk"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $output
+    eco_mark $repeater
+    set previous $output
+    incr index
+  }
+  $input disconnect
+  $input connect $previous
+  eco_touch $net
+  return [llength $points]
+}
+
+proc unfeed_far_leaf {leaf net} {
+  set block [ord::get_db_block]
+  set input [$leaf findITerm A]
+  set index 0
+  while {[set repeater [$block findInst "[$leaf getName]_feed$index"]] ne "NULL"} {
+    set output [[$repeater findITerm Y] getNet]
+    set ::eco_changed [lsearch -all -inline -not -exact $::eco_changed $repeater]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+    incr index
+  }
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+}
+
 # Hand a sink that lies far from its leaf buffer to the nearest other leaf of
 # the same branch that has room for it. Leaves of one branch are balanced by
 # the tree builder, so the sink keeps about the same latency.

@@ -24,9 +24,9 @@ proc insertion_delay {master} {
   utl::error FLW 994 "No insertion delay for $master in its slow view"
 }
 
-proc top_register_mean {} {
+proc top_register_mean {{clock core_clk}} {
   set arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
@@ -113,16 +113,103 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # The reset synchronizer and its counter sit beside core_rst_n at the south
 # edge, and the tree builder hung them on a leaf 100 um away, whose slew then
 # missed 60 ps at TT. Sinks that far from their leaf get a copy of it beside
-# them.
+# them, one copy for each group of far sinks that lie within reach of each other.
 source $::env(PROJECT_ROOT)/flow/lib/eco.tcl
 set clock_reach 60.0
-foreach leaf [clock_leaves] {
-  set net [[$leaf findITerm Y] getNet]
-  foreach iterm [clock_sinks $net] {
-    if {[distance [iterm_center $iterm] [inst_center $leaf]] > [dbu $clock_reach]} {
-      serve_far_sinks [$net getName] $clock_reach
-      break
+
+# The tree's own repair put a buffer on some long leaf wires (wire3469 before
+# west_taken[0] and [1] in run T9), which then stood as one far sink and drove
+# the registers over another 100 um. Such buffers are taken out where they
+# drive registers only, so that the registers are served below.
+proc drives_registers_only {inst} {
+  set loads [buffer_loads $inst]
+  if {![llength $loads]} {
+    return 0
+  }
+  foreach load $loads {
+    if {![[[$load getInst] getMaster] isSequential] || [[$load getMTerm] getName] ne "CLK"} {
+      return 0
     }
+  }
+  return 1
+}
+
+foreach leaf [clock_leaves] {
+  foreach iterm [clock_sinks [[$leaf findITerm Y] getNet]] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![is_clock_buffer $inst] && [drives_registers_only $inst]} {
+      utl::info FLW 936 "Repair buffer [$inst getName] on the leaf net of [$leaf getName] taken out"
+      bypass_buffer $inst
+    }
+  }
+}
+
+set far_leaves {}
+foreach leaf [clock_leaves] {
+  lappend far_leaves {*}[serve_far_groups $leaf $clock_reach]
+}
+estimate_parasitics -placement
+
+# FAR LEAF FEEDS
+# A leaf at far sinks, fed straight from its old input net, hangs on one wire
+# of up to 200 um. The placement estimate put the east_taken registers on such
+# a wire 21 ps after the mean register, and the routed tree 74 ps (run T9, SS,
+# port skew limit 45 ps). Each far leaf of top registers is fed instead through
+# copies of itself at most 50 um apart, so that its delay lies in buffers as in
+# the rest of the tree, from the net above it that brings its registers nearest
+# the mean register of their clock. Leaves of partition clock pins keep their
+# feed, which the partition balance above has set.
+proc leaf_register_pins {leaf} {
+  set pins {}
+  foreach iterm [clock_sinks [[$leaf findITerm Y] getNet]] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return {}
+    }
+    lappend pins [sta::find_pin [$inst getName]/CLK]
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Up to two repeaters more than the spacing needs are tried on each feed, each
+# adding about one buffer delay, because one level of the tree moves the
+# registers by 40 to 60 ps. Feeds on the root nets slow the whole tree a
+# little, so every leaf is balanced a second time once all are fed.
+set feed_spacing 50.0
+set feeds {}
+foreach leaf $far_leaves {
+  set pins [leaf_register_pins $leaf]
+  if {[llength $pins] && [llength [clock_feeds $leaf]]} {
+    dict set feeds $leaf [list $pins [clock_feeds $leaf]]
+  }
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  dict for {leaf entry} $feeds {
+    lassign $entry pins nets
+    set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    set best {}
+    foreach net $nets {
+      set run [um [distance [inst_center [net_driver $net]] [inst_center $leaf]]]
+      set least [expr {max(0, int(ceil($run / $feed_spacing)) - 1)}]
+      for {set count $least} {$count <= $least + 2} {incr count} {
+        feed_far_leaf $leaf $net $count
+        estimate_parasitics -placement
+        set offset [expr {[mean_arrival $pins] - [top_register_mean $clock]}]
+        if {![llength $best] || abs($offset) < abs([lindex $best 2])} {
+          set best [list $net $count $offset]
+        }
+      }
+    }
+    lassign $best net count offset
+    feed_far_leaf $leaf $net $count
+    utl::info FLW 935 [format "%s fed from %s through %d repeaters, its registers %+.1f ps from the mean %s register" \
+      [$leaf getName] [$net getName] $count $offset $clock]
   }
 }
 estimate_parasitics -placement
@@ -172,12 +259,12 @@ foreach name [partition_names] {
 }
 
 # LEAF COPIES
-# Registers on a leaf copy are clocked through its long wire, about 60 ps after
-# their neighbours on the tree. The scan hops into them lost 18 to 26 ps of hold
-# between the placement estimate and the routed tree (run T8), where the flow
-# has no hold repair, so their scan inputs get a target of 30 ps. Data inputs
-# are left to the repair, since a delay cell would also stand between the two
-# stages of the reset synchronizer.
+# The scan hops into registers on a leaf copy lost 18 to 26 ps of hold between
+# the placement estimate and the routed tree (run T8), where the flow has no
+# hold repair. The copies are fed through repeaters now, but their long
+# branches are still the least certain part of the tree, so their scan inputs
+# keep a target of 30 ps. Data inputs are left to the repair, since a delay
+# cell would also stand between the two stages of the reset synchronizer.
 set copy_target 30.0
 set copied 0
 foreach leaf [clock_leaves] {
