@@ -108,6 +108,7 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The detailed router clears what it can within about ten iterations, and at
