@@ -240,3 +240,56 @@ proc buffer_partition_pins {pins offset master} {
     buffer_partition_pin $iterm $offset $master
   }
 }
+
+# PORT RUNS
+# An output port whose global route runs longer than min_length from the one
+# cell on its net gets a repeater every step along that route, each moved on
+# past any block that the step ends in. The repeaters go in from the cell out,
+# so that the port keeps its own net.
+proc repeat_long_port_runs {min_length step master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set walk [route_walk [guide_graph $net] [pin_center [lindex $iterms 0]] [bterm_center $bterm]]
+    if {![llength $walk]} {
+      utl::warn FLW 924 "[$bterm getName]: no walk from its cell to the pin"
+      continue
+    }
+    set length [walk_length $walk]
+    if {[um $length] < $min_length} {
+      continue
+    }
+    set places {}
+    for {set at [dbu $step]} {$at < $length - [dbu $step] / 2} {set at [expr {$at + [dbu $step]}]} {
+      set xy [point_along $walk $at]
+      while {[inside_block $xy 0] && $at < $length} {
+        set at [expr {$at + [dbu 2.0]}]
+        set xy [point_along $walk $at]
+      }
+      if {$at < $length} {
+        lappend places $xy
+      }
+    }
+    if {![llength $places]} {
+      continue
+    }
+    set base "repeat_[regsub -all {\W} [$bterm getName] _]"
+    set index 0
+    foreach xy $places {
+      insert_repeater [$bterm getNet] [list $bterm] $master ${base}_$index {*}$xy
+      incr index
+    }
+    utl::info FLW 925 [format "%s: %.0f um, %d repeaters" [$bterm getName] [um $length] [llength $places]]
+    incr count
+  }
+  utl::info FLW 926 "Repeaters on $count output port runs longer than $min_length um"
+}

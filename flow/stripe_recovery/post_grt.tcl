@@ -13,6 +13,15 @@ buffer_partition_pins {
   u_combiner/scan_out[0] u_combiner/scan_out[1] u_combiner/scan_out[2] u_combiner/scan_out[3]
 } 3.0 BUFx4_ASAP7_75t_R
 
+# SOUTH PORT RUNS
+# The register port's read data leaves the top logic region in row 3 and runs
+# 130 to 200 um over rows 4 and 5 to its south pins, behind port buffers that
+# the placer left beside the logic. Extraction gave three of them 252 to 288 ps
+# of slew at SS (run T9, limit 250). hrdata is a read multiplexer of the whole
+# register file, so its registers cannot move to the pins. Every long output
+# run gets repeaters along its route instead, which land in the channels.
+repeat_long_port_runs 60.0 50.0 BUFx4_ASAP7_75t_R
+
 legalize_changed
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
 estimate_parasitics -global_routing
