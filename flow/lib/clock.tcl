@@ -256,3 +256,79 @@ proc split_far_sinks {reach_um max_sinks} {
   }
   utl::info FLW 933 "Moved $moved clock sinks farther than $reach_um um from their buffer to $copies buffer copies"
 }
+
+# GATED BRANCHES
+
+# The tree builder pads the ungated registers to the deepest gated branch, but
+# leaves shallower gated branches early: in run P7 one egress slot was clocked
+# 40 ps and the ingress APP stage up to 50 ps ahead of the registers that feed
+# them. A gate whose registers' mean latency at the slow corner lies more than
+# tolerance ahead of the mean of all registers gets delay buffers at its clock
+# pin, one at a time.
+proc register_mean_latency {pins} {
+  set latencies {}
+  foreach pin $pins {
+    set latency [get_property $pin arrival_max_rise]
+    if {$latency ne "" && $latency ne "INF"} {
+      lappend latencies $latency
+    }
+  }
+  if {![llength $latencies]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc gate_registers {gate} {
+  set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[string match SDFH* $master] || [string match DFF* $master]} {
+          lappend found $load
+        } elseif {[string match BUF* $master]} {
+          lappend next [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc balance_gated_branches {tolerance buffer_cell max_steps} {
+  estimate_parasitics -placement
+  set all [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+  set mean [register_mean_latency $all]
+  set inserted 0
+  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    set registers [gate_registers $gate]
+    if {![llength $registers]} {
+      continue
+    }
+    set before [register_mean_latency $registers]
+    for {set step 0} {$step < $max_steps} {incr step} {
+      set early [expr {$mean - [register_mean_latency $registers]}]
+      if {$early <= $tolerance} {
+        break
+      }
+      lassign [inst_center [sta::sta_to_db_inst $gate]] x y
+      set stem [string map {. _ [ _ ] _} $name]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/CLK] \
+        -location [list [um $x] [um $y]] -buffer_name ${stem}_delay_$step -net_name ${stem}_clock
+      estimate_parasitics -placement
+      incr inserted
+    }
+    if {$step} {
+      utl::info FLW 934 [format "%s: registers' mean latency %.0f to %.0f ps, all registers %.0f ps" \
+        $name $before [register_mean_latency $registers] $mean]
+    }
+  }
+  utl::info FLW 935 "Inserted $inserted delay buffers ahead of early clock gates"
+}

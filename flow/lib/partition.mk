@@ -54,6 +54,8 @@ export SLEW_MARGIN = 20
 
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+export CLOCK_SINK_REACH ?= 35
+export HOLD_BUFFER_CELLS ?= */HB*xp67_ASAP7_75t_*
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

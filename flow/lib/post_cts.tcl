@@ -3,7 +3,12 @@ source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 # FAR CLOCK SINKS
 # Registers about 55 um from their tree buffer had 65 to 80 ps of clock slew
 # at TT after extraction, against a limit of 60.
-split_far_sinks 35 24
+split_far_sinks $::env(CLOCK_SINK_REACH) 24
+
+# EARLY CLOCK GATES
+if {[env_var_exists_and_non_empty GATE_BALANCE_TOLERANCE]} {
+  balance_gated_branches $::env(GATE_BALANCE_TOLERANCE) BUFx4f_ASAP7_75t_L 3
+}
 
 # MACRO CLOCKS
 advance_macro_clocks {clk rclk wclk} 60
@@ -20,7 +25,7 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # REPAIR
 # The platform bars every *xp* cell, the HB delay cells among them, which hold
 # repair needs on the boundary inputs.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

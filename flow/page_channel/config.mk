@@ -15,3 +15,15 @@ export STORE_CHANNEL_DENSITY = 50
 # global routing overflows on the horizontal layers over the macros.
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 5
+
+# CLOCK TREE
+# Leaves that still spanned 50 um in run P7 were 53 to 70 ps slower than the
+# rest, which spread the ingress slots over 45 ps and left a leaf round a store
+# macro at 91 ps of clock slew. The egress slot 0 and the ingress APP stage
+# were clocked up to 40 ps ahead of the registers that feed them.
+export CLOCK_SINK_REACH = 18
+export GATE_BALANCE_TOLERANCE = 12
+
+# HB4xp67 comes in steps of about 45 ps at FF and 130 ps at SS. It overshot the
+# link inputs' hold by 45 ps in run P7, which cost their setup at SS.
+export HOLD_BUFFER_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*
