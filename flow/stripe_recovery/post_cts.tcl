@@ -214,6 +214,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 estimate_parasitics -placement
 
+# CONSTRAINTS ON THE EDITED TREE
+# The port budgets refer to the register nearest the mean clock arrival, which
+# the edits above move. Read before them, the SDC named a far port register
+# whose clock had since been balanced, and the hold repair then saw 1,313
+# violating endpoints and fixed none of them.
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
 # REPAIR
 # The platform bars every *xp* cell, the HB delay cells among them, which hold
 # repair needs on the port inputs.
