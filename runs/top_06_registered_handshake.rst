@@ -77,7 +77,8 @@ Flat timing of T9 with P7 and C6 met hold at FF (+4.3 ps) and missed setup at SS
 The cure lies in the page channel: clocking its ingress slots at the same place as its mean register at both corners removes the two hold buffers from every ``west_data`` input.
 
 The router left 156 markers where the outer page channels' buses drop from M7 to the combiner's pins and rise from their own, at the edges of rows 2 and 4.
-About half sat at the ends and vias of the sparse M7 strap pairs that the crossed page channels kept every 10.8 um west of their center line, among the bus tracks.
+We first put about half of them at the ends and vias of the sparse M7 strap pairs that the crossed page channels keep every 10.8 um, among the bus tracks.
+That was wrong: 148 of the 156 sit on the columns of the top grid's own VSS stubs, which ended 48 to 72 nm from the crossed edges, and the strap pairs stand 5.3 um away (record top_07).
 T10 left those pairs out and clocked the partitions 75 ps late, between T9's input setup margin (32 ps) and output setup miss (9 ps).
 Its detailed route tracked about 20% fewer markers than T9's at the same iteration (139 against 174 at the eighth), and global route ended at -12.5 ps of setup and +1.3 ps of hold, but it was stopped at the ninth iteration so that the work could land, and neither change was kept: the committed flow is the one that built T9.
 

@@ -27,3 +27,8 @@ export GATE_BALANCE_TOLERANCE = 12
 # HB4xp67 comes in steps of about 45 ps at FF and 130 ps at SS. It overshot the
 # link inputs' hold by 45 ps in run P7, which cost their setup at SS.
 export HOLD_BUFFER_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*
+
+# DETAILED ROUTE
+# Run P8 held 3 markers on M3 from the 36th iteration on, and its 51st
+# iteration took over 20 minutes. The ECO stage takes what is left.
+export DETAILED_ROUTE_END_ITERATION = 20

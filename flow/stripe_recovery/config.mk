@@ -96,12 +96,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # The partitions' registers are clocked this many ps after the top's core
 # registers, as balanced at the clock tree. With balanced clocks the link
-# inputs missed setup at global route by up to 92 ps (west_data, east_ready,
-# west_valid into the page channels), because the top's own tree slows by
-# about 50 ps from the tree's estimate to the global route, and the page
-# channels' inputs pass two hold buffers each. The partitions' outputs had
-# 127 ps of setup slack and their inputs 57 ps of hold slack at FF to give.
-export PARTITION_CLOCK_LAG = 90
+# inputs missed setup at global route by up to 92 ps (run T9's first try),
+# because the top's own tree slows by about 50 ps from the tree's estimate to
+# the global route and the page channel's link inputs passed two or three
+# HB4xp67 cells each. At 90 ps (T9) the inputs kept 32 ps of setup and missed
+# hold by 26 ps at FF. The page channel of run P8 repairs its inputs' hold in
+# finer steps, and its views ask up to 72 ps less setup and 17 ps less hold at
+# west_data, so the lag comes down to the middle of that window.
+export PARTITION_CLOCK_LAG = 40
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
