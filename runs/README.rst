@@ -239,3 +239,13 @@ Records of the runs that decided something are in the numbered files beside this
      - 156
      - die 233.8 x 304.0 um, 5,483 cells of its own
      - top_06
+   * - P8
+     - ``page_channel``
+     - GDS, *sign-off*
+     - +7.2
+     - 0
+     - +1.3
+     - 0
+     - 10
+     - 55.3% of 9,779 um2, 19,958 cells
+     - 11
