@@ -617,6 +617,28 @@ proc legalize_changed {} {
   check_placement -verbose
 }
 
+# ROUTER MARKERS
+
+# Signal nets that the flow's detailed route left in a marker are routed again.
+proc touch_marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set block [ord::get_db_block]
+  set count 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$net ni $::eco_nets} {
+      incr count
+    }
+    eco_touch $net
+  }
+  utl::info FLW 952 "$count nets in the markers of [file tail $report] are routed again"
+}
+
 # ROUTING
 
 # Signal and clock nets on the changed instances. Their wires are removed so

@@ -11,6 +11,9 @@ split_wide_leaves 32
 # from the pin, so the top's driver and each buffer see a short wire.
 buffer_long_port_nets 60 45 BUFx4_ASAP7_75t_R
 
+# ROUTER MARKERS
+touch_marker_nets [string map {/results/ /reports/} [file dirname $::env(ECO_SOURCE)]]/5_route_drc.rpt
+
 # SLEW AND TIMING REPAIR
 # Extraction gives long routed nets about twice the resistance and 1.7 times
 # the capacitance of the platform's estimate. New buffers are spaced by a wire
