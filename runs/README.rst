@@ -249,3 +249,13 @@ Records of the runs that decided something are in the numbered files beside this
      - 10
      - 55.3% of 9,779 um2, 19,958 cells
      - 11
+   * - T11
+     - ``stripe_recovery``
+     - GDS, *sign-off*
+     - +26.2
+     - 0
+     - -4.2
+     - 0
+     - 0
+     - die 233.8 x 304.0 um, 5,771 cells of its own
+     - top_07
