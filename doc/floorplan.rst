@@ -145,9 +145,13 @@ It balances the partitions against them only to within 30 to 50 ps, so ``post_ct
 The target is ``PARTITION_CLOCK_LAG`` after the top's core registers.
 With the link transfers registered at the top (specification, Flow control), no raw handshake port reaches a partition's clock gate or controller any more, and the first run with balanced clocks added only 40 hold buffers at the tree.
 Its global route still missed the page channels' link inputs by up to 92 ps, because the top's own tree slows by about 50 ps from the tree's estimate to the global route, and every ``west_data`` input of a page channel passes two hold buffers inside it.
-The partitions' outputs had 127 ps of setup slack and their inputs 57 ps of hold slack at FF, so run T9 clocked the partitions 90 ps late: the inputs then met setup with 32 ps to spare, ``west_ready`` missed output setup by 9 ps, and hold at FF on ``west_data`` into page channel 3 missed by 26 ps, while the tree stage added 327 hold buffers (680 in run T8).
-A run at 75 ps, between the two, was stopped in detailed route to land (run T10), so the flow keeps 90 ps, with which T9 was built.
-The hold and setup windows of those inputs close because the page channel clocks its ingress slots 42 ps before its mean register at SS and 59 ps after it at FF, which its own hold repair pays for with delay on every ``west_data`` input.
+The partitions' outputs had 127 ps of setup slack and their inputs 57 ps of hold slack at FF, so run T9 clocked the partitions 90 ps late: the inputs then met setup with 32 ps to spare, ``west_ready`` missed output setup by 9 ps, and hold at FF on ``west_data`` into page channel 3 missed by 26 ps.
+The page channel of run P8 repairs its link inputs' hold in finer steps, and its views ask up to 57 ps less setup and 8 ps less hold at ``west_data``, so run T11 clocks the partitions 40 ps late.
+Output setup then passes, and 5 ``west_data`` bits miss hold at FF by up to 4.2 ps.
+
+The port registers stand 200 to 250 um from the register tree's root.
+Each far leaf is fed through repeaters at most 50 um apart, from the tree level and repeater count that put its registers nearest the mean register, and repair buffers that drive only registers on a leaf net are taken out first.
+The SDC is read again after these edits, since the port budgets refer to the register nearest the mean clock arrival.
 
 Global route
 ------------
@@ -158,6 +162,9 @@ The top therefore reads routing abstracts of the partitions without the M6 obstr
 M7 then has 1,351,306 resources and 7.0 free tracks per GCell in the bus span of rows 2 and 4, against about 3.3 that the buses need, and FastRoute converges with no overflow, with the buses straight on M7 over rows 2 and 4.
 The flow's own repair runs after it.
 The full abstracts stay for sign-off and the hand-off views.
+
+Clock nets are routed on M4 to M7 (``MIN_CLK_ROUTING_LAYER``), since the tree is balanced on M5's resistance. Given M2 as well, FastRoute put every clock net on M2 and M3, and the far branches arrived 30 to 55 ps later at SS than the tree had balanced them.
+M7 is derated by 80% over the GCell column on each side edge of every partition (``pre_grt.tcl``), where only one track leaves room for a via down beside the partition, and the grid's M7 stubs in the channels end 0.372 um clear of the crossed page channels' edges, so that every bus track can drop to M6 there (run T11, record top_07).
 ``post_grt.tcl`` puts a buffer beside each of the combiner's scan pins, which stand on its east edge just above the sensor's keep-out, so that their long runs end in the open top region.
 
 

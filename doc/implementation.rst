@@ -266,7 +266,8 @@ The SDC is then read again with ``clock_tree_built`` set, so that the port budge
 
 The tree builder clusters at most 24 sinks within 25 um under each leaf, in two levels (``CTS_ARGS``).
 With its default clusters, leaves drove up to 40 sinks and some sinks stood 79 um (page channel) and 89 um (combiner) from their leaf, which broke the fan-out limit of 32 and the clock slew limit of 60 ps at TT (runs P6 and C5).
-After the tree is built, ``split_far_sinks`` moves every register clock pin that still lies more than 35 um from its tree buffer onto a copy of that buffer placed among them, at most 24 to a copy.
+After the tree is built, ``split_far_sinks`` moves every register clock pin that still lies more than ``CLOCK_SINK_REACH`` from its tree buffer onto a copy of that buffer placed among them, at most 24 to a copy: 35 um in the combiner and 18 um in the page channel, whose ingress slot leaves spanned up to 52 um in run P7.
+In the page channel, ``balance_gated_branches`` then delays every clock gate whose registers lie more than 12 ps ahead of the mean register at SS, and the hold repair uses ``HB1xp67`` to ``HB3xp67`` only, since ``HB4xp67`` overshot the link inputs' hold by 45 ps at FF and cost them 130 ps a cell at SS (record 11).
 
 Port registers
 --------------

@@ -6,46 +6,46 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ![floorplan of the routed top](doc/layout_top.png)
 
-The picture is the routed top of run T9, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
+The picture is the routed top of run T11, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
 
 ## Targets and results
 
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views; flat timing is the project's own check.
-The figures are those of commit c5a0da4's flow files, with the lag noted under Status.
+The figures are those of the flow files at the commit that records them (runs P8, C6 and T11).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | -24.3 ps on 17 endpoints | P7 sign-off |
+| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +7.2 ps | P8 sign-off |
 | Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C6 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | met on every core path; -9.1 ps output setup on `west_ready[1..3]` | T9 sign-off |
-| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -51.3 ps (`func`, `west_data` into page channel 0's ingress slots), +694.8 ps (`shift`) | `check-flat-timing` on T9, P7, C6 |
-| Hold at FF | slack >= 0 | +6.7 ps page channel, +6.4 ps combiner, -26.3 ps top (230 `west_data` bits into page channel 3); flat +4.3 ps | P7, C6, T9 sign-off, flat timing |
-| Shift mode at 100 MHz | slack >= 0 | met at both partitions and in flat timing | P7, C6 sign-off, flat timing |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | +26.2 ps | T11 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -23.7 ps (`func`, `west_data` into page channel 3's ingress slots), +689.4 ps (`shift`) | `check-flat-timing` on T11, P8, C6 |
+| Hold at FF | slack >= 0 | +1.3 ps page channel, +6.4 ps combiner, -4.2 ps top (5 `west_data` bits into page channel 3); flat +1.3 ps | P8, C6, T11 sign-off, flat timing |
+| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P8, C6, T11 sign-off, flat timing |
 | West beat to its extrinsic | at most 14 cycles | 12 (14 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 268 | bench `workload` |
-| SLVT share | at most 25% of cells | 5.1% page channel, 10.2% combiner | `check-slvt` on P7, C6 |
-| Utilization, page channel | 52% | 51.36% | `check-floorplan` on P7 |
+| SLVT share | at most 25% of cells | 5.1% page channel, 10.2% combiner, 0% top | `check-slvt` on P8, C6, T11 |
+| Utilization, page channel | 52% | 51.36% as placed | `check-floorplan` on P8 |
 | Utilization, combiner | 48% | 48.08% | `check-floorplan` on C6 |
-| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P7, C6, T9 sign-off |
-| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | T9 |
-| Static IR drop in a partition | 0.5% per rail | 0.28% page channel, 0.20% combiner | P7, C6 sign-off |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T9 sign-off |
-| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P7, C6, T9 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P7, C6, T9 sign-off |
-| DRC | no marker beyond a stock block's | clean at both partitions; 40 markers at the top | P7, C6, T9 sign-off |
-| LVS (traced) | clean | clean at both partitions; 2 shorts at the top, wells clean | P7, C6, T9 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,993 (`EGRESS_DEPTH` 4), 35,451, and 5,483 of the top's own | P7, C6, T9 sign-off |
+| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P8, C6, T11 sign-off |
+| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | T11 |
+| Static IR drop in a partition | 0.5% per rail | 0.28% page channel, 0.20% combiner | P8, C6 sign-off |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T11 sign-off |
+| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P8, C6, T11 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P8, C6, T11 sign-off |
+| DRC | no marker beyond a stock block's | clean at every level | P8, C6, T11 sign-off |
+| LVS (traced) | clean | clean at the combiner and the top; 3 shorts in the page channel at its router markers | P8, C6, T11 sign-off |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,958 (`EGRESS_DEPTH` 4), 35,451, and 5,771 of the top's own | P8, C6, T11 sign-off |
 
 ## Status
 
 The design is **not signed off**.
 
 - `combiner` is signed off: run C6 ended **SIGNOFF PASS** with 28 checks passed, its figures recorded in `runs/signoff.csv`.
-- `page_channel` (run P7) ends SIGNOFF OPEN, with every miss on three rows of `signoff/pending`: clock slew of 91 ps at TT on 10 pins of one leaf that routes round a store macro, 31 slew pins, and setup -24.3 ps on 17 endpoints. The scripted ECO (`make page_channel-eco`, record `runs/08_partition_eco.rst`) now keeps the router's patch shapes and on a copy of P7 met setup (+7.7 ps) and every slew, with 1.6 ps of hold and that leaf's clock slew left; the top was built on P7's base database, so the ECO is not part of the signed-off chain.
-- `stripe_recovery` (run T9) ends SIGNOFF FAIL with 20 checks passed. The registered link handshake took the old `east_ready` misses away, FastRoute now converges and the flow repairs after it (3 slew pins against 56), and the wells row is gone with the partitions' tap master at the top. Open are hold at FF on the page channels' `west_data` pins, output setup on `west_ready`, port-register skew on `east_taken`, and 156 router markers where the outer buses drop to the combiner at the edges of rows 2 and 4 (`runs/top_06_registered_handshake.rst`).
-- The partitions run 90 ps after the top's registers in T9. The cause is in the page channel: its ingress slots are clocked 42 ps early at SS and 59 ps late at FF against its mean register, so each `west_data` input carries two hold buffers, and the top can meet setup at SS and hold at FF on those pins only by the lag, which leaves no window. Flat timing shows the same paths 51 ps short at SS.
+- `page_channel` (run P8) ends SIGNOFF FAIL. Setup (+7.2 ps), hold (+1.3 ps) and clock slew (38.9 ps) now pass, after the tree step splits far sinks at 18 um, delays early clock gates and repairs hold with finer delay cells (`runs/11_page_channel_tree_and_hold.rst`). Open are 10 router markers and 3 LVS shorts in the corner beside the `west_data` pins, crowded with about 400 port buffers and hold cells, and 6 slew pins. The ECO that routes those nets again held 2 markers after 39 iterations and was stopped, so it is not in the chain.
+- `stripe_recovery` (run T11) ends SIGNOFF FAIL with 21 checks passed. Routing, DRC and LVS are clean once the grid's M7 stubs end clear of the crossed page channels' edges, port-register skew passes (30.3 ps) with repeater-fed far leaves and clocks on M4 to M7, and output setup passes with the partitions 40 ps late (`runs/top_07_routing_and_port_clocks.rst`). Open are hold of -4.2 ps on 5 `west_data` bits, 9 slew pins, the page channel's level and the mutants (25 of 30).
+- The link inputs into the page channels are the last timing item. The page channel's fast view asks up to 125 ps of hold at `west_data`, so the top adds delay cells, and flat timing then misses setup at SS by 23.7 ps on the same paths while it meets their hold at FF with 15.5 ps to spare. The ingress slots are still clocked 14 to 23 ps after the page channel's ungated registers.
 
 Release 1.0 (record `runs/release_1_0.rst`) goes out from these databases with `signoff run --release` on every level: the combiner passes the release bars, and the page channel and the top fail, so the release is not signed off. Its databases were built stage by stage from the committed flow, not by one clean `make signoff`.
 
