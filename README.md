@@ -47,7 +47,7 @@ The design is **not signed off**.
 - `stripe_recovery` (run T11) ends SIGNOFF FAIL with 21 checks passed. Routing, DRC and LVS are clean once the grid's M7 stubs end clear of the crossed page channels' edges, port-register skew passes (30.3 ps) with repeater-fed far leaves and clocks on M4 to M7, and output setup passes with the partitions 40 ps late (`runs/top_07_routing_and_port_clocks.rst`). Open are hold of -4.2 ps on 5 `west_data` bits, 9 slew pins, the page channel's level and the mutants (25 of 30).
 - The link inputs into the page channels are the last timing item. The page channel's fast view asks up to 125 ps of hold at `west_data`, so the top adds delay cells, and flat timing then misses setup at SS by 23.7 ps on the same paths while it meets their hold at FF with 15.5 ps to spare. The ingress slots are still clocked 14 to 23 ps after the page channel's ungated registers.
 
-Release 1.0 (record `runs/release_1_0.rst`) goes out from these databases with `signoff run --release` on every level: the combiner passes the release bars, and the page channel and the top fail, so the release is not signed off. Its databases were built stage by stage from the committed flow, not by one clean `make signoff`.
+Release 1.1 (record `runs/release_1_1.rst`) goes out from runs P8, C6 and T11 with `signoff run --release` on each level: the combiner passes the release bars (its run of release 1.0), and the page channel and the top fail, so the release is not signed off. Release 1.0 (`runs/release_1_0.rst`) went out from runs P7, C6 and T9. Neither was made by one clean `make signoff`, but stage by stage from the committed flow, and the hand-off views were last built for release 1.0.
 
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
