@@ -39,7 +39,7 @@ Commands, from the repository's root:
    * - ``stripe_recovery``
      - T11
      - SIGNOFF FAIL, 26 checks passed
-     - 41 minutes (beside the page channel's release run and an ECO trial)
+     - 38 minutes (beside the page channel's release run and an ECO trial)
      - slack (hold -4.2 ps at FF on 5 ``west_data`` bits into page channel 3), electrical (9 slew pins at SS, worst 278 ps), levels (page channel), mutants (25 of 30)
 
 The project's own checks on the same databases:
