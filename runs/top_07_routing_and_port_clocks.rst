@@ -108,6 +108,8 @@ The view is thus about 20 ps more demanding than the flat design at FF, and the 
 Not done
 --------
 
-* No ECO on T11 for the 5 hold endpoints and the 9 slew pins.
+* The top ECO (``flow/stripe_recovery/eco.tcl``) ran once on a copy of T11 (``make stripe_recovery-orfs-run FLOW_VARIANT=eco ...`` at 4 threads, 0 markers after its detailed route), and was judged by sign-off's ``slack``, ``electrical`` and ``clocks`` groups only.
+  It cleared every slew pin and the ``func`` hold misses, but its two-corner session saw 268 hold endpoints where sign-off sees 5, inserted 227 delay cells, and broke setup at SS (-35.5 ps on 26 endpoints, ``west_valid[3]`` into page channel 3) and shift hold (-0.3 ps on ``ahb_haddr[4]``).
+  It is not in the chain. The hold repair needs a one-corner session, or a setup guard, first.
 * The hand-off views (``make views``) were not rebuilt from T11 and P8; ``doc/integration.rst`` still gives T9's port table.
 * The top was built on P8's base database. The page channel ECO that would clear P8's 10 router markers held 2 after 39 iterations and was stopped, so it is not in the chain.
