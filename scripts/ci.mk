@@ -39,16 +39,33 @@ ci-checks: ci-flow
 # command and the project's own checks. It takes hours and runs outside CI.
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-partitions signoff-top
+.PHONY: signoff signoff-partitions signoff-top signoff-verdict
 
-signoff: signoff-partitions signoff-top checks
+# A level that fails its sign-off does not stop the levels after it: each
+# verdict is written to $(CI_REPORTS)/verdicts, and signoff-verdict fails at
+# the end if any level or any of the project's checks failed.
+SIGNOFF_VERDICTS := $(CI_REPORTS)/verdicts
+
+signoff:
+	mkdir -p $(CI_REPORTS) && rm -f $(SIGNOFF_VERDICTS)
+	$(MAKE) signoff-partitions
+	$(MAKE) signoff-top
+	$(MAKE) -k checks || echo "checks FAIL" >> $(SIGNOFF_VERDICTS)
+	$(MAKE) signoff-verdict
 
 signoff-partitions:
 	$(MAKE) partitions
 	for level in page_channel combiner; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level || exit 1; \
+	  if signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level; \
+	  then echo "$$level PASS" >> $(SIGNOFF_VERDICTS); else echo "$$level FAIL" >> $(SIGNOFF_VERDICTS); fi; \
 	done
 
-signoff-top: signoff-partitions
+signoff-top:
 	$(MAKE) stripe_recovery-gds
-	signoff run signoff/stripe_recovery.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/stripe_recovery
+	if signoff run signoff/stripe_recovery.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/stripe_recovery; \
+	then echo "stripe_recovery PASS" >> $(SIGNOFF_VERDICTS); else echo "stripe_recovery FAIL" >> $(SIGNOFF_VERDICTS); fi
+
+signoff-verdict:
+	@test -s $(SIGNOFF_VERDICTS) || { echo "no verdicts in $(SIGNOFF_VERDICTS)"; exit 1; }
+	@cat $(SIGNOFF_VERDICTS)
+	@! grep -q FAIL $(SIGNOFF_VERDICTS)
