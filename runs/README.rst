@@ -259,3 +259,33 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - die 233.8 x 304.0 um, 5,771 cells of its own
      - top_07
+   * - P9
+     - ``page_channel``
+     - GDS, *sign-off* (rebuild of P8 from an empty build)
+     - +7.2
+     - 0
+     - +1.3
+     - 0
+     - 10
+     - as P8
+     - 12
+   * - C7
+     - ``combiner``
+     - GDS, *sign-off* (rebuild of C6 from an empty build)
+     - +15.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - as C6
+     - 12
+   * - T12
+     - ``stripe_recovery``
+     - GDS (rebuild of T11 on P9 and C7); sign-off see record 12
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 12
