@@ -281,11 +281,11 @@ Records of the runs that decided something are in the numbered files beside this
      - 12
    * - T12
      - ``stripe_recovery``
-     - GDS (rebuild of T11 on P9 and C7); sign-off see record 12
-     - 
-     - 
-     - 
+     - GDS, *sign-off* (rebuild of T11 on P9 and C7)
+     - +26.2
+     - 0
+     - -4.2
      - 0
      - 0
-     - 
+     - as T11
      - 12

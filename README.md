@@ -45,7 +45,7 @@ The design is **not signed off**.
 - `combiner` is signed off: run C6 ended **SIGNOFF PASS** with 28 checks passed, its figures recorded in `runs/signoff.csv`.
 - `page_channel` (run P8) ends SIGNOFF FAIL. Setup (+7.2 ps), hold (+1.3 ps) and clock slew (38.9 ps) now pass, after the tree step splits far sinks at 18 um, delays early clock gates and repairs hold with finer delay cells (`runs/11_page_channel_tree_and_hold.rst`). Open are 10 router markers and 3 LVS shorts in the corner beside the `west_data` pins, crowded with about 400 port buffers and hold cells, and 6 slew pins. The ECO that routes those nets again held 2 markers after 39 iterations and was stopped, so it is not in the chain.
 - `stripe_recovery` (run T11) ends SIGNOFF FAIL with 21 checks passed. Routing, DRC and LVS are clean once the grid's M7 stubs end clear of the crossed page channels' edges, port-register skew passes (30.3 ps) with repeater-fed far leaves and clocks on M4 to M7, and output setup passes with the partitions 40 ps late (`runs/top_07_routing_and_port_clocks.rst`). Open are hold of -4.2 ps on 5 `west_data` bits, 9 slew pins, the page channel's level and the mutants (25 of 30).
-- Every database was rebuilt from an empty `build/` at commit 649c110 (runs P9, C7 and T12, record `runs/12_clean_rebuild.rst`). The partitions repeat P8 and C6 figure for figure: the combiner passes (SIGNOFF PASS, 29 checks), and the page channel ends SIGNOFF OPEN, every failure on the pending list. The page channel's router markers come from 462 `west_data` port buffers that the placer pulls into the 10 by 12 um north-west corner, 80% full, beside only 73 of their pins; putting each port buffer at its own pin is the next fix and has not been run.
+- Every database was rebuilt from an empty `build/` at commit 649c110 (runs P9, C7 and T12, record `runs/12_clean_rebuild.rst`). The partitions repeat P8 and C6 figure for figure: the combiner passes (SIGNOFF PASS, 29 checks), the page channel ends SIGNOFF OPEN, every failure on the pending list, and the top repeats T11 (setup +26.2 ps, hold -4.2 ps) and ends SIGNOFF OPEN with 26 checks passed. The page channel's router markers come from 462 `west_data` port buffers that the placer pulls into the 10 by 12 um north-west corner, 80% full, beside only 73 of their pins; putting each port buffer at its own pin is the next fix and has not been run.
 - The link inputs into the page channels are the last timing item. The page channel's fast view asks up to 125 ps of hold at `west_data`, so the top adds delay cells, and flat timing then misses setup at SS by 23.7 ps on the same paths while it meets their hold at FF with 15.5 ps to spare. The ingress slots are still clocked 14 to 23 ps after the page channel's ungated registers.
 
 Release 1.1 (record `runs/release_1_1.rst`) goes out from runs P8, C6 and T11 with `signoff run --release` on each level: the combiner passes the release bars (its run of release 1.0), and the page channel and the top fail, so the release is not signed off. Release 1.0 (`runs/release_1_0.rst`) went out from runs P7, C6 and T9. Neither was made by one clean `make signoff`, but stage by stage from the committed flow, and the hand-off views were last built for release 1.0.
