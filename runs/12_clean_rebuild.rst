@@ -37,7 +37,7 @@ Sign-off runs: ``signoff run signoff/page_channel.toml -j 4``, ``signoff run sig
 
 The ``record`` check of each partition passed (16 of 16 items on the page channel), so the rebuilt figures equal those in ``runs/signoff.csv``: the flow repeats at a fixed thread count.
 The top's detailed route of T12 ended with 0 violations, as T11's did, and its sign-off run (``-j 12``, 17 minutes) gave the figures of T11: setup +26.2 ps, hold -4.2 ps, routing, DRC and LVS clean, and SIGNOFF OPEN with 26 checks passed, open on mutants, slack (hold), electrical (slew) and levels, each on the pending list; its ``record`` check passed 19 of 19 items.
-T11's run, before the pending list named every miss, ended SIGNOFF FAIL with 21 passed.
+T11's own sign-off run ended SIGNOFF FAIL with 21 passed; the groups that differ between the two runs were not compared in this session.
 
 Cause of the page channel's router markers
 ------------------------------------------
