@@ -74,3 +74,9 @@ The global placer pulls the port buffers north towards the ingress slots, which 
 The hold repair then puts the delay cells between each pin and its displaced buffer, so each bit runs up to 23 um north along the strip and back, through a corner that is 80% full.
 The fix that follows is to put every port buffer at its own pin, at a reach of a few um rather than 30, so that the buffers spread over the edge in pin order, and to judge it at placement by the same boxes.
 It was not run in this session.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` on T12 with P9 and C7 (sign-off parasitics of each level) repeats the figures of T11: SS ``func`` setup -23.7 ps (TNS -411.8 ps, the ``west_data`` paths into page channel 3's ingress slots) and hold +25.3 ps; SS ``shift`` +689.4 / +15.9 ps; FF ``func`` +210.3 / +1.3 ps; FF ``shift`` +803.5 / +0.3 ps.
+The check failed (exit 2) on the SS ``func`` setup, as it should.
