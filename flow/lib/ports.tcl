@@ -95,10 +95,14 @@ proc clock_ports {} {
 # the block. A register beyond reach goes along the line to its pin until it
 # is reach away, so that the moved registers stay spread over the rows of their
 # own pins instead of filling the strip beside the edge. A port buffer beyond
-# reach goes to its pin.
-proc place_port_cells {reach_um} {
+# buffer_reach (reach if not given) goes to its pin.
+proc place_port_cells {reach_um {buffer_reach_um ""}} {
   set block [ord::get_db_block]
   set reach [dbu $reach_um]
+  if {$buffer_reach_um eq ""} {
+    set buffer_reach_um $reach_um
+  }
+  set buffer_reach [dbu $buffer_reach_um]
   set core [[ord::get_db_block] getCoreArea]
   set clocks [clock_ports]
   set moved_registers 0
@@ -138,10 +142,10 @@ proc place_port_cells {reach_um} {
     }
 
     lassign [inst_center $buffer] x y
-    if {hypot($x - $pin_x, $y - $pin_y) > $reach} {
+    if {hypot($x - $pin_x, $y - $pin_y) > $buffer_reach} {
       move_cell_center $buffer $pin_x $pin_y
       incr moved_buffers
     }
   }
-  utl::info FLW 950 "Moved $moved_registers port registers and $moved_buffers port buffers within $reach_um um of their pins"
+  utl::info FLW 950 "Moved $moved_registers port registers within $reach_um um and $moved_buffers port buffers within $buffer_reach_um um of their pins"
 }
