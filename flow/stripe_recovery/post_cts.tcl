@@ -224,8 +224,12 @@ estimate_parasitics -placement
 
 # REPAIR
 # The platform bars every *xp* cell, the HB delay cells among them, which hold
-# repair needs on the port inputs.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# repair needs on the port inputs. HOLD_BUFFER_CELLS names the ones allowed.
+if {[env_var_exists_and_non_empty HOLD_BUFFER_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+} else {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
 
 # A delay cell is put in front of load until the hold slack at pin reaches
 # target, while the setup slack there allows it.
