@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # rebuild repeats the databases that the run records come from.
 CORES.page_channel ?= 5
 CORES.combiner ?= 5
-CORES.stripe_recovery ?= 8
+CORES.stripe_recovery ?= 7
 BUILD := build
 
 PARTITIONS := page_channel combiner
@@ -96,7 +96,8 @@ top_corner.ss := slow
 top_corner.tt := typ
 top_corner.ff := fast
 
-view_results = $(VIEWS_SOURCE)/$(1)/results/asap7/$(1)/base
+include flow/lib/variants.mk
+view_results = $(VIEWS_SOURCE)/$(1)/results/asap7/$(1)/$(variant.$(1))
 view_spef = $(VIEWS_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(2)).spef
 top_results := $(call view_results,stripe_recovery)
 

@@ -5,13 +5,18 @@ CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_LEVELS := page_channel combiner stripe_recovery
 
 # DATABASES AND NETLISTS
-check_results.page_channel ?= $(CHECKS_BUILD)/page_channel/results/asap7/page_channel/base
-check_results.combiner ?= $(CHECKS_BUILD)/combiner/results/asap7/combiner/base
-check_results.stripe_recovery ?= $(CHECKS_BUILD)/stripe_recovery/results/asap7/stripe_recovery/base
+# The floorplan is judged on the flow's placed database, the rest on the
+# level's result variant (flow/lib/variants.mk).
+include $(CHECKS_ROOT)/flow/lib/variants.mk
+check_base.page_channel ?= $(CHECKS_BUILD)/page_channel/results/asap7/page_channel/base
+check_base.combiner ?= $(CHECKS_BUILD)/combiner/results/asap7/combiner/base
+check_base.stripe_recovery ?= $(CHECKS_BUILD)/stripe_recovery/results/asap7/stripe_recovery/base
+check_results.page_channel ?= $(CHECKS_BUILD)/page_channel/results/asap7/page_channel/$(variant.page_channel)
+check_results.combiner ?= $(CHECKS_BUILD)/combiner/results/asap7/combiner/$(variant.combiner)
+check_results.stripe_recovery ?= $(CHECKS_BUILD)/stripe_recovery/results/asap7/stripe_recovery/$(variant.stripe_recovery)
 
-# The floorplan is judged as placed, the rest on the last database built.
-check_placed = $(check_results.$(1))/3_place.odb
-check_latest = $(firstword $(wildcard $(check_results.$(1))/6_final.odb) $(check_results.$(1))/3_place.odb)
+check_placed = $(check_base.$(1))/3_place.odb
+check_latest = $(firstword $(wildcard $(check_results.$(1))/6_final.odb) $(call check_placed,$(1)))
 
 # Combiner buses and store macros of a page channel lie within the combiner's x range.
 COMBINER_WIDTH ?= $(shell sed -n 's/^export COMBINER_WIDTH *= *//p' $(CHECKS_ROOT)/flow/lib/partition.mk)

@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) signoff-verdict
 
 signoff-partitions:
-	$(MAKE) partitions
+	$(MAKE) partition-results
 	for level in page_channel combiner; do \
 	  if signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level; \
 	  then echo "$$level PASS" >> $(SIGNOFF_VERDICTS); else echo "$$level FAIL" >> $(SIGNOFF_VERDICTS); fi; \

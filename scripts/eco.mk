@@ -25,3 +25,13 @@ $(1)-eco-views:
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call eco_rules,$(level))))
+
+# The page channel's result variant is the ECO's (flow/lib/variants.mk), so
+# its database is made from the flow's routed one when that or the ECO's
+# scripts change.
+$(call eco_results,page_channel)/6_final.odb: $(call eco_base,page_channel)/6_final.odb \
+		flow/page_channel/eco.tcl flow/lib/eco.tcl
+	$(MAKE) page_channel-eco
+
+.PHONY: partition-results
+partition-results: partitions $(call eco_results,page_channel)/6_final.odb

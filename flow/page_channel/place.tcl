@@ -15,3 +15,12 @@ place_port_cells 30 2
 # SCAN CHAINS
 scan_stitch $::env(SCAN_CHAINS)
 estimate_parasitics -placement
+
+# LONG WIRES
+# With each port buffer at its pin, the buffer drives the wire to the ingress
+# slots, up to 113 um away. The placement estimate put those nets at 139 to
+# 155 ps of slew and sign-off's extraction at up to 501 ps (run P10), so the
+# repair at 80% of the limit passed them. Repeaters at most LONG_WIRE_UM apart
+# keep each segment short whatever the estimate says.
+repair_long_wires
+estimate_parasitics -placement

@@ -31,7 +31,8 @@ export SYNTH_HIERARCHICAL = 0
 # partition instead.
 PARTITION_BUILD ?= $(PROJECT_ROOT)/build
 PARTITIONS = page_channel combiner
-partition_results = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)
+include $(PROJECT_ROOT)/flow/lib/variants.mk
+partition_results = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/$(variant.$(1))/$(1)
 SENSOR_VIEWS = $(PROJECT_ROOT)/views/thermal_droop_sensor
 
 export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_routing.lef) $(SENSOR_VIEWS).lef
@@ -40,7 +41,7 @@ TYPICAL_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_typ.lib
 FAST_VIEWS = $(foreach p,$(PARTITIONS),$(call partition_results,$(p))_fast.lib) $(SENSOR_VIEWS)_ff.lib
 # The partitions' layouts go into the top's GDS. Their store macros and the
 # sensor have no layout of their own.
-export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PARTITION_BUILD)/$(p)/results/asap7/$(p)/base/6_final.gds)
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PARTITION_BUILD)/$(p)/results/asap7/$(p)/$(variant.$(p))/6_final.gds)
 export GDS_ALLOW_EMPTY = fake.*|thermal_droop_sensor
 
 export CORNERS = slow fast
@@ -88,6 +89,11 @@ export POST_PDN_TCL = $(TOP_FLOW)/vdda.tcl
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 
+# Slews are repaired to 80% of the limit, as in the partitions. At the flow's
+# own margin sign-off found 9 pins 7 to 11% over the limit after extraction
+# (run T11), on a scan output buffer and register-port nets.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # Port budgets count from the tree, so the SDC is read again once it is built
 # and the timing is repaired after that.
@@ -102,9 +108,27 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # HB4xp67 cells each. At 90 ps (T9) the inputs kept 32 ps of setup and missed
 # hold by 26 ps at FF. The page channel of run P8 repairs its inputs' hold in
 # finer steps, and its views ask up to 72 ps less setup and 17 ps less hold at
-# west_data, so the lag comes down to the middle of that window.
+# west_data, so the lag came down to 40 ps in run T11.
+# At 0 ps (run T13b, on page channel P10) the global route missed setup at SS
+# by 51.6 ps on west_data into page channel 0. scripts/partition_lag.tcl read
+# on that global route: the top's registers have 631 ps of clock at SS and 354
+# at FF, almost all of it buffers that pad them to the partitions' insertion
+# delay, while a page channel's mean register has about 580 and 350 (its pin
+# plus its own tree's mean at placement). Buffer delay grows 1.78 times from
+# FF to SS and the partitions' clock about 1.65 times, so against the top's
+# registers the partitions stand about 50 ps later at FF than at SS, whatever
+# the lag. The views count the link inputs from the top's registers and so
+# take that difference out of the link window; 40 ps keeps the setup at SS
+# and leaves the rest to hold repair at FF. Flat timing counts from the
+# partitions' registers and does not see the difference, so the delay cells
+# that the views ask for cost flat timing its setup (run T11).
 export PARTITION_CLOCK_LAG = 40
 export HOLD_SLACK_MARGIN = 10
+
+# HB4xp67 comes in steps of about 45 ps at FF and 124 ps at SS; the one on the
+# failing flat path of run T11 gave the top's hold repair its overshoot. The
+# finer cells, as in the page channel.
+export HOLD_BUFFER_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -1,7 +1,7 @@
 STRIPE_RECOVERY_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVELS_MORE += stripe_recovery
 FLOW_HOME ?= /opt/orfs/flow
-CORES.stripe_recovery ?= 8
+CORES.stripe_recovery ?= 7
 
 TOP_WORK ?= $(STRIPE_RECOVERY_ROOT)/build/stripe_recovery
 PARTITION_BUILD ?= $(STRIPE_RECOVERY_ROOT)/build
@@ -26,7 +26,8 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # VIEW_SOURCE names another database of one partition, such as its 4_cts.odb
 # while it is still being routed.
 TOP_PARTITIONS = page_channel combiner
-partition_base = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base
+include $(STRIPE_RECOVERY_ROOT)/flow/lib/variants.mk
+partition_base = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/$(variant.$(1))
 partition_views = $(foreach view,.lef _routing.lef _slow.lib _typ.lib _fast.lib,$(call partition_base,$(1))/$(1)$(view))
 partition_source = $(or $(VIEW_SOURCE),$(call partition_base,$(1))/6_final.odb)
 
@@ -34,6 +35,7 @@ partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(STRIPE_RECOVERY_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(PARTITION_BUILD)/$(1) \
 	NUM_CORES=$(CORES.$(1)) \
+	FLOW_VARIANT=$(variant.$(1)) \
 	$(2)
 
 write_partition_views = $(foreach corner,slow typical fast,$(call partition_orfs,$(1),run \
