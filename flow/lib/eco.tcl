@@ -669,14 +669,64 @@ proc unroute_changed {} {
 
 # ROUNDS
 
+# The detailed route of an ECO can stop with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch (run P10, on the scan enable pin
+# of an unchanged register). The wires of that pin's net are taken out as
+# well and the route is run again, at most five times. The pin's name is read
+# from the session's log, since the error carries only its code.
+proc access_failure_pin {} {
+  set stem 5_4_eco
+  if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set stem $::env(RUN_LOG_NAME_STEM)
+  }
+  set log [file join $::env(LOG_DIR) $stem.log]
+  if {![file exists $log]} {
+    return ""
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $found]} {
+    return ""
+  }
+  return [lindex $found end]
+}
+
+proc eco_detailed_route {} {
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    if {![catch {
+      detailed_route \
+        -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log \
+        -verbose 1
+    } message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    flush stdout
+    set name [access_failure_pin]
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$name eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 953 "DRT-1231 on a pin that the ECO cannot find: '$name'"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::warn FLW 954 "DRT-1231 on $name: removed the wires of [$net getName] and routing again"
+  }
+  utl::error FLW 955 "The ECO's detailed route stopped with DRT-1231 five times"
+}
+
 proc eco_route {} {
   legalize_changed
   unroute_changed
   global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1
+  eco_detailed_route
   if {![design_is_routed]} {
     utl::error FLW 951 "The ECO left nets unrouted"
   }

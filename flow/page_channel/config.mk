@@ -16,11 +16,6 @@ export STORE_CHANNEL_DENSITY = 50
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 5
 
-# Longest wire between a driver and its repeater, at placement and global
-# route (flow/lib/common.tcl, repair_long_wires). Run P10 left 20 pins over
-# the slew limit, on nets of 30 to 113 um that the estimate passed.
-export LONG_WIRE_UM = 50
-
 # CLOCK TREE
 # Leaves that still spanned 50 um in run P7 were 53 to 70 ps slower than the
 # rest, which spread the ingress slots over 45 ps and left a leaf round a store
