@@ -289,3 +289,83 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - as T11
      - 12
+   * - C8
+     - ``combiner``
+     - GDS, *sign-off* (rebuild of C6 on a new machine)
+     - +15.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - as C6
+     - 13
+   * - P10
+     - ``page_channel``
+     - GDS, *sign-off* (port buffers at their pins)
+     - -31.7
+     - -59.9
+     - +7.2
+     - 0
+     - 0
+     - 3,137.7 um2 of cells, 55.7%
+     - 13
+   * - T13
+     - ``stripe_recovery``
+     - detailed route, stopped before fill (lag 0, on P10 and C8)
+     - -51.6 (global route)
+     - -1,868 (global route)
+     - +10.1 (global route)
+     - 0
+     - 0
+     - 
+     - 13
+   * - P11
+     - ``page_channel``
+     - global route, stopped (repeaters after the timing repair)
+     - -114.5 (global route)
+     - 
+     - -34.0 (global route)
+     - 0
+     - 
+     - 
+     - 13
+   * - P12
+     - ``page_channel``
+     - global route, failed with GRT-0232 (repeaters before the repairs)
+     - 
+     - 
+     - 
+     - GRT-0232
+     - 
+     - 
+     - 13
+   * - P13
+     - ``page_channel``
+     - GDS, *sign-off* (P9's flow again, after P10 to P12)
+     - +7.2
+     - 0
+     - +1.3
+     - 0
+     - 10
+     - as P8
+     - 13
+   * - PE4
+     - ``page_channel``
+     - ECO on P13, first detailed route stopped at 2 markers (43rd iteration)
+     - +7.2 (before)
+     - 0
+     - +1.3 (before)
+     - 0
+     - 2
+     - 
+     - 13
+   * - T14
+     - ``stripe_recovery``
+     - GDS, *sign-off* (on P13 and C8; HB1 to HB3, slew margin 20%)
+     - +25.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 701.1 um2 of the top's own cells
+     - 13

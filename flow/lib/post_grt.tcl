@@ -3,10 +3,9 @@
 # timing repair move and add cells, and three long nets of the page channel
 # were left over the limit (up to 329 ps at SS). A second pass on the final
 # global routes repairs them.
-source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_long_wires
+repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -6,23 +6,23 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ![floorplan of the routed top](doc/layout_top.png)
 
-The picture is the routed top of run T11, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
+The picture is the routed top of run T14, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
 
 ## Targets and results
 
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views; flat timing is the project's own check.
-The figures are those of the flow files at the commit that records them (runs P8, C6 and T11).
+The figures are those of the flow files at the commit that records them: runs P13 (the same figures as P8 and P9), C8 (as C6) and T14.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +7.2 ps | P8 sign-off |
-| Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C6 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | +26.2 ps | T11 sign-off |
-| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -23.7 ps (`func`, `west_data` into page channel 3's ingress slots), +689.4 ps (`shift`) | `check-flat-timing` on T11, P8, C6 |
-| Hold at FF | slack >= 0 | +1.3 ps page channel, +6.4 ps combiner, -4.2 ps top (5 `west_data` bits into page channel 3); flat +1.3 ps | P8, C6, T11 sign-off, flat timing |
-| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P8, C6, T11 sign-off, flat timing |
+| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +7.2 ps | P13 sign-off |
+| Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C8 sign-off |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | +25.7 ps | T14 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -24.4 ps (`func`, link inputs into page channels 0 and 3), +693.2 ps (`shift`) | `check-flat-timing` on T14, P13, C8 |
+| Hold at FF | slack >= 0 | +1.3 ps page channel, +6.4 ps combiner, +4.1 ps top; flat +1.3 ps | P13, C8, T14 sign-off, flat timing |
+| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P13, C8, T14 sign-off, flat timing |
 | West beat to its extrinsic | at most 14 cycles | 12 (14 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 268 | bench `workload` |
 | SLVT share | at most 25% of cells | 5.1% page channel, 10.2% combiner, 0% top | `check-slvt` on P8, C6, T11 |
@@ -35,18 +35,17 @@ The figures are those of the flow files at the commit that records them (runs P8
 | Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P8, C6, T11 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P8, C6, T11 sign-off |
 | DRC | no marker beyond a stock block's | clean at every level | P8, C6, T11 sign-off |
-| LVS (traced) | clean | clean at the combiner and the top; 3 shorts in the page channel at its router markers | P8, C6, T11 sign-off |
+| LVS (traced) | clean | clean at the combiner and the top; 5 shorts in the page channel at its router markers | P13, C8, T14 sign-off |
 | Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,958 (`EGRESS_DEPTH` 4), 35,451, and 5,771 of the top's own | P8, C6, T11 sign-off |
 
 ## Status
 
 The design is **not signed off**.
 
-- `combiner` is signed off: run C6 ended **SIGNOFF PASS** with 28 checks passed, its figures recorded in `runs/signoff.csv`.
-- `page_channel` (run P8) ends SIGNOFF FAIL. Setup (+7.2 ps), hold (+1.3 ps) and clock slew (38.9 ps) now pass, after the tree step splits far sinks at 18 um, delays early clock gates and repairs hold with finer delay cells (`runs/11_page_channel_tree_and_hold.rst`). Open are 10 router markers and 3 LVS shorts in the corner beside the `west_data` pins, crowded with about 400 port buffers and hold cells, and 6 slew pins. The ECO that routes those nets again held 2 markers after 39 iterations and was stopped, so it is not in the chain.
-- `stripe_recovery` (run T11) ends SIGNOFF FAIL with 21 checks passed. Routing, DRC and LVS are clean once the grid's M7 stubs end clear of the crossed page channels' edges, port-register skew passes (30.3 ps) with repeater-fed far leaves and clocks on M4 to M7, and output setup passes with the partitions 40 ps late (`runs/top_07_routing_and_port_clocks.rst`). Open are hold of -4.2 ps on 5 `west_data` bits, 9 slew pins, the page channel's level and the mutants (25 of 30).
-- Every database was rebuilt from an empty `build/` at commit 649c110 (runs P9, C7 and T12, record `runs/12_clean_rebuild.rst`). The partitions repeat P8 and C6 figure for figure: the combiner passes (SIGNOFF PASS, 29 checks), the page channel ends SIGNOFF OPEN, every failure on the pending list, and the top repeats T11 (setup +26.2 ps, hold -4.2 ps) and ends SIGNOFF OPEN with 26 checks passed. The page channel's router markers come from 462 `west_data` port buffers that the placer pulls into the 10 by 12 um north-west corner, 80% full, beside only 73 of their pins; putting each port buffer at its own pin is the next fix and has not been run.
-- The link inputs into the page channels are the last timing item. The page channel's fast view asks up to 125 ps of hold at `west_data`, so the top adds delay cells, and flat timing then misses setup at SS by 23.7 ps on the same paths while it meets their hold at FF with 15.5 ps to spare. The ingress slots are still clocked 14 to 23 ps after the page channel's ungated registers.
+- `combiner` is signed off: run C8, a rebuild on this machine, ended **SIGNOFF PASS** with 29 checks passed and repeated C6's recorded figures.
+- `page_channel` (run P13, which repeats P8 and P9 figure for figure) ends SIGNOFF OPEN with 26 checks passed: setup +7.2 ps and hold +1.3 ps pass; open are 10 router markers and 5 LVS shorts in the north-west corner beside the `west_data` pins, which about 460 port buffers and their hold cells crowd, and 6 slew pins. Three attempts on that corner are in record `runs/13_port_buffers_at_pins.rst`: each port buffer at its pin (P10) routed clean but missed slew, setup and port skew; repeaters on the long wires (P11, P12) did not route. The ECO on P13 (PE4) held 2 markers and was stopped, so it is not in the chain.
+- `stripe_recovery` (run T14, on P13 and C8) ends SIGNOFF OPEN: setup +25.7 ps, hold +4.1 ps and slew now pass, with hold repaired in HB1 to HB3 cells and slews to 80% of the limit; routing, DRC and LVS are clean. Open are the mutants (25 of 30, survivors argued in `signoff/pending`) and the page channel's level.
+- Flat timing (`make check-flat-timing` on T14, P13 and C8) misses setup at SS in `func` by 24.4 ps on the link inputs into page channels 0 and 3, and meets everything else. Record 13 gives the cause, measured with `scripts/partition_lag.tcl`: the top's registers are padded with buffers to the partitions' insertion delay, buffer delay scales more from FF to SS than the partitions' clock, so the views, which count the link inputs from the top's registers, ask hold at FF that the flat design does not need, and the delay cells for it cost the flat design its setup.
 
 Release 1.1 (record `runs/release_1_1.rst`) goes out from runs P8, C6 and T11 with `signoff run --release` on each level: the combiner passes the release bars (its run of release 1.0), and the page channel and the top fail, so the release is not signed off. Release 1.0 (`runs/release_1_0.rst`) went out from runs P7, C6 and T9. Neither was made by one clean `make signoff`, but stage by stage from the committed flow, and the hand-off views were last built for release 1.0.
 
@@ -69,7 +68,7 @@ The sign-off command `signoff` is a tool that the project needs: its configurati
 | `python3 model/make_cases.py` | rewrites the test cases from the reference model |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
-Each partition's stages run at 5 threads and the top's at 8 (`CORES.LEVEL` in the Makefile), so that a rebuild repeats the recorded databases.
+Each partition's stages run at 5 threads and the top's at 7 (`CORES.LEVEL` in the Makefile; 8 up to run T12), so that a rebuild repeats the recorded databases.
 
 ## Documents
 
