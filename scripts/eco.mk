@@ -34,4 +34,6 @@ $(call eco_results,page_channel)/6_final.odb: $(call eco_base,page_channel)/6_fi
 	$(MAKE) page_channel-eco
 
 .PHONY: partition-results
-partition-results: partitions $(call eco_results,page_channel)/6_final.odb
+# Only a partition whose result variant is eco (flow/lib/variants.mk) has its
+# ECO run here.
+partition-results: partitions $(foreach p,$(PARTITIONS),$(if $(filter eco,$(variant.$(p))),$(call eco_results,$(p))/6_final.odb))
