@@ -165,7 +165,7 @@ Sign-off (``signoff run signoff/stripe_recovery.toml -j 12 --record``, then agai
      - page channel not signed off
      - page channel not signed off
 
-The pending rows for the top's hold and slew no longer matched a miss and were removed.
+The pending rows for the top's hold and slew no longer matched a miss and were removed, and the second run ended ``SIGNOFF OPEN`` with 28 checks passed, open on the mutants (25 of 30) and the page channel's level, its ``record`` check passing 19 of 19 items.
 
 Flat timing of T14 with P13 and C8 (``make check-flat-timing``, exit 2):
 

@@ -14,6 +14,7 @@ Figures come from the runs in the last column, which `runs/README.rst` lists wit
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views; flat timing is the project's own check.
 The figures are those of the flow files at the commit that records them: runs P13 (the same figures as P8 and P9), C8 (as C6) and T14.
+Rows that still name P8, C6 or T11 were not measured again: P13 and C8 repeat P8 and C6 figure for figure (their `record` checks passed), and T14's coverage, mutants and worst IR drop (1.09%) equal T11's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +37,7 @@ The figures are those of the flow files at the commit that records them: runs P1
 | Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P8, C6, T11 sign-off |
 | DRC | no marker beyond a stock block's | clean at every level | P8, C6, T11 sign-off |
 | LVS (traced) | clean | clean at the combiner and the top; 5 shorts in the page channel at its router markers | P13, C8, T14 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,958 (`EGRESS_DEPTH` 4), 35,451, and 5,771 of the top's own | P8, C6, T11 sign-off |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,958 (`EGRESS_DEPTH` 4), 35,451, and 5,783 of the top's own | P8, C6, T14 sign-off |
 
 ## Status
 
