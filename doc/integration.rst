@@ -63,7 +63,7 @@ The flat figures are taken apart as ``write_timing_model`` takes apart its own.
 For an input, setup is the data delay from the port less the capture clock's latency plus the register's setup time, and hold is the reverse.
 For an output, clock to output counts from the clock pin's edge at the constraints' 5 fF load.
 Each row gives the worst port of its group, and the difference is the model's figure less the flat one.
-The figures below come from the top's run T9 and the partitions' runs P7 and C6, as ``make views-table`` printed them, and the remarks after them were written on runs T8, P6 and C5.
+The figures below come from the top's run T14 and the partitions' runs P13 and C8, as ``make views`` printed them (``build/views/port_timing.rst``, generated, pasted here), and the remarks after them were written on runs T8, P6 and C5 and were not checked again against these figures.
 
 .. list-table:: Ports at SS in func mode, without driving cells (ps)
    :header-rows: 1
@@ -76,157 +76,157 @@ The figures below come from the top's run T9 and the partitions' runs P7 and C6,
      - Flat slack
    * - ``core_clk``
      - insertion, earliest
-     - 409
-     - 405
-     - 4
+     - 377
+     - 372
+     - 6
      - none
    * - ``core_clk``
      - insertion, latest
-     - 615
-     - 631
-     - -16
+     - 570
+     - 586
+     - -15
      - none
    * - ``fabric_clk``
      - insertion, earliest
-     - 209
-     - 209
+     - 232
+     - 232
      - 0
      - none
    * - ``fabric_clk``
      - insertion, latest
-     - 290
-     - 290
+     - 298
+     - 298
      - 0
      - none
    * - ``west_data``
      - setup
-     - -70
-     - -25
-     - -45
-     - -35
+     - -61
+     - -12
+     - -49
+     - -8
    * - ``west_data``
      - hold
-     - 397
-     - 434
-     - -37
-     - 53
+     - 357
+     - 388
+     - -30
+     - 74
    * - ``west_valid``
      - setup
-     - -102
      - -57
-     - -45
-     - -3
+     - -11
+     - -46
+     - -9
    * - ``west_valid``
      - hold
-     - 387
-     - 424
-     - -37
-     - 63
+     - 347
+     - 383
+     - -36
+     - 78
    * - ``west_ready``
      - clock to output, max
-     - 983
-     - 956
-     - 27
-     - 48
+     - 971
+     - 917
+     - 54
+     - 47
    * - ``west_ready``
      - clock to output, min
-     - 953
-     - 791
-     - 162
-     - 288
+     - 934
+     - 757
+     - 177
+     - 279
    * - ``east_data``
      - clock to output, max
-     - 859
-     - 879
-     - -20
-     - 125
+     - 819
+     - 835
+     - -16
+     - 129
    * - ``east_data``
      - clock to output, min
-     - 734
-     - 653
-     - 81
-     - 151
+     - 695
+     - 608
+     - 87
+     - 131
    * - ``east_valid``
      - clock to output, max
-     - 1031
-     - 872
-     - 159
-     - 132
+     - 944
+     - 830
+     - 113
+     - 133
    * - ``east_valid``
      - clock to output, min
-     - 995
-     - 694
-     - 301
-     - 192
+     - 903
+     - 660
+     - 243
+     - 182
    * - ``east_ready``
      - setup
-     - -82
-     - -39
-     - -44
+     - -66
      - -21
+     - -45
+     - 1
    * - ``east_ready``
      - hold
-     - 391
-     - 429
-     - -38
-     - 58
+     - 346
+     - 381
+     - -35
+     - 80
    * - ``ahb_inputs``
      - setup
-     - 180
-     - 201
-     - -21
-     - 601
-   * - ``ahb_inputs``
-     - hold
-     - 175
-     - 189
-     - -14
-     - 34
-   * - ``ahb_outputs``
-     - clock to output, max
-     - 891
-     - 977
-     - -86
-     - 367
-   * - ``ahb_outputs``
-     - clock to output, min
-     - 581
-     - 437
-     - 144
-     - 198
-   * - ``irq``
-     - clock to output, max
-     - 502
-     - 517
-     - -15
-     - 827
-   * - ``irq``
-     - clock to output, min
-     - 502
-     - 451
-     - 52
-     - 211
-   * - ``scan_in``
-     - setup
-     - none
-     - none
-     - none
-     - none
-   * - ``scan_in``
-     - hold
-     - 374
-     - 393
+     - 263
+     - 283
      - -19
-     - 93
+     - 513
+   * - ``ahb_inputs``
+     - hold
+     - 219
+     - 234
+     - -16
+     - 0
+   * - ``ahb_outputs``
+     - clock to output, max
+     - 980
+     - 1033
+     - -53
+     - 317
+   * - ``ahb_outputs``
+     - clock to output, min
+     - 586
+     - 511
+     - 75
+     - 261
+   * - ``irq``
+     - clock to output, max
+     - 561
+     - 593
+     - -32
+     - 758
+   * - ``irq``
+     - clock to output, min
+     - 560
+     - 519
+     - 41
+     - 269
+   * - ``scan_in``
+     - setup
+     - none
+     - none
+     - none
+     - none
+   * - ``scan_in``
+     - hold
+     - 354
+     - 387
+     - -33
+     - 74
    * - ``scan_out``
      - clock to output, max
-     - 1096
+     - 1075
      - none
      - none
      - none
    * - ``scan_out``
      - clock to output, min
-     - 873
+     - 856
      - none
      - none
      - none
@@ -254,136 +254,136 @@ The figures below come from the top's run T9 and the partitions' runs P7 and C6,
      - Flat slack
    * - ``core_clk``
      - insertion, earliest
-     - 243
-     - 243
+     - 241
+     - 241
      - 0
      - none
    * - ``core_clk``
      - insertion, latest
-     - 407
-     - 420
+     - 383
+     - 396
      - -13
      - none
    * - ``fabric_clk``
      - insertion, earliest
-     - 123
-     - 123
+     - 137
+     - 137
      - 0
      - none
    * - ``fabric_clk``
      - insertion, latest
-     - 175
-     - 175
+     - 178
+     - 178
      - 0
      - none
    * - ``west_data``
      - setup
-     - -136
-     - -109
-     - -27
-     - 260
+     - -111
+     - -85
+     - -26
+     - 254
    * - ``west_data``
      - hold
-     - 282
-     - 306
-     - -24
-     - 7
+     - 242
+     - 265
+     - -23
+     - 29
    * - ``west_valid``
      - setup
-     - -93
-     - -65
+     - -72
+     - -44
      - -28
-     - 216
+     - 213
    * - ``west_valid``
      - hold
-     - 251
-     - 272
-     - -21
-     - 40
+     - 230
+     - 252
+     - -22
+     - 42
    * - ``west_ready``
      - clock to output, max
-     - 587
-     - 577
-     - 10
-     - 217
+     - 562
+     - 555
+     - 7
+     - 220
    * - ``west_ready``
      - clock to output, min
-     - 556
-     - 479
-     - 77
-     - 150
+     - 528
+     - 459
+     - 69
+     - 149
    * - ``east_data``
      - clock to output, max
-     - 506
-     - 519
-     - -13
-     - 274
+     - 485
+     - 496
+     - -11
+     - 279
    * - ``east_data``
      - clock to output, min
-     - 443
-     - 395
+     - 419
+     - 371
      - 48
-     - 66
+     - 61
    * - ``east_valid``
      - clock to output, max
-     - 647
-     - 513
-     - 133
-     - 280
+     - 563
+     - 490
+     - 73
+     - 285
    * - ``east_valid``
      - clock to output, min
-     - 601
-     - 416
-     - 185
+     - 517
+     - 397
+     - 119
      - 87
    * - ``east_ready``
      - setup
-     - -85
-     - -57
+     - -78
+     - -50
      - -28
-     - 208
+     - 219
    * - ``east_ready``
      - hold
-     - 273
-     - 295
-     - -22
-     - 18
-   * - ``ahb_inputs``
-     - setup
-     - 73
-     - 82
-     - -9
-     - 829
-   * - ``ahb_inputs``
-     - hold
-     - 107
-     - 115
-     - -8
-     - 17
-   * - ``ahb_outputs``
-     - clock to output, max
-     - 479
-     - 524
-     - -45
-     - 711
-   * - ``ahb_outputs``
-     - clock to output, min
-     - 299
-     - 231
-     - 68
-     - 84
-   * - ``irq``
-     - clock to output, max
-     - 274
-     - 282
-     - -9
-     - 953
-   * - ``irq``
-     - clock to output, min
-     - 272
      - 245
-     - 27
-     - 97
+     - 266
+     - -21
+     - 28
+   * - ``ahb_inputs``
+     - setup
+     - 113
+     - 124
+     - -11
+     - 784
+   * - ``ahb_inputs``
+     - hold
+     - 130
+     - 139
+     - -9
+     - -4
+   * - ``ahb_outputs``
+     - clock to output, max
+     - 516
+     - 543
+     - -28
+     - 696
+   * - ``ahb_outputs``
+     - clock to output, min
+     - 314
+     - 279
+     - 35
+     - 127
+   * - ``irq``
+     - clock to output, max
+     - 302
+     - 319
+     - -17
+     - 919
+   * - ``irq``
+     - clock to output, min
+     - 302
+     - 279
+     - 23
+     - 127
    * - ``scan_in``
      - setup
      - none
@@ -392,19 +392,19 @@ The figures below come from the top's run T9 and the partitions' runs P7 and C6,
      - none
    * - ``scan_in``
      - hold
-     - 251
-     - 263
-     - -12
-     - 50
+     - 221
+     - 240
+     - -19
+     - 54
    * - ``scan_out``
      - clock to output, max
-     - 676
+     - 665
      - none
      - none
      - none
    * - ``scan_out``
      - clock to output, min
-     - 531
+     - 512
      - none
      - none
      - none
@@ -430,7 +430,7 @@ Every group is optimistic in the model, the top's own ports as much as the links
 
 The chip should therefore budget the ports from the flat column, or add the difference to the model's figure.
 The negative flat slacks are misses of the routed top, not faults of the views.
-Setup at ``west_data`` misses in flat timing as well (``make check-flat-timing``, run T9).
+Setup at ``west_data`` misses in flat timing as well (``make check-flat-timing``, runs T9 and T14; record 13 gives the cause).
 The AHB inputs' hold misses by 1 ps at SS and 4 ps at FF only without driving cells, and is met behind the BUFx2 that the constraints assume.
 
 The top itself reads each partition as an abstract and three timing models, which ``make page_channel-top-views`` and ``make combiner-top-views`` write the same way from the partition's routed database into its own result folder (``page_channel.lef``, ``page_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``, and likewise for the combiner).
