@@ -48,7 +48,7 @@ The design is **not signed off**.
 - `stripe_recovery` (run T14, on P13 and C8) ends SIGNOFF OPEN: setup +25.7 ps, hold +4.1 ps and slew now pass, with hold repaired in HB1 to HB3 cells and slews to 80% of the limit; routing, DRC and LVS are clean. Open are the mutants (25 of 30, survivors argued in `signoff/pending`) and the page channel's level.
 - Flat timing (`make check-flat-timing` on T14, P13 and C8) misses setup at SS in `func` by 24.4 ps on the link inputs into page channels 0 and 3, and meets everything else. Record 13 gives the cause, measured with `scripts/partition_lag.tcl`: the top's registers are padded with buffers to the partitions' insertion delay, buffer delay scales more from FF to SS than the partitions' clock, so the views, which count the link inputs from the top's registers, ask hold at FF that the flat design does not need, and the delay cells for it cost the flat design its setup.
 
-Release 1.1 (record `runs/release_1_1.rst`) goes out from runs P8, C6 and T11 with `signoff run --release` on each level: the combiner passes the release bars (its run of release 1.0), and the page channel and the top fail, so the release is not signed off. Release 1.0 (`runs/release_1_0.rst`) went out from runs P7, C6 and T9. Neither was made by one clean `make signoff`, but stage by stage from the committed flow, and the hand-off views were last built for release 1.0.
+Release 1.1 (record `runs/release_1_1.rst`) goes out from runs P8, C6 and T11 with `signoff run --release` on each level: the combiner passes the release bars (its run of release 1.0), and the page channel and the top fail, so the release is not signed off. Release 1.0 (`runs/release_1_0.rst`) went out from runs P7, C6 and T9. Neither was made by one clean `make signoff`, but stage by stage from the committed flow, and the hand-off views were last built, outside any release, from runs T14, P13 and C8 (`make views`, every view read back).
 
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
