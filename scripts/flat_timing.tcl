@@ -127,6 +127,11 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/stripe_recovery.sdc
 
+# A measurement script that sources this one stops here, with the design loaded.
+if {[info exists ::flat_timing_load_only]} {
+  return
+}
+
 # SLACK
 set failures [expr {$unannotated > 0}]
 foreach {check path_delay} {setup max hold min} {

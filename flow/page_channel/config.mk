@@ -9,6 +9,13 @@ export DIE_AREA = 0 0 225.72 45.9
 export CORE_AREA = 1.08 1.08 224.64 44.82
 export STORE_CHANNEL_DENSITY = 50
 
+# The strip along the west edge, west of the store macros, holds the APP link's
+# port buffers and their hold cells. At 10 um its north-west corner was 80%
+# full after routing and kept 10 router markers (runs P8, P9, P13), while the
+# channels between the store pairs were 24 to 30% full. At 14 um the global
+# route's hold repair overflowed (GRT-0232); 18 um routed clean (record 14).
+export WEST_STRIP ?= 18
+
 # PLACEMENT
 # The stores take half of the core within the combiner's x range, where most of
 # the logic belongs. At a lower density the placer spills that logic east and

@@ -8,12 +8,12 @@ swap_clock_gates L
 # Four mirrored pairs stand on the south edge within the combiner's x range,
 # the two banks of lane l in quarter l, under the positions that the lane holds.
 # The pin edges of a pair face each other across a channel that keeps room for
-# the hold buffers of the macro inputs. A strip along the west edge is left for
-# the APP link's port buffers and landing registers.
+# the hold buffers of the macro inputs. A strip of WEST_STRIP along the west
+# edge is left for the APP link's port buffers and landing registers.
 set master fakeregfile_128x64
 lassign [macro_size $master] width height
 set core [[ord::get_db_block] getCoreArea]
-set west [expr {[um [$core xMin]] + 10.0}]
+set west [expr {[um [$core xMin]] + $::env(WEST_STRIP)}]
 set east [expr {$::env(COMBINER_WIDTH) - 1.0}]
 set south [um [$core yMin]]
 set quarter [expr {($east - $west) / 4}]

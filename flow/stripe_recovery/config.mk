@@ -100,29 +100,28 @@ export SLEW_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
-# The partitions' registers are clocked this many ps after the top's core
-# registers, as balanced at the clock tree. With balanced clocks the link
-# inputs missed setup at global route by up to 92 ps (run T9's first try),
-# because the top's own tree slows by about 50 ps from the tree's estimate to
-# the global route and the page channel's link inputs passed two or three
-# HB4xp67 cells each. At 90 ps (T9) the inputs kept 32 ps of setup and missed
-# hold by 26 ps at FF. The page channel of run P8 repairs its inputs' hold in
-# finer steps, and its views ask up to 72 ps less setup and 17 ps less hold at
-# west_data, so the lag came down to 40 ps in run T11.
-# At 0 ps (run T13b, on page channel P10) the global route missed setup at SS
-# by 51.6 ps on west_data into page channel 0. scripts/partition_lag.tcl read
-# on that global route: the top's registers have 631 ps of clock at SS and 354
-# at FF, almost all of it buffers that pad them to the partitions' insertion
-# delay, while a page channel's mean register has about 580 and 350 (its pin
-# plus its own tree's mean at placement). Buffer delay grows 1.78 times from
-# FF to SS and the partitions' clock about 1.65 times, so against the top's
-# registers the partitions stand about 50 ps later at FF than at SS, whatever
-# the lag. The views count the link inputs from the top's registers and so
-# take that difference out of the link window; 40 ps keeps the setup at SS
-# and leaves the rest to hold repair at FF. Flat timing counts from the
-# partitions' registers and does not see the difference, so the delay cells
-# that the views ask for cost flat timing its setup (run T11).
-export PARTITION_CLOCK_LAG = 40
+# The tree is built of LVT buffers, as the partitions' trees are. With RVT
+# buffers (runs T8 to T14) the top's core registers, padded to the partitions'
+# insertion delay, slowed 1.78 times from FF to SS and the partitions' registers
+# 1.64 times, so that flat timing of T14 put the top's core registers 15.7 ps
+# before the mean register at SS and 38.7 ps before it at FF. The views count
+# the port budgets from the top's registers, so the top's hold repair added
+# delay cells on link inputs that flat timing did not need, and flat timing
+# missed setup on those inputs at SS.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+# The partitions' mean registers are clocked this many ps after the top's core
+# registers at SS, as balanced at the clock tree. The views count the link
+# inputs from the top's registers and flat timing from the engine's mean
+# register, which is almost all partition registers, so every ps of lag is a
+# ps of setup that the views see and flat timing does not, and hold delay that
+# the views ask for and flat timing does not need. Runs T9 to T15 balanced the
+# views' longest clock path at 40 to 90 ps; flat timing of T15 then put the
+# top's core registers 12 ps before the engine's mean register at SS and 21 ps
+# at FF, and the top's hold cells on link inputs cost flat timing its setup.
+# Record 14 gives the figures.
+export PARTITION_CLOCK_LAG = 10
 export HOLD_SLACK_MARGIN = 10
 
 # HB4xp67 comes in steps of about 45 ps at FF and 124 ps at SS; the one on the

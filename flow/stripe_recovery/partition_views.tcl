@@ -44,6 +44,14 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.lib
+
+# MEAN INSERTION DELAY
+# The view states only the shortest and longest clock paths. The top balances
+# each partition's mean register against its own registers, so the mean goes
+# into a file of its own beside the view.
+set stream [open $view_dir/${design}_$suffix.clock w]
+puts $stream [format "mean_insertion_ps %.2f" [mean_clock_arrival [lindex [all_clocks] 0]]]
+close $stream
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 

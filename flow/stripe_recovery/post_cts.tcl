@@ -6,22 +6,30 @@ source $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # PARTITION CLOCK BALANCE
-# A partition's registers are clocked at its clock pin plus the insertion delay
-# that its slow view states. They should see the same mean as the top's own
-# core registers, from which the port budgets count.
+# A partition's registers are clocked at its clock pin plus the mean insertion
+# delay that partition_views.tcl writes beside its slow view. They should see
+# the same mean as the top's own core registers, from which the port budgets
+# count. The view's longest clock path served until run T15, which left the
+# combiner 23 ps later against the engine's mean register at SS than the page
+# channels, whose longest path lies further from their mean.
 proc insertion_delay {master} {
   foreach lib $::env(ADDITIONAL_LIBS) {
     if {[file tail $lib] ne "${master}_slow.lib"} {
       continue
     }
-    set stream [open $lib]
+    set name [file rootname $lib].clock
+    if {![file readable $name]} {
+      utl::error FLW 993 "No mean insertion delay for $master: $name is missing"
+    }
+    set stream [open $name]
     set text [read $stream]
     close $stream
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+    if {[regexp {mean_insertion_ps ([0-9.]+)} $text -> delay]} {
       return $delay
     }
+    utl::error FLW 994 "No mean insertion delay for $master in $name"
   }
-  utl::error FLW 994 "No insertion delay for $master in its slow view"
+  utl::error FLW 994 "No slow view of $master among ADDITIONAL_LIBS"
 }
 
 proc top_register_mean {{clock core_clk}} {
@@ -86,24 +94,31 @@ for {set step 0} {$step < 6 && $register_root ne "NULL"} {incr step} {
   if {$lateness < $skew_tolerance} {
     break
   }
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net core_clk_regs \
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net core_clk_regs \
     -buffer_name register_clock_delay_$step -net_name register_clock
   estimate_parasitics -placement
 }
 
-foreach name [partition_names] {
-  set iterm [[$block findInst $name] findITerm clk]
-  for {set step 0} {$step < 6} {incr step} {
-    if {[partition_skew $name [top_register_mean]] - [partition_lag $name] > -$skew_tolerance} {
-      break
+# A BUFx12f at the pin adds about 12 ps at SS, so a partition stops within
+# half of that from its target.
+proc balance_partitions {} {
+  set block [ord::get_db_block]
+  foreach name [partition_names] {
+    set iterm [[$block findInst $name] findITerm clk]
+    for {set step 0} {$step < 12} {incr step} {
+      if {[partition_skew $name [top_register_mean]] - [partition_lag $name] > -6.0} {
+        break
+      }
+      lassign [inst_center $iterm] x y
+      set index [llength [get_cells -quiet ${name}_clock_delay_*]]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+        -location [list [um $x] [um $y]] \
+        -buffer_name ${name}_clock_delay_$index -net_name ${name}_clock
+      estimate_parasitics -placement
     }
-    lassign [inst_center $iterm] x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name/clk] \
-      -location [list [um $x] [um $y]] \
-      -buffer_name ${name}_clock_delay_$step -net_name ${name}_clock
-    estimate_parasitics -placement
   }
 }
+balance_partitions
 report_partition_skews
 report_worst_slack -max
 report_worst_slack -min
@@ -213,6 +228,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 estimate_parasitics -placement
+
+# The feeds move the top's mean register, by +21 ps at SS in run T15, so the
+# partitions are balanced against it once more.
+balance_partitions
+report_partition_skews
 
 # CONSTRAINTS ON THE EDITED TREE
 # The port budgets refer to the register nearest the mean clock arrival, which

@@ -28,7 +28,7 @@ top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_PARTITIONS = page_channel combiner
 include $(STRIPE_RECOVERY_ROOT)/flow/lib/variants.mk
 partition_base = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/$(variant.$(1))
-partition_views = $(foreach view,.lef _routing.lef _slow.lib _typ.lib _fast.lib,$(call partition_base,$(1))/$(1)$(view))
+partition_views = $(foreach view,.lef _routing.lef _slow.lib _typ.lib _fast.lib _slow.clock,$(call partition_base,$(1))/$(1)$(view))
 partition_source = $(or $(VIEW_SOURCE),$(call partition_base,$(1))/6_final.odb)
 
 partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
