@@ -136,18 +136,18 @@ The south edge carries the rest on M5: scan and test pins in the west half, ``co
 Clock tree
 ----------
 
-The tree builder counts each partition's insertion delay from its timing view (343 ps in the page channel and 298 ps in the combiner at the slow corner, from their routed databases), so the top's own core registers are clocked at about 635 ps.
-It balances the partitions against them only to within 30 to 50 ps, so ``post_cts.tcl`` adjusts the tree before timing repair:
+The top's tree is built of LVT buffers, as the partitions' trees are, so that the top's core registers and the partitions' registers slow alike from FF to SS.
+With RVT buffers (runs up to T14) the top's core registers stood 16 ps before the engine's mean register at SS and 42 ps before it at FF in flat timing, and the hold delay that the views then asked for on the link inputs cost flat timing its setup.
+The tree builder balances the partitions against the top's registers only to within 30 to 50 ps, so ``post_cts.tcl`` adjusts the tree before timing repair:
 
 * When the partitions' registers are later than their target on average, buffers go in at the root of the top's own register tree.
-* A partition whose registers are still early by more than 8 ps against the target gets a BUFx12f at its clock pin, one at a time.
+* A partition whose registers are still early by more than 6 ps against the target gets a BUFx12f at its clock pin, one at a time, once after the balance and again after the far-leaf feeds below, which move the top's mean.
 
-The target is ``PARTITION_CLOCK_LAG`` after the top's core registers.
-With the link transfers registered at the top (specification, Flow control), no raw handshake port reaches a partition's clock gate or controller any more, and the first run with balanced clocks added only 40 hold buffers at the tree.
-Its global route still missed the page channels' link inputs by up to 92 ps, because the top's own tree slows by about 50 ps from the tree's estimate to the global route, and every ``west_data`` input of a page channel passes two hold buffers inside it.
-The partitions' outputs had 127 ps of setup slack and their inputs 57 ps of hold slack at FF, so run T9 clocked the partitions 90 ps late: the inputs then met setup with 32 ps to spare, ``west_ready`` missed output setup by 9 ps, and hold at FF on ``west_data`` into page channel 3 missed by 26 ps.
-The page channel of run P8 repairs its link inputs' hold in finer steps, and its views ask up to 57 ps less setup and 8 ps less hold at ``west_data``, so run T11 clocks the partitions 40 ps late.
-Output setup then passes, and 5 ``west_data`` bits miss hold at FF by up to 4.2 ps.
+A partition's registers are counted at its clock pin plus the mean insertion delay of its registers, which ``partition_views.tcl`` writes beside each view (272.7 ps in the page channel and 237.8 ps in the combiner at SS, run P14 and C8).
+The views state only the longest clock path, which lies 48 ps after the page channel's mean and 23 ps after the combiner's, and balancing on it left the combiner 23 ps late against the page channels in flat timing (run T15).
+The target is ``PARTITION_CLOCK_LAG`` after the top's core registers, at -26 ps, because the estimate at this step counts the top's registers at their derated late arrival and the partitions' mean at nominal delay, and so puts the partitions about 26 ps earlier than flat timing of the routed design finds them.
+The aim is the top's registers level with the engine's mean register, from which the port budgets count in flat timing.
+Records 09 to 14 give the earlier lags (90 ps in T9, 40 ps in T11 to T15, on the views' longest path) and what each cost.
 
 The port registers stand 200 to 250 um from the register tree's root.
 Each far leaf is fed through repeaters at most 50 um apart, from the tree level and repeater count that put its registers nearest the mean register, and repair buffers that drive only registers on a leaf net are taken out first.

@@ -102,10 +102,11 @@ Channels 2 and 3 are placed R0 and channels 0 and 1 MX, which keeps every x.
 Page channel
 ~~~~~~~~~~~~
 
-The eight store macros stand on the south core edge within the combiner's x range, the two banks of lane l in quarter l of the span from 11.08 to 115.64 um, under the positions that the lane holds.
-Bank 0 is mirrored (MY) and bank 1 is not, so the pin edges of a pair face each other across an 8.42 um channel.
+The eight store macros stand on the south core edge within the combiner's x range, the two banks of lane l in quarter l of the span from 19.08 to 115.64 um, under the positions that the lane holds.
+Bank 0 is mirrored (MY) and bank 1 is not, so the pin edges of a pair face each other across a 6.42 um channel.
 The channel is kept at half density during global placement, so that the buffers of the macro pins and any hold repair find room there later.
-The 10 um strip west of the first pair is left for the APP link's port buffers and landing registers.
+The 18 um strip west of the first pair (``WEST_STRIP``) is left for the APP link's port buffers, their hold cells and the landing registers.
+With a 10 um strip its north-west corner was 80% full after routing and kept 10 router markers, while the channels, then 8.42 um wide, were a quarter full (record 14).
 Rows stop 1 um short of each macro, and pairs stand back to back 1 um apart.
 
 Combiner
@@ -275,7 +276,7 @@ Port registers
 After global placement, ``place_port_cells`` brings every register that a port reaches through buffers only, and every port buffer, within 30 um of its pin, along the line to it, so that the moved cells stay spread over the rows of their own pins.
 The placer had pulled them towards the logic that reads them, up to 141 um from their pins, and the port nets then broke the slew limit (run P6).
 Registers are found from the port through buffers to a D pin, and a port that reaches more than two registers, such as ``west_data`` with its three ingress slots, is left alone.
-An earlier pull of every landing register onto one column of the 10 um west strip, which was already three quarters full, overflowed global routing over the stores (``GRT-0232``).
+An earlier pull of every landing register onto one column of the west strip, then 10 um wide and already three quarters full, overflowed global routing over the stores (``GRT-0232``).
 The placement repair fixes slews to 80% of the limit (``SLEW_MARGIN``), and a second ``repair_design`` after the timing repair at global route takes the last few.
 
 Scan

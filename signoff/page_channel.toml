@@ -2,10 +2,15 @@ include = "signoff/page_channel.limits.toml"
 design = "designs/page_channel.json"
 patience = 3
 
+# The result variant is base, the flow's own database, or eco, the ECO stage's
+# (flow/lib/variants.mk): signoff run signoff/page_channel.toml -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/page_channel/results/asap7/page_channel/base/1_2_yosys.v"
-odb = "build/page_channel/results/asap7/page_channel/base/6_final.odb"
-gds = "build/page_channel/results/asap7/page_channel/base/6_final.gds"
+odb = "build/page_channel/results/asap7/page_channel/$variant/6_final.odb"
+gds = "build/page_channel/results/asap7/page_channel/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

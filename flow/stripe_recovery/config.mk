@@ -112,16 +112,18 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # The partitions' mean registers are clocked this many ps after the top's core
-# registers at SS, as balanced at the clock tree. The views count the link
+# registers at SS, as the tree step estimates them. The views count the link
 # inputs from the top's registers and flat timing from the engine's mean
-# register, which is almost all partition registers, so every ps of lag is a
-# ps of setup that the views see and flat timing does not, and hold delay that
-# the views ask for and flat timing does not need. Runs T9 to T15 balanced the
-# views' longest clock path at 40 to 90 ps; flat timing of T15 then put the
-# top's core registers 12 ps before the engine's mean register at SS and 21 ps
-# at FF, and the top's hold cells on link inputs cost flat timing its setup.
-# Record 14 gives the figures.
-export PARTITION_CLOCK_LAG = 10
+# register, which is almost all partition registers, so a partition that the
+# routed design clocks after the top's registers gives the views setup that
+# flat timing does not see and asks for hold delay that flat timing does not
+# need. The estimate here takes the top's registers' late arrival, derated by
+# 5%, and the partitions' mean insertion at nominal delay. Taken to the mean,
+# run T15's estimate put the page channels 16 ps before the top's registers
+# and the combiner 10 ps after them, where flat timing of the routed T15 found
+# them 11 and 35 ps after, about 26 ps later. A lag of -26 is meant to set
+# them level in the routed design (record 14).
+export PARTITION_CLOCK_LAG = -26
 export HOLD_SLACK_MARGIN = 10
 
 # HB4xp67 comes in steps of about 45 ps at FF and 124 ps at SS; the one on the
