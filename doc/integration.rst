@@ -63,7 +63,7 @@ The flat figures are taken apart as ``write_timing_model`` takes apart its own.
 For an input, setup is the data delay from the port less the capture clock's latency plus the register's setup time, and hold is the reverse.
 For an output, clock to output counts from the clock pin's edge at the constraints' 5 fF load.
 Each row gives the worst port of its group, and the difference is the model's figure less the flat one.
-The figures below come from the top's run T14 and the partitions' runs P13 and C8, as ``make views`` printed them (``build/views/port_timing.rst``, generated, pasted here), and the remarks after them were written on runs T8, P6 and C5 and were not checked again against these figures.
+The figures below come from the top's run T17 and the partitions' runs P14 and C8, as ``make views`` printed them (``build/views/port_timing.rst``, generated, pasted here), and the remarks after them were written on runs T8, P6 and C5 and were not checked again against these figures.
 
 .. list-table:: Ports at SS in func mode, without driving cells (ps)
    :header-rows: 1
@@ -76,136 +76,136 @@ The figures below come from the top's run T14 and the partitions' runs P13 and C
      - Flat slack
    * - ``core_clk``
      - insertion, earliest
-     - 377
-     - 372
-     - 6
+     - 366
+     - 359
+     - 8
      - none
    * - ``core_clk``
      - insertion, latest
-     - 570
-     - 586
-     - -15
+     - 519
+     - 539
+     - -19
      - none
    * - ``fabric_clk``
      - insertion, earliest
-     - 232
-     - 232
+     - 188
+     - 188
      - 0
      - none
    * - ``fabric_clk``
      - insertion, latest
-     - 298
-     - 298
+     - 252
+     - 252
      - 0
      - none
    * - ``west_data``
      - setup
-     - -61
-     - -12
-     - -49
-     - -8
-   * - ``west_data``
-     - hold
-     - 357
-     - 388
-     - -30
-     - 74
-   * - ``west_valid``
-     - setup
-     - -57
-     - -11
-     - -46
-     - -9
-   * - ``west_valid``
-     - hold
-     - 347
-     - 383
-     - -36
-     - 78
-   * - ``west_ready``
-     - clock to output, max
-     - 971
-     - 917
-     - 54
-     - 47
-   * - ``west_ready``
-     - clock to output, min
-     - 934
-     - 757
-     - 177
-     - 279
-   * - ``east_data``
-     - clock to output, max
-     - 819
-     - 835
-     - -16
-     - 129
-   * - ``east_data``
-     - clock to output, min
-     - 695
-     - 608
-     - 87
-     - 131
-   * - ``east_valid``
-     - clock to output, max
-     - 944
-     - 830
-     - 113
-     - 133
-   * - ``east_valid``
-     - clock to output, min
-     - 903
-     - 660
-     - 243
-     - 182
-   * - ``east_ready``
-     - setup
-     - -66
-     - -21
-     - -45
+     - -42
      - 1
+     - -42
+     - 23
+   * - ``west_data``
+     - hold
+     - 362
+     - 390
+     - -27
+     - 29
+   * - ``west_valid``
+     - setup
+     - -42
+     - 4
+     - -46
+     - 20
+   * - ``west_valid``
+     - hold
+     - 319
+     - 352
+     - -33
+     - 66
+   * - ``west_ready``
+     - clock to output, max
+     - 934
+     - 891
+     - 44
+     - 29
+   * - ``west_ready``
+     - clock to output, min
+     - 886
+     - 745
+     - 142
+     - 311
+   * - ``east_data``
+     - clock to output, max
+     - 777
+     - 786
+     - -9
+     - 134
+   * - ``east_data``
+     - clock to output, min
+     - 665
+     - 589
+     - 76
+     - 155
+   * - ``east_valid``
+     - clock to output, max
+     - 922
+     - 841
+     - 81
+     - 79
+   * - ``east_valid``
+     - clock to output, min
+     - 900
+     - 656
+     - 245
+     - 221
+   * - ``east_ready``
+     - setup
+     - -37
+     - 15
+     - -51
+     - 9
    * - ``east_ready``
      - hold
-     - 346
-     - 381
-     - -35
-     - 80
+     - 332
+     - 364
+     - -31
+     - 54
    * - ``ahb_inputs``
      - setup
-     - 263
-     - 283
+     - 285
+     - 304
      - -19
-     - 513
+     - 535
    * - ``ahb_inputs``
      - hold
-     - 219
-     - 234
-     - -16
-     - 0
+     - 167
+     - 180
+     - -13
+     - 13
    * - ``ahb_outputs``
      - clock to output, max
-     - 980
-     - 1033
-     - -53
-     - 317
+     - 1005
+     - 1049
+     - -45
+     - 258
    * - ``ahb_outputs``
      - clock to output, min
-     - 586
-     - 511
-     - 75
-     - 261
+     - 534
+     - 479
+     - 55
+     - 271
    * - ``irq``
      - clock to output, max
-     - 561
-     - 593
-     - -32
-     - 758
+     - 523
+     - 553
+     - -30
+     - 754
    * - ``irq``
      - clock to output, min
-     - 560
-     - 519
-     - 41
-     - 269
+     - 518
+     - 479
+     - 38
+     - 271
    * - ``scan_in``
      - setup
      - none
@@ -214,19 +214,19 @@ The figures below come from the top's run T14 and the partitions' runs P13 and C
      - none
    * - ``scan_in``
      - hold
-     - 354
-     - 387
-     - -33
-     - 74
+     - 321
+     - 353
+     - -32
+     - 66
    * - ``scan_out``
      - clock to output, max
-     - 1075
+     - 1047
      - none
      - none
      - none
    * - ``scan_out``
      - clock to output, min
-     - 856
+     - 814
      - none
      - none
      - none
@@ -254,136 +254,136 @@ The figures below come from the top's run T14 and the partitions' runs P13 and C
      - Flat slack
    * - ``core_clk``
      - insertion, earliest
-     - 241
-     - 241
-     - 0
+     - 248
+     - 242
+     - 6
      - none
    * - ``core_clk``
      - insertion, latest
-     - 383
-     - 396
-     - -13
+     - 360
+     - 372
+     - -12
      - none
    * - ``fabric_clk``
      - insertion, earliest
-     - 137
-     - 137
+     - 123
+     - 123
      - 0
      - none
    * - ``fabric_clk``
      - insertion, latest
-     - 178
-     - 178
+     - 162
+     - 162
      - 0
      - none
    * - ``west_data``
      - setup
-     - -111
-     - -85
-     - -26
-     - 254
+     - -89
+     - -62
+     - -27
+     - 248
    * - ``west_data``
      - hold
-     - 242
-     - 265
-     - -23
-     - 29
-   * - ``west_valid``
-     - setup
-     - -72
-     - -44
-     - -28
-     - 213
-   * - ``west_valid``
-     - hold
-     - 230
-     - 252
-     - -22
-     - 42
-   * - ``west_ready``
-     - clock to output, max
-     - 562
-     - 555
-     - 7
-     - 220
-   * - ``west_ready``
-     - clock to output, min
-     - 528
-     - 459
-     - 69
-     - 149
-   * - ``east_data``
-     - clock to output, max
-     - 485
-     - 496
-     - -11
-     - 279
-   * - ``east_data``
-     - clock to output, min
-     - 419
-     - 371
-     - 48
-     - 61
-   * - ``east_valid``
-     - clock to output, max
-     - 563
-     - 490
-     - 73
-     - 285
-   * - ``east_valid``
-     - clock to output, min
-     - 517
-     - 397
-     - 119
-     - 87
-   * - ``east_ready``
-     - setup
-     - -78
-     - -50
-     - -28
-     - 219
-   * - ``east_ready``
-     - hold
-     - 245
-     - 266
-     - -21
-     - 28
-   * - ``ahb_inputs``
-     - setup
-     - 113
-     - 124
-     - -11
-     - 784
-   * - ``ahb_inputs``
-     - hold
-     - 130
-     - 139
-     - -9
-     - -4
-   * - ``ahb_outputs``
-     - clock to output, max
-     - 516
-     - 543
-     - -28
-     - 696
-   * - ``ahb_outputs``
-     - clock to output, min
-     - 314
-     - 279
-     - 35
-     - 127
-   * - ``irq``
-     - clock to output, max
-     - 302
-     - 319
+     - 249
+     - 267
      - -17
-     - 919
+     - 11
+   * - ``west_valid``
+     - setup
+     - -67
+     - -39
+     - -28
+     - 225
+   * - ``west_valid``
+     - hold
+     - 237
+     - 256
+     - -20
+     - 22
+   * - ``west_ready``
+     - clock to output, max
+     - 585
+     - 552
+     - 33
+     - 206
+   * - ``west_ready``
+     - clock to output, min
+     - 537
+     - 463
+     - 74
+     - 169
+   * - ``east_data``
+     - clock to output, max
+     - 462
+     - 472
+     - -10
+     - 286
+   * - ``east_data``
+     - clock to output, min
+     - 409
+     - 364
+     - 44
+     - 70
+   * - ``east_valid``
+     - clock to output, max
+     - 585
+     - 503
+     - 81
+     - 254
+   * - ``east_valid``
+     - clock to output, min
+     - 548
+     - 396
+     - 152
+     - 102
+   * - ``east_ready``
+     - setup
+     - -69
+     - -40
+     - -29
+     - 226
+   * - ``east_ready``
+     - hold
+     - 246
+     - 265
+     - -19
+     - 13
+   * - ``ahb_inputs``
+     - setup
+     - 116
+     - 126
+     - -11
+     - 795
+   * - ``ahb_inputs``
+     - hold
+     - 115
+     - 123
+     - -8
+     - 0
+   * - ``ahb_outputs``
+     - clock to output, max
+     - 542
+     - 567
+     - -24
+     - 658
+   * - ``ahb_outputs``
+     - clock to output, min
+     - 298
+     - 269
+     - 29
+     - 130
+   * - ``irq``
+     - clock to output, max
+     - 296
+     - 313
+     - -16
+     - 912
    * - ``irq``
      - clock to output, min
-     - 302
-     - 279
-     - 23
-     - 127
+     - 295
+     - 273
+     - 22
+     - 134
    * - ``scan_in``
      - setup
      - none
@@ -392,19 +392,19 @@ The figures below come from the top's run T14 and the partitions' runs P13 and C
      - none
    * - ``scan_in``
      - hold
-     - 221
-     - 240
-     - -19
-     - 54
+     - 232
+     - 251
+     - -20
+     - 27
    * - ``scan_out``
      - clock to output, max
-     - 665
+     - 658
      - none
      - none
      - none
    * - ``scan_out``
      - clock to output, min
-     - 512
+     - 501
      - none
      - none
      - none
@@ -429,8 +429,10 @@ Every group is optimistic in the model, the top's own ports as much as the links
 * ``scan_out`` keeps clock-to-output arcs in ``func`` mode because the partitions' models do not show the gate with ``scan_en`` that holds chains 0 to 19 and 20 to 23 at 0. Setup to these outputs is cut in the constraints.
 
 The chip should therefore budget the ports from the flat column, or add the difference to the model's figure.
+Part of the difference is that ``write_timing_model`` leaves the constraints' 5% derates out of every arc: a page channel view written with the derates set and one written without them are the same (record 14).
+The chip's own derate reaches the model's delay arcs but not its setup and hold arcs, so the 5% of the block's internal delay behind an input pin is missing from them.
 The negative flat slacks are misses of the routed top, not faults of the views.
-Setup at ``west_data`` misses in flat timing as well (``make check-flat-timing``, runs T9 and T14; record 13 gives the cause).
+Setup at the link inputs misses in flat timing as well (``make check-flat-timing``: -24.4 ps on run T14, -4.0 ps on run T17; records 13 and 14 give the causes).
 The AHB inputs' hold misses by 1 ps at SS and 4 ps at FF only without driving cells, and is met behind the BUFx2 that the constraints assume.
 
 The top itself reads each partition as an abstract and three timing models, which ``make page_channel-top-views`` and ``make combiner-top-views`` write the same way from the partition's routed database into its own result folder (``page_channel.lef``, ``page_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``, and likewise for the combiner).

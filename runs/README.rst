@@ -369,3 +369,63 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 701.1 um2 of the top's own cells
      - 13
+   * - T15
+     - ``stripe_recovery``
+     - GDS, sign-off timing only (on P13 and C8; LVT clock tree); flat SS ``func`` -17.2
+     - +30.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 
+     - 14
+   * - P14a
+     - ``page_channel``
+     - global route, failed with GRT-0232 (west strip 14 um)
+     - 
+     - 
+     - 
+     - GRT-0232
+     - 
+     - 
+     - 14
+   * - P14
+     - ``page_channel``
+     - GDS, *sign-off* (west strip 18 um)
+     - +0.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,092 um2 of cells, 55.2%
+     - 14
+   * - PE5
+     - ``page_channel``
+     - ECO on P14, *sign-off* (-D variant=eco): setup -6.3, 2 slew pins
+     - -6.3
+     - -21.5
+     - +8.1
+     - 0
+     - 0
+     - 3,109 um2 of cells
+     - 14
+   * - T16
+     - ``stripe_recovery``
+     - detailed route, stopped (lag +10 ps on the mean register, 733 hold cells at the tree)
+     - -0.6 (global route)
+     - 
+     - +10.6 (global route)
+     - 0
+     - 
+     - 
+     - 14
+   * - T17
+     - ``stripe_recovery``
+     - GDS, *sign-off* (on P14 and C8; lag -26 ps on the mean register); flat SS ``func`` -4.0
+     - +32.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 
+     - 14

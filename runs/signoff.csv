@@ -15,32 +15,32 @@ combiner,timed_endpoints,20354
 combiner,wire_length_um,222793
 page_channel,bench_latency_cycles,12
 page_channel,bench_round_cycles,268
-page_channel,cell_area_um2,3098.1
+page_channel,cell_area_um2,3092.35
 page_channel,core_area_um2,9778.51
 page_channel,die_area_um2,10360.5
 page_channel,excepted_endpoints,0
 page_channel,exceptions,2
-page_channel,hold_slack_ns,0.001323
+page_channel,hold_slack_ns,0.005778
 page_channel,period_ns,0.909
-page_channel,power_mw,73.6237
-page_channel,setup_slack_ns,0.007167
+page_channel,power_mw,73.2796
+page_channel,setup_slack_ns,0.000576
 page_channel,synth_cells,14862
 page_channel,timed_endpoints,19949
-page_channel,wire_length_um,193162
+page_channel,wire_length_um,181171
 stripe_recovery,bench_latency_cycles,12
 stripe_recovery,bench_round_cycles,268
-stripe_recovery,cell_area_um2,701.079
+stripe_recovery,cell_area_um2,662.953
 stripe_recovery,core_area_um2,69912.6
 stripe_recovery,die_area_um2,71069.5
 stripe_recovery,excepted_endpoints,856
 stripe_recovery,exceptions,19
-stripe_recovery,hold_slack_ns,0.00409
+stripe_recovery,hold_slack_ns,0.004052
 stripe_recovery,max_delays_ns,0.909
 stripe_recovery,multicycles,24
 stripe_recovery,period_ns,0.909
-stripe_recovery,power_mw,115.766
+stripe_recovery,power_mw,115.863
 stripe_recovery,round_streaming_cycles,256
-stripe_recovery,setup_slack_ns,0.025709
+stripe_recovery,setup_slack_ns,0.032806
 stripe_recovery,synth_cells,2084
 stripe_recovery,timed_endpoints,12957
-stripe_recovery,wire_length_um,156854
+stripe_recovery,wire_length_um,157226

@@ -6,49 +6,50 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ![floorplan of the routed top](doc/layout_top.png)
 
-The picture is the routed top of run T14, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
+The picture is the routed top of run T17, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
 
 ## Targets and results
 
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views; flat timing is the project's own check.
-The figures are those of the flow files at the commit that records them: runs P13 (the same figures as P8 and P9), C8 (as C6) and T14.
-Rows that still name P8, C6 or T11 were not measured again: P13 and C8 repeat P8 and C6 figure for figure (their `record` checks passed), and T14's coverage, mutants and worst IR drop (1.09%) equal T11's.
+The figures are those of the flow files at the commit that records them: runs P14, C8 (the same figures as C6) and T17.
+Rows that still name C6 were not measured again: C8 repeats C6 figure for figure (its `record` check passed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +7.2 ps | P13 sign-off |
+| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +0.6 ps | P14 sign-off |
 | Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C8 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | +25.7 ps | T14 sign-off |
-| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -24.4 ps (`func`, link inputs into page channels 0 and 3), +693.2 ps (`shift`) | `check-flat-timing` on T14, P13, C8 |
-| Hold at FF | slack >= 0 | +1.3 ps page channel, +6.4 ps combiner, +4.1 ps top; flat +1.3 ps | P13, C8, T14 sign-off, flat timing |
-| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P13, C8, T14 sign-off, flat timing |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | +32.8 ps | T17 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -4.0 ps (`func`, `east_ready[1]` into page channel 1's egress head), +685.0 ps (`shift`) | `check-flat-timing` on T17, P14, C8 |
+| Hold at FF | slack >= 0 | +5.8 ps page channel, +6.4 ps combiner, +4.1 ps top; flat +5.9 ps | P14, C8, T17 sign-off, flat timing |
+| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P14, C8, T17 sign-off, flat timing |
 | West beat to its extrinsic | at most 14 cycles | 12 (14 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 268 | bench `workload` |
-| SLVT share | at most 25% of cells | 5.1% page channel, 10.2% combiner, 0% top | `check-slvt` on P8, C6, T11 |
-| Utilization, page channel | 52% | 51.36% as placed | `check-floorplan` on P8 |
-| Utilization, combiner | 48% | 48.08% | `check-floorplan` on C6 |
-| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P8, C6, T11 sign-off |
-| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | T11 |
-| Static IR drop in a partition | 0.5% per rail | 0.28% page channel, 0.20% combiner | P8, C6 sign-off |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T11 sign-off |
-| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P8, C6, T11 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P8, C6, T11 sign-off |
-| DRC | no marker beyond a stock block's | clean at every level | P8, C6, T11 sign-off |
-| LVS (traced) | clean | clean at the combiner and the top; 5 shorts in the page channel at its router markers | P13, C8, T14 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,958 (`EGRESS_DEPTH` 4), 35,451, and 5,783 of the top's own | P8, C6, T14 sign-off |
+| SLVT share | at most 25% of cells | 5.1% page channel, 10.2% combiner, 0% top | `check-slvt` on P14, C8, T17 |
+| Utilization, page channel | 52% | 51.37% as placed | `check-floorplan` on P14 |
+| Utilization, combiner | 48% | 48.08% | `check-floorplan` on C8 |
+| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P14, C8, T17 sign-off |
+| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | `check-floorplan` on T17 |
+| Static IR drop in a partition | 0.5% per rail | 0.35% page channel, 0.20% combiner | P14, C6 sign-off; `check-ir` on P14, C8, T17 |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T17 sign-off |
+| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P14, C6, T17 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P14, C6, T17 sign-off |
+| DRC | no marker beyond a stock block's | clean at every level | P14, C8, T17 sign-off |
+| LVS (traced) | clean | clean at every level | P14, C8, T17 sign-off |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,911 (`EGRESS_DEPTH` 4), 35,451, and 5,325 of the top's own | P14, C6, T17 sign-off |
 
 ## Status
 
 The design is **not signed off**.
 
-- `combiner` is signed off: run C8, a rebuild on this machine, ended **SIGNOFF PASS** with 29 checks passed and repeated C6's recorded figures.
-- `page_channel` (run P13, which repeats P8 and P9 figure for figure) ends SIGNOFF OPEN with 26 checks passed: setup +7.2 ps and hold +1.3 ps pass; open are 10 router markers and 5 LVS shorts in the north-west corner beside the `west_data` pins, which about 460 port buffers and their hold cells crowd, and 6 slew pins. Three attempts on that corner are in record `runs/13_port_buffers_at_pins.rst`: each port buffer at its pin (P10) routed clean but missed slew, setup and port skew; repeaters on the long wires (P11, P12) did not route. The ECO on P13 (PE4) held 2 markers and was stopped, so it is not in the chain.
-- `stripe_recovery` (run T14, on P13 and C8) ends SIGNOFF OPEN: setup +25.7 ps, hold +4.1 ps and slew now pass, with hold repaired in HB1 to HB3 cells and slews to 80% of the limit; routing, DRC and LVS are clean. Open are the mutants (25 of 30, survivors argued in `signoff/pending`) and the page channel's level.
-- Flat timing (`make check-flat-timing` on T14, P13 and C8) misses setup at SS in `func` by 24.4 ps on the link inputs into page channels 0 and 3, and meets everything else. Record 13 gives the cause, measured with `scripts/partition_lag.tcl`: the top's registers are padded with buffers to the partitions' insertion delay, buffer delay scales more from FF to SS than the partitions' clock, so the views, which count the link inputs from the top's registers, ask hold at FF that the flat design does not need, and the delay cells for it cost the flat design its setup.
+- `combiner` is signed off: run C8 ended **SIGNOFF PASS** with 29 checks passed and repeated C6's recorded figures.
+- `page_channel` (run P14) ends SIGNOFF OPEN with 27 checks passed, open only on slew: 25 pins at SS, up to 317.5 ps against 250, all ingress slot registers on `west_data` nets about 100 um from their port buffers. Widening the west strip from 10 to 18 um cleared the router markers and LVS shorts that the north-west corner held in every earlier run (record `runs/14_west_strip_and_clock_vt.rst`). The ECO stage on P14 (PE5) cut the slews to 2 pins but missed setup by 6.3 ps, so it is not in the chain.
+- `stripe_recovery` (run T17, on P14 and C8) ends SIGNOFF OPEN with 27 checks passed: setup +32.8 ps, hold +4.1 ps, slew, routing, DRC and LVS pass. Open are the mutants (25 of 30, survivors argued in `signoff/pending`) and the page channel's level.
+- Flat timing (`make check-flat-timing` on T17, P14 and C8) misses setup at SS in `func` by 4.0 ps on five `east_ready[1]` paths into page channel 1 and meets everything else (it missed by 24.4 ps on T14). The top's clock tree is now LVT like the partitions', and every partition is balanced on its mean register, so each level stands within 4 ps of the engine's mean register at SS. What is left is a hold cell at the `east_ready[1]` port that only the top's own `east_taken[1]` register needs (record 14).
+- The partitions' timing views leave out the 5% derates inside the partitions, because `write_timing_model` does not apply them, so the top's sign-off on the views is optimistic by about 30 ps at the link inputs and only flat timing sees it (record 14).
 
-Release 1.1 (record `runs/release_1_1.rst`) goes out from runs P8, C6 and T11 with `signoff run --release` on each level: the combiner passes the release bars (its run of release 1.0), and the page channel and the top fail, so the release is not signed off. Release 1.0 (`runs/release_1_0.rst`) went out from runs P7, C6 and T9. Neither was made by one clean `make signoff`, but stage by stage from the committed flow, and the hand-off views were last built, outside any release, from runs T14, P13 and C8 (`make views`, every view read back).
+Release 1.2 (record `runs/release_1_2.rst`) goes out from runs P14, C8 and T17 with `signoff run --release` on each level: the combiner passes the release bars, and the page channel and the top fail, so the release is not signed off. Releases 1.1 (`runs/release_1_1.rst`, runs P8, C6, T11) and 1.0 (`runs/release_1_0.rst`, runs P7, C6, T9) came before it. None was made by one clean `make signoff`, but stage by stage from the committed flow; the hand-off views were built from the runs of release 1.2 (`make views`, every view read back).
 
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
