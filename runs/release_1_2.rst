@@ -40,9 +40,9 @@ Commands, from the repository's root:
      - electrical (25 slew pins at SS and 3 at TT, worst 317.5 ps)
    * - ``stripe_recovery``
      - T17
-     - TOP_RELEASE
-     - TOP_TIME
-     - TOP_FAILED
+     - SIGNOFF FAIL, 28 checks passed
+     - 31 minutes
+     - mutants (25 of 30), levels (page channel not signed off)
 
 The runs of the three levels overlapped, so each time is that of a shared machine.
 The project's own checks on the same databases:
@@ -61,7 +61,7 @@ The project's own checks on the same databases:
    * - ``check-reset-x``, ``check-lockstep``
      - pass
    * - ``check-failures``
-     - pass (``.ci/run`` on a clean clone of commit 942ffc4, 14 minutes)
+     - pass (``.ci/run`` on clean clones of commits 942ffc4 and 48dc38a, 14 and 16 minutes)
    * - ``make views``
      - pass: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level, each read back with PASS (3 min 29 s); the port table in the integration notes is this run's
 
