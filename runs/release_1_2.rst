@@ -41,7 +41,7 @@ Commands, from the repository's root:
    * - ``stripe_recovery``
      - T17
      - SIGNOFF FAIL, 28 checks passed
-     - 31 minutes
+     - 28 minutes
      - mutants (25 of 30), levels (page channel not signed off)
 
 The runs of the three levels overlapped, so each time is that of a shared machine.
