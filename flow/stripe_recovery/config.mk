@@ -121,8 +121,8 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # 5%, and the partitions' mean insertion at nominal delay. Taken to the mean,
 # run T15's estimate put the page channels 16 ps before the top's registers
 # and the combiner 10 ps after them, where flat timing of the routed T15 found
-# them 11 and 35 ps after, about 26 ps later. A lag of -26 is meant to set
-# them level in the routed design (record 14).
+# them 11 and 35 ps after, about 26 ps later. At -26 the routed run T17 put
+# every partition within 4 ps of the engine's mean register at SS (record 14).
 export PARTITION_CLOCK_LAG = -26
 export HOLD_SLACK_MARGIN = 10
 
