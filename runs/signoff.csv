@@ -15,18 +15,18 @@ combiner,timed_endpoints,20354
 combiner,wire_length_um,222793
 page_channel,bench_latency_cycles,12
 page_channel,bench_round_cycles,268
-page_channel,cell_area_um2,3092.35
+page_channel,cell_area_um2,3119.19
 page_channel,core_area_um2,9778.51
 page_channel,die_area_um2,10360.5
 page_channel,excepted_endpoints,0
 page_channel,exceptions,2
-page_channel,hold_slack_ns,0.005778
+page_channel,hold_slack_ns,0.0079
 page_channel,period_ns,0.909
-page_channel,power_mw,73.2796
-page_channel,setup_slack_ns,0.000576
+page_channel,power_mw,73.4053
+page_channel,setup_slack_ns,0.006661
 page_channel,synth_cells,14862
 page_channel,timed_endpoints,19949
-page_channel,wire_length_um,181171
+page_channel,wire_length_um,178833
 stripe_recovery,bench_latency_cycles,12
 stripe_recovery,bench_round_cycles,268
 stripe_recovery,cell_area_um2,662.953

@@ -257,6 +257,96 @@ proc split_far_sinks {reach_um max_sinks} {
   utl::info FLW 933 "Moved $moved clock sinks farther than $reach_um um from their buffer to $copies buffer copies"
 }
 
+# FAR CLOCK BUFFERS
+
+# split_far_sinks hangs each copy on the net that feeds the buffer it copies,
+# which adds loads to the tree's upper nets. In run P15 one such net, driven by
+# a BUFx24 at (84, 39) um, fed 12 leaf buffers up to 72 um away, and
+# extraction put four of them at 256 ps of input slew at FF (limit 250).
+# Clock buffer inputs farther than reach from the buffer that drives them are
+# grouped by place, at most max_loads a group, and each group moves to a copy
+# of that driver, fed from the driver's own input net, so the tree keeps its
+# depth. The groups are found on the tree as it stands before any is moved.
+proc split_far_buffer_loads {reach_um max_loads} {
+  set block [ord::get_db_block]
+  set reach [dbu $reach_um]
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_center $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [inst_center $inst] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] - seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry - x y
+        if {[llength $group] < $max_loads && abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      lappend plans [list $driver $group]
+    }
+  }
+
+  set copies 0
+  set moved 0
+  set index [dict create]
+  foreach plan $plans {
+    lassign $plan driver group
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set driver_name [$driver getName]
+    dict incr index $driver_name
+    set name "${driver_name}_fan_[expr {[dict get $index $driver_name] - 1}]"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    move_cell_center $copy [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "${name}_clk"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $group {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+    incr moved [llength $group]
+  }
+  utl::info FLW 937 "Moved $moved clock buffers farther than $reach_um um from their driver to $copies driver copies"
+}
+
 # GATED BRANCHES
 
 # The tree builder pads the ungated registers to the deepest gated branch, but

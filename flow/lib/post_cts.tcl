@@ -5,6 +5,13 @@ source $::env(PROJECT_ROOT)/flow/lib/common.tcl
 # at TT after extraction, against a limit of 60.
 split_far_sinks $::env(CLOCK_SINK_REACH) 24
 
+# FAR CLOCK BUFFERS
+# Where CLOCK_BUFFER_REACH is set, tree buffers farther than that from their
+# driver, the copies just made among them, move to copies of the driver.
+if {[env_var_exists_and_non_empty CLOCK_BUFFER_REACH]} {
+  split_far_buffer_loads $::env(CLOCK_BUFFER_REACH) 24
+}
+
 # EARLY CLOCK GATES
 if {[env_var_exists_and_non_empty GATE_BALANCE_TOLERANCE]} {
   balance_gated_branches $::env(GATE_BALANCE_TOLERANCE) BUFx4f_ASAP7_75t_L 3

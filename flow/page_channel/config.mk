@@ -23,6 +23,16 @@ export WEST_STRIP ?= 18
 export PLACE_DENSITY = 0.70
 export SCAN_CHAINS = 5
 
+# Slews are repaired to 65% of the limit here. The west_data nets run about
+# 115 um from their port buffers in the strip to three ingress slot registers,
+# and the global route's estimate of them varies with the route taken: net1142
+# read 185 ps on one global route of run P14's placement and 288.8 ps on the
+# flow's final one, and extraction gave it 317.5 ps. Extraction gave such nets
+# 1.4 to 1.5 times the resistance and 1.25 to 1.35 times the capacitance of the
+# per-layer estimate (net1059: 213 ps estimated, 289 ps extracted). At 80% of
+# the limit, 25 pins of P14 were over it at sign-off.
+export SLEW_MARGIN = 35
+
 # CLOCK TREE
 # Leaves that still spanned 50 um in run P7 were 53 to 70 ps slower than the
 # rest, which spread the ingress slots over 45 ps and left a leaf round a store
@@ -30,6 +40,13 @@ export SCAN_CHAINS = 5
 # were clocked up to 40 ps ahead of the registers that feed them.
 export CLOCK_SINK_REACH = 18
 export GATE_BALANCE_TOLERANCE = 12
+
+# The far-sink copies hang on the tree's upper nets. In run P15 a BUFx24 fed 12
+# leaf buffers up to 72 um away, and four of them had 256 ps of input slew at
+# FF after extraction (limit 250). Leaf buffers farther than 36 um from their
+# driver move to copies of it: on P15's tree that made 23 copies and took the
+# worst estimated input slew of a tree buffer at FF from 139 to 79 ps.
+export CLOCK_BUFFER_REACH = 36
 
 # HB4xp67 comes in steps of about 45 ps at FF and 130 ps at SS. It overshot the
 # link inputs' hold by 45 ps in run P7, which cost their setup at SS.
