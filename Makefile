@@ -123,7 +123,7 @@ $(VIEWS)/stripe_recovery.lef: $(top_results)/6_final.odb flow/stripe_recovery/ab
 # Timing models of the engine, one corner a session
 define view_model_rule
 $(VIEWS)/stripe_recovery_$(1).lib: $(top_results)/6_final.odb $(call view_spef,stripe_recovery,$(1)) \
-		flow/stripe_recovery/views.tcl constraints/stripe_recovery.sdc
+		flow/stripe_recovery/views.tcl flow/lib/view_derate.tcl constraints/stripe_recovery.sdc
 	mkdir -p $$(@D) && $$(call view_run,stripe_recovery,flow/stripe_recovery/views.tcl,views_$(1), \
 		CORNERS=$(top_corner.$(1)) VIEW_ODB=$$< VIEW_SPEF=$(call view_spef,stripe_recovery,$(1)) VIEW_LIB=$$@) > /dev/null
 endef

@@ -48,6 +48,13 @@ The clock pins carry the insertion delay to the earliest and the latest register
 ``write_timing_model`` gives figures that leave out the partitions' own trees (241 to 297 ps for ``core_clk`` at SS), so they are replaced by those of ``report_clock_latency``.
 The port budgets count from the mean arrival at the top's registers, which lies between the two (529 ps for ``core_clk`` at SS).
 
+``write_timing_model`` leaves the constraints' 5% derates out of every arc: a view written with the derates set and one written without them are the same.
+The level that reads a view derates its delay arcs itself, as cell delays, but not its setup and hold arcs, which are timing checks.
+So after each model is written, ``flow/lib/view_derate.tcl`` times every data input's worst setup and hold path with the derates and without them, and adds the change to that input's setup and hold arcs: the change of the data delay from the port, less that of the capture clock, plus that of the setup or hold time.
+The delay from the port leaves out the clock of the register that the port budget references, since the chip brings its own launch clock.
+The changes are written beside each model (``stripe_recovery_ss.derate`` and the others), one input a line.
+The partitions' views that the top reads are written the same way; on the page channel of run P14 at SS they moved ``east_ready``'s setup arc by 28.8 ps and ``west_valid``'s by 31.6 ps.
+
 The read-back fails on a view that is missing, unreadable or unlike its source:
 
 * The GDS is read by KLayout. It must have one top cell, each partition's cell must hold exactly the shapes and instances of that partition's signed-off GDS, and the sensor's cell must be empty.

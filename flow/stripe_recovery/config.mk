@@ -130,7 +130,13 @@ export HOLD_SLACK_MARGIN = 10
 # failing flat path of run T11 gave the top's hold repair its overshoot. The
 # finer cells, as in the page channel.
 export HOLD_BUFFER_CELLS = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*
-export SETUP_SLACK_MARGIN = 0
+# The partitions' views carry their derates now (flow/lib/view_derate.tcl).
+# On run T17's routed top they put page channel 1's east_ready input at
+# +4.5 ps, where flat timing finds -4.0 ps: the views rest on the flow's own
+# extraction and on each port's worst path. Hold repair keeps this margin of
+# setup where it adds delay, so it puts its delay cells on the top's own
+# branch of a link input rather than in front of a partition pin.
+export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

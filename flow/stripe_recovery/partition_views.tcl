@@ -52,6 +52,17 @@ write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.l
 set stream [open $view_dir/${design}_$suffix.clock w]
 puts $stream [format "mean_insertion_ps %.2f" [mean_clock_arrival [lindex [all_clocks] 0]]]
 close $stream
+
+# DERATES
+# write_timing_model leaves the SDC's derates out, so they are added to the
+# view's setup and hold arcs afterwards (flow/lib/view_derate.tcl); the
+# changes go beside the view. This takes the derates off the design, so it comes after every figure
+# that needs them.
+source $::env(PROJECT_ROOT)/flow/lib/view_derate.tcl
+set deltas [view_derate_deltas]
+view_write_deltas $view_dir/${design}_$suffix.derate $deltas
+view_derate_liberty $view_dir/${design}_$suffix.lib $deltas
+
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 

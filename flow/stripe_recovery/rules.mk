@@ -38,17 +38,23 @@ partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(variant.$(1)) \
 	$(2)
 
-write_partition_views = $(foreach corner,slow typical fast,$(call partition_orfs,$(1),run \
+# The three sessions run side by side: each measures what the derates change
+# at every port (flow/lib/view_derate.tcl), two to three minutes a corner.
+write_partition_views = pids=; $(foreach corner,slow typical fast,$(call partition_orfs,$(1),run \
 	RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/partition_views.tcl \
 	RUN_LOG_NAME_STEM=top_views_$(corner) CORNERS=$(corner) \
-	VIEW_SOURCE=$(call partition_source,$(1))) &&) true
+	VIEW_SOURCE=$(call partition_source,$(1))) > /dev/null & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0 || { echo "partition views of $(1) failed: $(PARTITION_BUILD)/$(1)/logs"; exit 1; }
+partition_view_scripts = $(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/partition_views.tcl \
+	$(STRIPE_RECOVERY_ROOT)/flow/lib/view_derate.tcl
 
 define partition_view_rules
 .PHONY: $(1)-top-views
 $(1)-top-views:
 	$$(call write_partition_views,$(1))
 
-$(call partition_views,$(1)) &: $(call partition_source,$(1))
+$(call partition_views,$(1)) &: $(call partition_source,$(1)) $(partition_view_scripts)
 	$$(call write_partition_views,$(1))
 endef
 

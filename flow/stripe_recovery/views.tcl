@@ -59,3 +59,12 @@ foreach clock {core_clk fabric_clk} {
 set stream [open $::env(VIEW_LIB) w]
 puts -nonewline $stream $model
 close $stream
+
+# DERATES
+# write_timing_model leaves the SDC's derates out, so they are added to the
+# model's setup and hold arcs (flow/lib/view_derate.tcl), and the changes are
+# written beside it. The chip derates the model's delay arcs as cell delays.
+source $::env(PROJECT_ROOT)/flow/lib/view_derate.tcl
+set deltas [view_derate_deltas]
+view_write_deltas [file rootname $::env(VIEW_LIB)].derate $deltas
+view_derate_liberty $::env(VIEW_LIB) $deltas
