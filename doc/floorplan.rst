@@ -153,6 +153,10 @@ The port registers stand 200 to 250 um from the register tree's root.
 Each far leaf is fed through repeaters at most 50 um apart, from the tree level and repeater count that put its registers nearest the mean register, and repair buffers that drive only registers on a leaf net are taken out first.
 The SDC is read again after these edits, since the port budgets refer to the register nearest the mean clock arrival.
 
+The partitions' views carry their own derates on their setup and hold arcs (``flow/lib/view_derate.tcl``, record 15), which ``write_timing_model`` leaves out.
+On them the top's timing repair keeps 10 ps of setup (``SETUP_SLACK_MARGIN``) wherever hold repair adds delay: the views still read the link inputs about 8 ps better than flat timing, and without the margin the hold repair put an ``HB3xp67`` in front of page channel 1's ``east_ready`` pin that only the top's ``east_taken[1]`` register needed (run T17, -4.0 ps in flat timing).
+With it, the delay of each ``east_ready`` port stands on the branch to the top's register (run T18).
+
 Global route
 ------------
 

@@ -268,6 +268,8 @@ The SDC is then read again with ``clock_tree_built`` set, so that the port budge
 The tree builder clusters at most 24 sinks within 25 um under each leaf, in two levels (``CTS_ARGS``).
 With its default clusters, leaves drove up to 40 sinks and some sinks stood 79 um (page channel) and 89 um (combiner) from their leaf, which broke the fan-out limit of 32 and the clock slew limit of 60 ps at TT (runs P6 and C5).
 After the tree is built, ``split_far_sinks`` moves every register clock pin that still lies more than ``CLOCK_SINK_REACH`` from its tree buffer onto a copy of that buffer placed among them, at most 24 to a copy: 35 um in the combiner and 18 um in the page channel, whose ingress slot leaves spanned up to 52 um in run P7.
+Those copies hang on the net that feeds the buffer they copy, which loads the tree's upper nets: in run P15 one level net of the page channel fed 12 leaf buffers up to 72 um from its driver, and four of them had 256 ps of input slew at FF.
+In the page channel, ``split_far_buffer_loads`` therefore moves every tree buffer that lies more than ``CLOCK_BUFFER_REACH`` (36 um) from its driver onto a copy of that driver, fed from the driver's own input net, so that the tree keeps its depth (run P16: 23 copies, no pin over the slew limit; record 15).
 In the page channel, ``balance_gated_branches`` then delays every clock gate whose registers lie more than 12 ps ahead of the mean register at SS, and the hold repair uses ``HB1xp67`` to ``HB3xp67`` only, since ``HB4xp67`` overshot the link inputs' hold by 45 ps at FF and cost them 130 ps a cell at SS (record 11).
 
 Port registers
@@ -277,7 +279,8 @@ After global placement, ``place_port_cells`` brings every register that a port r
 The placer had pulled them towards the logic that reads them, up to 141 um from their pins, and the port nets then broke the slew limit (run P6).
 Registers are found from the port through buffers to a D pin, and a port that reaches more than two registers, such as ``west_data`` with its three ingress slots, is left alone.
 An earlier pull of every landing register onto one column of the west strip, then 10 um wide and already three quarters full, overflowed global routing over the stores (``GRT-0232``).
-The placement repair fixes slews to 80% of the limit (``SLEW_MARGIN``), and a second ``repair_design`` after the timing repair at global route takes the last few.
+The placement repair fixes slews to 80% of the limit (``SLEW_MARGIN``) in the combiner and to 65% in the page channel, and a second ``repair_design`` after the timing repair at global route takes the last few, repeated up to three rounds while a data pin stays over the limit on the final global routes.
+The page channel's ``west_data`` nets run about 115 um from their port buffers to three ingress slot registers, and the global route's estimate of one such net moved from 185 to 289 ps between two routes of the same placement, against 317 ps extracted: at 80% of the limit, run P14 kept 25 slot registers over it at sign-off, and at 65%, run P15 none (record 15).
 
 Scan
 ----
