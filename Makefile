@@ -26,7 +26,7 @@ help:
 
 # ORFS ON ONE LEVEL
 # $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	NUM_CORES=$(CORES.$(1)) \
@@ -102,7 +102,7 @@ view_spef = $(VIEWS_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(2)).spef
 top_results := $(call view_results,stripe_recovery)
 
 # $(call view_run,LEVEL,SCRIPT,LOG,VARIABLES)
-view_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+view_run = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	PROJECT_ROOT=$(CURDIR) \
 	PARTITION_BUILD=$(VIEWS_SOURCE) \

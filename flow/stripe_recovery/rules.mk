@@ -10,7 +10,7 @@ PARTITION_BUILD ?= $(STRIPE_RECOVERY_ROOT)/build
 # list goes on the command line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/config.mk \
 	PROJECT_ROOT=$(STRIPE_RECOVERY_ROOT) \
 	PARTITION_BUILD=$(PARTITION_BUILD) \
@@ -31,7 +31,7 @@ partition_base = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/$(variant.$(1))
 partition_views = $(foreach view,.lef _routing.lef _slow.lib _typ.lib _fast.lib _slow.clock,$(call partition_base,$(1))/$(1)$(view))
 partition_source = $(or $(VIEW_SOURCE),$(call partition_base,$(1))/6_final.odb)
 
-partition_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+partition_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(STRIPE_RECOVERY_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(PARTITION_BUILD)/$(1) \
 	NUM_CORES=$(CORES.$(1)) \
