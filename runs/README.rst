@@ -429,3 +429,43 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 
      - 14
+   * - P15
+     - ``page_channel``
+     - GDS, *sign-off* (slews to 65% of the limit, repeated slew pass): 4 clock pins over the slew limit at FF
+     - +7.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3,173 um2 of cells
+     - 15
+   * - T18
+     - ``stripe_recovery``
+     - GDS, *sign-off* (on P15 and C8; derated views, setup margin 10 ps); flat SS ``func`` +1.6
+     - +3.8
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 717 um2 of cells
+     - 15
+   * - P16
+     - ``page_channel``
+     - GDS, *sign-off* (far tree buffers to driver copies): **SIGNOFF PASS**
+     - +6.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,119 um2 of cells, 55.5%
+     - 15
+   * - T19
+     - ``stripe_recovery``
+     - GDS, *sign-off* (on P16 and C8): SIGNOFF OPEN on mutants alone; flat SS ``func`` +12.6
+     - +29.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 667 um2 of cells
+     - 15

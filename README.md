@@ -6,50 +6,50 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ![floorplan of the routed top](doc/layout_top.png)
 
-The picture is the routed top of run T17, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
+The picture is the routed top of run T19, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
 
 ## Targets and results
 
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
-The top is timed by `signoff` on the partitions' timing views; flat timing is the project's own check.
-The figures are those of the flow files at the commit that records them: runs P14, C8 (the same figures as C6) and T17.
+The top is timed by `signoff` on the partitions' timing views, which now carry the partitions' derates on their setup and hold arcs; flat timing is the project's own check.
+The figures are those of the flow files at commit f9c9f30: runs P16, C8 (the same figures as C6) and T19 (record `runs/15_slew_rounds_and_view_derates.rst`).
 Rows that still name C6 were not measured again: C8 repeats C6 figure for figure (its `record` check passed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +0.6 ps | P14 sign-off |
+| Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +6.7 ps | P16 sign-off |
 | Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C8 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | +32.8 ps | T17 sign-off |
-| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | -4.0 ps (`func`, `east_ready[1]` into page channel 1's egress head), +685.0 ps (`shift`) | `check-flat-timing` on T17, P14, C8 |
-| Hold at FF | slack >= 0 | +5.8 ps page channel, +6.4 ps combiner, +4.1 ps top; flat +5.9 ps | P14, C8, T17 sign-off, flat timing |
-| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P14, C8, T17 sign-off, flat timing |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | +29.0 ps | T19 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | +12.6 ps (`func`), +699.0 ps (`shift`) | `check-flat-timing` on T19, P16, C8 |
+| Hold at FF | slack >= 0 | +7.9 ps page channel, +6.4 ps combiner, +6.5 ps top; flat +7.9 ps (`func`), +5.8 ps (`shift`) | P16, C8, T19 sign-off, flat timing |
+| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P16, C8, T19 sign-off, flat timing |
 | West beat to its extrinsic | at most 14 cycles | 12 (14 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 268 | bench `workload` |
-| SLVT share | at most 25% of cells | 5.1% page channel, 10.2% combiner, 0% top | `check-slvt` on P14, C8, T17 |
-| Utilization, page channel | 52% | 51.37% as placed | `check-floorplan` on P14 |
+| SLVT share | at most 25% of cells | 5.4% page channel, 10.2% combiner, 0% top | `check-slvt` on P16, C8, T19 |
+| Utilization, page channel | 52% | 51.52% as placed | `check-floorplan` on P16 |
 | Utilization, combiner | 48% | 48.08% | `check-floorplan` on C8 |
-| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P14, C8, T17 sign-off |
-| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | `check-floorplan` on T17 |
-| Static IR drop in a partition | 0.5% per rail | 0.35% page channel, 0.20% combiner | P14, C6 sign-off; `check-ir` on P14, C8, T17 |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T17 sign-off |
-| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P14, C6, T17 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P14, C6, T17 sign-off |
-| DRC | no marker beyond a stock block's | clean at every level | P14, C8, T17 sign-off |
-| LVS (traced) | clean | clean at every level | P14, C8, T17 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,911 (`EGRESS_DEPTH` 4), 35,451, and 5,325 of the top's own | P14, C6, T17 sign-off |
+| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P16, C8, T19 sign-off |
+| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | `check-floorplan` on T19 |
+| Static IR drop in a partition | 0.5% per rail | 0.37% page channel, 0.20% combiner | P16, C6 sign-off; `check-ir` on P16, C8, T19 |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T19 sign-off |
+| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P16, C6, T19 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P16, C6, T19 sign-off |
+| DRC | no marker beyond a stock block's | clean at every level | P16, C8, T19 sign-off |
+| LVS (traced) | clean | clean at every level | P16, C8, T19 sign-off |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,682 (`EGRESS_DEPTH` 4), 35,451, and 5,413 of the top's own | P16, C6, T19 sign-off |
 
 ## Status
 
-The design is **not signed off**.
+The engine is **not signed off**: the top misses one bar, the mutants.
 
+- `page_channel` is signed off: run P16 ended **SIGNOFF PASS** with 29 checks passed (setup +6.7 ps, hold +7.9 ps, no pin over the slew limit). Its slews, open since run P8, were closed in the flow: repair to 65% of the limit, a slew pass repeated on the final global routes, and tree buffers far from their driver moved to copies of it (record 15).
 - `combiner` is signed off: run C8 ended **SIGNOFF PASS** with 29 checks passed and repeated C6's recorded figures.
-- `page_channel` (run P14) ends SIGNOFF OPEN with 27 checks passed, open only on slew: 25 pins at SS, up to 317.5 ps against 250, all ingress slot registers on `west_data` nets about 100 um from their port buffers. Widening the west strip from 10 to 18 um cleared the router markers and LVS shorts that the north-west corner held in every earlier run (record `runs/14_west_strip_and_clock_vt.rst`). The ECO stage on P14 (PE5) cut the slews to 2 pins but missed setup by 6.3 ps, so it is not in the chain.
-- `stripe_recovery` (run T17, on P14 and C8) ends SIGNOFF OPEN with 27 checks passed: setup +32.8 ps, hold +4.1 ps, slew, routing, DRC and LVS pass. Open are the mutants (25 of 30, survivors argued in `signoff/pending`) and the page channel's level.
-- Flat timing (`make check-flat-timing` on T17, P14 and C8) misses setup at SS in `func` by 4.0 ps on five `east_ready[1]` paths into page channel 1 and meets everything else (it missed by 24.4 ps on T14). The top's clock tree is now LVT like the partitions', and every partition is balanced on its mean register, so each level stands within 4 ps of the engine's mean register at SS. What is left is a hold cell at the `east_ready[1]` port that only the top's own `east_taken[1]` register needs (record 14).
-- The partitions' timing views leave out the 5% derates inside the partitions, because `write_timing_model` does not apply them, so the top's sign-off on the views is optimistic by about 30 ps at the link inputs and only flat timing sees it (record 14).
+- `stripe_recovery` (run T19, on P16 and C8) ends **SIGNOFF OPEN** with 29 checks passed, open only on the mutants: 25 of 30 caught against 26. The five survivors are argued in `signoff/pending`; none can change a port under a legal use of the engine, and survivor 11 is caught by the project's lockstep fault run, which the mutants check cannot count.
+- Flat timing (`make check-flat-timing` on T19, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +5.8 ps. The partitions' timing views now carry the derates that `write_timing_model` leaves out (`flow/lib/view_derate.tcl`), so that sign-off on the views and flat timing agree at the link inputs within a few ps, and the top keeps 10 ps of setup where it repairs hold (record 15).
+- `check-ir`, `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-reset-x` and `check-lockstep` pass on P16, C8 and T19.
 
-Release 1.2 (record `runs/release_1_2.rst`) goes out from runs P14, C8 and T17 with `signoff run --release` on each level: the combiner passes the release bars, and the page channel and the top fail, so the release is not signed off. Releases 1.1 (`runs/release_1_1.rst`, runs P8, C6, T11) and 1.0 (`runs/release_1_0.rst`, runs P7, C6, T9) came before it. None was made by one clean `make signoff`, but stage by stage from the committed flow; the hand-off views were built from the runs of release 1.2 (`make views`, every view read back).
+Release 1.2 (record `runs/release_1_2.rst`) went out from runs P14, C8 and T17. Releases 1.1 (`runs/release_1_1.rst`) and 1.0 (`runs/release_1_0.rst`) came before it. None was made by one clean `make signoff`; the hand-off views were built from runs P16, C8 and T19 (`make views`, every view read back).
 
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
@@ -64,7 +64,7 @@ The sign-off command `signoff` is a tool that the project needs: its configurati
 |---|---|
 | `make ci` | the test command: function checks at every level, the page channel through placement, constraint checks of every level, and the project's own floorplan, reset and lockstep checks |
 | `make LEVEL-STAGE` | one flow stage of a level (`page_channel`, `combiner`, `stripe_recovery`; `synth`, `floorplan`, `place`, `cts`, `route`, `gds`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks; a failing level does not stop the next, and the target fails at the end if any level or check failed (`build/signoff/verdicts`) |
+| `make -j2 signoff` | every level from a clean checkout to GDS, the two partitions side by side, then `signoff` and the project's own checks; a failing level does not stop the next, and the target fails at the end if any level or check failed (`build/signoff/verdicts`) |
 | `make views` | after `make signoff`: the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of every level), each read back, and the port timing table |
 | `make stripe_recovery-picture` | the floorplan and M7 pictures of the routed top |
 | `python3 model/make_cases.py` | rewrites the test cases from the reference model |
