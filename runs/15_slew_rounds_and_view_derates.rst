@@ -201,6 +201,8 @@ Flat timing of T19 with P16 and C8 (``make check-flat-timing SIGNOFF_REPORTS=...
 ``make -j4 views`` on T19, P16 and C8 (4 min 21 s) read every view back (PASS).
 The engine's models moved by up to 35.4 ps of setup and 30.6 ps of hold at SS, and their inputs now stand within 4 ps of flat timing in setup and hold at SS and FF, where T17's models were up to 42 ps short; the port table in the integration notes is replaced.
 
+A clean ``make -j2 signoff`` from commit 25c9f75 repeated P16 and C8 exactly and T19's sign-off figures (``runs/release_1_3.rst``).
+
 What is left
 ------------
 

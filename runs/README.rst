@@ -469,3 +469,13 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 667 um2 of cells
      - 15
+   * - clean
+     - every level
+     - ``make -j2 signoff`` from a clone of 25c9f75: page channel and combiner **SIGNOFF PASS** (databases equal to P16 and C8), top SIGNOFF OPEN on mutants; every project check passes
+     - +29.0 (top)
+     - 0
+     - +6.5 (top)
+     - 0
+     - 0
+     - 
+     - release 1.3

@@ -46,6 +46,13 @@ SIGNOFF_CORES ?= 8
 # the end if any level or any of the project's checks failed.
 SIGNOFF_VERDICTS := $(CI_REPORTS)/verdicts
 
+# The verdict is the one in the level's report: SIGNOFF OPEN exits 0 like
+# SIGNOFF PASS, and the clean run from commit 25c9f75 wrote PASS for a top
+# that ended OPEN. Only PASS counts at the end; a missing report is ERROR.
+# $(call signoff_verdict,LEVEL)
+signoff_verdict = echo "$(1) $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	$(CI_REPORTS)/$(1)/report.json 2>/dev/null || echo ERROR)" >> $(SIGNOFF_VERDICTS)
+
 signoff:
 	mkdir -p $(CI_REPORTS) && rm -f $(SIGNOFF_VERDICTS)
 	$(MAKE) signoff-partitions
@@ -56,16 +63,16 @@ signoff:
 signoff-partitions:
 	$(MAKE) partition-results
 	for level in page_channel combiner; do \
-	  if signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level; \
-	  then echo "$$level PASS" >> $(SIGNOFF_VERDICTS); else echo "$$level FAIL" >> $(SIGNOFF_VERDICTS); fi; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/$$level; \
+	  $(call signoff_verdict,$$level); \
 	done
 
 signoff-top:
 	$(MAKE) stripe_recovery-gds
-	if signoff run signoff/stripe_recovery.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/stripe_recovery; \
-	then echo "stripe_recovery PASS" >> $(SIGNOFF_VERDICTS); else echo "stripe_recovery FAIL" >> $(SIGNOFF_VERDICTS); fi
+	signoff run signoff/stripe_recovery.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/stripe_recovery; \
+	$(call signoff_verdict,stripe_recovery)
 
 signoff-verdict:
 	@test -s $(SIGNOFF_VERDICTS) || { echo "no verdicts in $(SIGNOFF_VERDICTS)"; exit 1; }
 	@cat $(SIGNOFF_VERDICTS)
-	@! grep -q FAIL $(SIGNOFF_VERDICTS)
+	@! grep -v ' PASS$$' $(SIGNOFF_VERDICTS) > /dev/null

@@ -49,7 +49,7 @@ The engine is **not signed off**: the top misses one bar, the mutants.
 - Flat timing (`make check-flat-timing` on T19, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +5.8 ps. The partitions' timing views now carry the derates that `write_timing_model` leaves out (`flow/lib/view_derate.tcl`), so that sign-off on the views and flat timing agree at the link inputs within a few ps, and the top keeps 10 ps of setup where it repairs hold (record 15).
 - `check-ir`, `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-reset-x` and `check-lockstep` pass on P16, C8 and T19.
 
-Release 1.3 (record `runs/release_1_3.rst`) goes out from runs P16, C8 and T19 with `signoff run --release` on each level: the page channel and the combiner pass the release bars, and the top fails on its mutants alone, so the release is not signed off. Releases 1.2, 1.1 and 1.0 (`runs/release_1_2.rst` and the two before it) came before it. The hand-off views were built from runs P16, C8 and T19 (`make -j4 views`, every view read back). A clean `make -j2 signoff` from a checkout of commit 25c9f75 rebuilt both partitions to the same databases as P16 and C8 and signed both off; its top is recorded in `runs/release_1_3.rst` when it has run.
+Release 1.3 (record `runs/release_1_3.rst`) goes out from runs P16, C8 and T19 with `signoff run --release` on each level: the page channel and the combiner pass the release bars, and the top fails on its mutants alone, so the release is not signed off. Releases 1.2, 1.1 and 1.0 (`runs/release_1_2.rst` and the two before it) came before it. The hand-off views were built from runs P16, C8 and T19 (`make -j4 views`, every view read back). A clean `make -j2 signoff` from a checkout of commit 25c9f75 (132 minutes) rebuilt both partitions to the same databases as P16 and C8 and signed both off, rebuilt the top to sign-off figures equal to T19's (open on the mutants alone), and passed every check of the project's own, flat timing included (`runs/release_1_3.rst`).
 
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
