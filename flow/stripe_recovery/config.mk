@@ -83,7 +83,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/vdda.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

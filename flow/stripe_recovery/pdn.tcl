@@ -106,7 +106,13 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+set m6_width 0.288
+set ::m6_spacing 0.096
+set m6_spacing $::m6_spacing
+set m6_pitch 4.32
+set ::m6_offset 1.504
+set m6_offset $::m6_offset
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
@@ -117,6 +123,102 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# CHANNEL STRAPS
+# Each channel between two partitions, one above the other, needs M6 straps of
+# both rails. At a pitch of 4.32 um the 3.97 um channel between the two
+# northern page channels holds a VDD strap alone, and pdngen then repaired the
+# channel with a VSS strap whose track depended on the process's memory: two
+# more variables in the environment moved it from y = 255.312 to 255.120 um,
+# with the same inputs and log (record 16). So every rail that the grid leaves
+# out of a channel gets a strap of its own here, on the M6 track nearest the
+# middle of the channel's free part, and post_pdn.tcl fails the step if pdngen
+# still adds a strap off the planned places.
+set channel_clearance $m6_spacing
+set core_y [um [$core yMin]]
+set ::m6_grid [list $core_y $m6_pitch $m6_width $channel_clearance]
+set m6_tracks [[$block findTrackGrid [$tech findLayer M6]] getGridY]
+set partitions [concat [macro_insts page_channel] [macro_insts combiner]]
+set ::pdn_channels {}
+foreach lower_name $partitions {
+  set lower [[$block findInst $lower_name] getBBox]
+  set upper_found ""
+  foreach upper_name $partitions {
+    set upper [[$block findInst $upper_name] getBBox]
+    if {[$upper yMin] <= [$lower yMax] || [$upper xMin] >= [$lower xMax] || [$upper xMax] <= [$lower xMin]} {
+      continue
+    }
+    if {$upper_found eq "" || [$upper yMin] < [[[$block findInst $upper_found] getBBox] yMin]} {
+      set upper_found $upper_name
+    }
+  }
+  if {$upper_found eq ""} {
+    continue
+  }
+  set upper [[$block findInst $upper_found] getBBox]
+  lappend ::pdn_channels [list $lower_name $upper_found [um [expr {max([$lower xMin], [$upper xMin])}]] [um [$lower yMax]] \
+    [um [expr {min([$lower xMax], [$upper xMax])}]] [um [$upper yMin]]]
+}
+
+# Centres of the grid's straps of one rail that fit in a channel with clearance
+proc channel_straps {low high first} {
+  lassign $::m6_grid core_y pitch width clearance
+  set found {}
+  set k [expr {int(floor(($low - $core_y - $first) / $pitch))}]
+  for {} {1} {incr k} {
+    set y [expr {$core_y + $first + $k * $pitch}]
+    if {$y - $width / 2 > $high} {
+      break
+    }
+    if {$y - $width / 2 >= $low + $clearance - 1e-6 && $y + $width / 2 <= $high - $clearance + 1e-6} {
+      lappend found $y
+    }
+  }
+  return $found
+}
+
+set ::pdn_channel_straps {}
+foreach channel $::pdn_channels {
+  lassign $channel lower_name upper_name x1 low x2 high
+  set present {}
+  foreach {net first} [list VSS $m6_offset VDD [expr {$m6_offset + $m6_width + $m6_spacing}]] {
+    dict set present $net [channel_straps $low $high $first]
+  }
+  foreach net {VSS VDD} {
+    if {[llength [dict get $present $net]] > 0} {
+      continue
+    }
+    # The largest gap between the channel's edges and the other rail's straps
+    set edges [list [expr {$low + $channel_clearance}]]
+    foreach y [lsort -real [dict get $present [expr {$net eq "VSS" ? "VDD" : "VSS"}]]] {
+      lappend edges [expr {$y - $m6_width / 2 - $m6_spacing}] [expr {$y + $m6_width / 2 + $m6_spacing}]
+    }
+    lappend edges [expr {$high - $channel_clearance}]
+    set best ""
+    foreach {a b} $edges {
+      if {$best eq "" || $b - $a > [lindex $best 1] - [lindex $best 0]} {
+        set best [list $a $b]
+      }
+    }
+    set middle [dbu [expr {([lindex $best 0] + [lindex $best 1]) / 2}]]
+    set track [lindex $m6_tracks 0]
+    foreach candidate $m6_tracks {
+      if {abs($candidate - $middle) < abs($track - $middle)} {
+        set track $candidate
+      }
+    }
+    set y [um $track]
+    if {$y - $m6_width / 2 < [lindex $best 0] - 1e-6 || $y + $m6_width / 2 > [lindex $best 1] + 1e-6} {
+      utl::error FLW 904 [format "No room for a %s strap in the channel between %s and %s (%.3f to %.3f um)" \
+        $net $lower_name $upper_name $low $high]
+    }
+    add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$y - $core_y}] \
+      -number_of_straps 1 -nets $net
+    lappend ::pdn_channel_straps [list $net $y]
+    utl::info FLW 905 [format "%s strap added at y = %.3f um in the channel between %s and %s (%.3f to %.3f um)" \
+      $net $y $lower_name $upper_name $low $high]
+  }
+}
 
 # PARTITIONS
 # Each partition gets VDD and VSS M7 straps in pairs, 0.072 um apart, every
