@@ -215,6 +215,9 @@ M7 is derated by 80% over the GCell column on each side edge of every partition 
 M8 and M9 take the widest straps that the deck allows, 2 um at 1 um spacing.
 Over each partition one M7 pair straddles the partition's center line, because the drop analysis draws a partition's whole current there, from every M6 pin (see Static drop).
 The buses of page channels 0 and 3 cross rows 2 and 4 on M7 west of that line, about 650 nets each over 110 um, so those two page channels keep the 2.7 um pairs only from the center line eastwards.
+The M6 pitch leaves the 3.97 um channel between page channels 1 and 0 with a VDD strap alone.
+``pdn.tcl`` gives each channel between two partitions a strap of every rail that the pitch leaves out, on the M6 track nearest the middle of the channel's free part (one VSS strap, at y = 255.312 um).
+Without it, pdngen's channel repair put that strap on one of two tracks depending on the size of the environment, so two builds of one commit gave two grids (record 16), and ``post_pdn.tcl`` now fails the grid step on any M6 strap off the planned places.
 V6 arrays have a cut pitch of 0.078 um and V8 arrays 0.114 um, because pdngen's defaults break the deck's cut spacing there.
 M7 is blocked over the sensor while the grid is built, so no strap crosses its pins.
 Its ground joins the M8 straps that cross its VSS pin.

@@ -125,15 +125,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # CHANNEL STRAPS
-# Each channel between two partitions, one above the other, needs M6 straps of
-# both rails. At a pitch of 4.32 um the 3.97 um channel between the two
-# northern page channels holds a VDD strap alone, and pdngen then repaired the
-# channel with a VSS strap whose track depended on the process's memory: two
-# more variables in the environment moved it from y = 255.312 to 255.120 um,
-# with the same inputs and log (record 16). So every rail that the grid leaves
-# out of a channel gets a strap of its own here, on the M6 track nearest the
-# middle of the channel's free part, and post_pdn.tcl fails the step if pdngen
-# still adds a strap off the planned places.
+# The 4.32 um pitch leaves the channel between the two northern page channels
+# with VDD alone, and pdngen's repair strap there moved between two tracks with
+# the size of the environment. Each rail missing from a channel is given its
+# own strap, on the M6 track nearest the middle of the free part.
 set channel_clearance $m6_spacing
 set core_y [um [$core yMin]]
 set ::m6_grid [list $core_y $m6_pitch $m6_width $channel_clearance]
@@ -160,7 +155,7 @@ foreach lower_name $partitions {
     [um [expr {min([$lower xMax], [$upper xMax])}]] [um [$upper yMin]]]
 }
 
-# Centres of the grid's straps of one rail that fit in a channel with clearance
+# Grid straps of one rail inside a channel
 proc channel_straps {low high first} {
   lassign $::m6_grid core_y pitch width clearance
   set found {}
@@ -188,7 +183,7 @@ foreach channel $::pdn_channels {
     if {[llength [dict get $present $net]] > 0} {
       continue
     }
-    # The largest gap between the channel's edges and the other rail's straps
+    # Largest free gap
     set edges [list [expr {$low + $channel_clearance}]]
     foreach y [lsort -real [dict get $present [expr {$net eq "VSS" ? "VDD" : "VSS"}]]] {
       lappend edges [expr {$y - $m6_width / 2 - $m6_spacing}] [expr {$y + $m6_width / 2 + $m6_spacing}]

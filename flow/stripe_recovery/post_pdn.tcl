@@ -1,12 +1,8 @@
-# After pdngen: the VDDA route and bump sources, then the check that the M6
-# straps stand only where pdn.tcl planned them.
 source $::env(PROJECT_ROOT)/flow/stripe_recovery/vdda.tcl
 
 # CHANNEL CHECK
-# Every M6 strap of VDD and VSS lies on the grid's pitch or on a channel strap
-# that pdn.tcl added, and every channel between two partitions holds both rails.
-# A strap anywhere else was added by pdngen's channel repair, whose place is
-# not reproducible (pdn.tcl, Channel straps).
+# A strap off the grid's pitch and off the planned channel straps comes from
+# pdngen's channel repair, whose track is not reproducible.
 set block [ord::get_db_block]
 lassign $::m6_grid core_y pitch width clearance
 set planned {}
