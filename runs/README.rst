@@ -479,3 +479,23 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 
      - release 1.3
+   * - T20
+     - ``stripe_recovery``
+     - GDS (on P16 and C8; channel strap planned in the grid): same placement as T19; equal to the clean run's top at every stage
+     - +29.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 667 um2 of cells
+     - 16
+   * - clean 1.4
+     - every level
+     - ``make -j2 signoff`` from a clone of e0ccb80: page channel and combiner **SIGNOFF PASS** (databases equal to P16 and C8), top SIGNOFF OPEN on mutants (database equal to T20); every project check passes
+     - +29.0 (top)
+     - 0
+     - +6.5 (top)
+     - 0
+     - 0
+     - 
+     - 16, release 1.4

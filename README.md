@@ -6,38 +6,38 @@ It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, o
 
 ![floorplan of the routed top](doc/layout_top.png)
 
-The picture is the routed top of run T19, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
+The picture is the routed top of run T20, drawn by `make stripe_recovery-picture` from its database and the partitions' databases: the four page channels span the die with their eight store macros each, the combiner stands at the west of the middle row with its correction store, and the sensor (red) with its keep-out (orange) lies east of it among the top's own cells. `doc/layout_top_m7.png` shows the top's M7 wiring over the partitions, where the outer page channels' buses cross rows 2 and 4.
 
 ## Targets and results
 
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views, which now carry the partitions' derates on their setup and hold arcs; flat timing is the project's own check.
-The figures are those of the flow files at commit f9c9f30: runs P16, C8 (the same figures as C6) and T19 (record `runs/15_slew_rounds_and_view_derates.rst`).
+The figures are those of the flow files at commit e0ccb80, whose clean `make -j2 signoff` rebuilt runs P16, C8 (the same figures as C6) and T20 exactly (records `runs/15_slew_rounds_and_view_derates.rst` and `runs/16_reproducible_grid.rst`).
 Rows that still name C6 were not measured again: C8 repeats C6 figure for figure (its `record` check passed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +6.7 ps | P16 sign-off |
 | Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C8 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | +29.0 ps | T19 sign-off |
-| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | +12.6 ps (`func`), +699.0 ps (`shift`) | `check-flat-timing` on T19, P16, C8 |
-| Hold at FF | slack >= 0 | +7.9 ps page channel, +6.4 ps combiner, +6.5 ps top; flat +7.9 ps (`func`), +5.8 ps (`shift`) | P16, C8, T19 sign-off, flat timing |
-| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P16, C8, T19 sign-off, flat timing |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | +29.0 ps | T20 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | +12.6 ps (`func`), +699.0 ps (`shift`) | `check-flat-timing` on T20, P16, C8 |
+| Hold at FF | slack >= 0 | +7.9 ps page channel, +6.4 ps combiner, +6.5 ps top; flat +7.9 ps (`func`), +5.8 ps (`shift`) | P16, C8, T20 sign-off, flat timing |
+| Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P16, C8, T20 sign-off, flat timing |
 | West beat to its extrinsic | at most 14 cycles | 12 (14 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 268 | bench `workload` |
-| SLVT share | at most 25% of cells | 5.4% page channel, 10.2% combiner, 0% top | `check-slvt` on P16, C8, T19 |
+| SLVT share | at most 25% of cells | 5.4% page channel, 10.2% combiner, 0% top | `check-slvt` on P16, C8, T20 |
 | Utilization, page channel | 52% | 51.52% as placed | `check-floorplan` on P16 |
 | Utilization, combiner | 48% | 48.08% | `check-floorplan` on C8 |
-| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P16, C8, T19 sign-off |
-| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | `check-floorplan` on T19 |
-| Static IR drop in a partition | 0.5% per rail | 0.37% page channel, 0.20% combiner | P16, C6 sign-off; `check-ir` on P16, C8, T19 |
-| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T19 sign-off |
-| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P16, C6, T19 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P16, C6, T19 sign-off |
-| DRC | no marker beyond a stock block's | clean at every level | P16, C8, T19 sign-off |
-| LVS (traced) | clean | clean at every level | P16, C8, T19 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,682 (`EGRESS_DEPTH` 4), 35,451, and 5,413 of the top's own | P16, C6, T19 sign-off |
+| Die area | at most the outlines fixed at RTL freeze | 10,361, 11,148 and 71,070 um2 | P16, C8, T20 sign-off |
+| Die height over width | 1.3 | 1.3005 (233.8 x 304.0 um) | `check-floorplan` on T20 |
+| Static IR drop in a partition | 0.5% per rail | 0.37% page channel, 0.20% combiner | P16, C6 sign-off; `check-ir` on P16, C8, T20 |
+| Static IR drop at the top | 1.5% per rail, VDDA included | 1.08% VDD, 0.87% VSS, 1.09% VDDA | T20 sign-off |
+| Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.1% / 96.6% top | P16, C6, T20 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P16, C6, T20 sign-off |
+| DRC | no marker beyond a stock block's | clean at every level | P16, C8, T20 sign-off |
+| LVS (traced) | clean | clean at every level | P16, C8, T20 sign-off |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,682 (`EGRESS_DEPTH` 4), 35,451, and 5,413 of the top's own | P16, C6, T20 sign-off |
 
 ## Status
 
@@ -45,9 +45,9 @@ The engine is **not signed off**: the top misses one bar, the mutants.
 
 - `page_channel` is signed off: run P16 ended **SIGNOFF PASS** with 29 checks passed (setup +6.7 ps, hold +7.9 ps, no pin over the slew limit). Its slews, open since run P8, were closed in the flow: repair to 65% of the limit, a slew pass repeated on the final global routes, and tree buffers far from their driver moved to copies of it (record 15).
 - `combiner` is signed off: run C8 ended **SIGNOFF PASS** with 29 checks passed and repeated C6's recorded figures.
-- `stripe_recovery` (run T19, on P16 and C8) ends **SIGNOFF OPEN** with 29 checks passed, open only on the mutants: 25 of 30 caught against 26. The five survivors are argued in `signoff/pending`; none can change a port under a legal use of the engine, and survivor 11 is caught by the project's lockstep fault run, which the mutants check cannot count.
-- Flat timing (`make check-flat-timing` on T19, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +5.8 ps. The partitions' timing views now carry the derates that `write_timing_model` leaves out (`flow/lib/view_derate.tcl`), so that sign-off on the views and flat timing agree at the link inputs within a few ps, and the top keeps 10 ps of setup where it repairs hold (record 15).
-- `check-ir`, `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-reset-x` and `check-lockstep` pass on P16, C8 and T19.
+- `stripe_recovery` (run T20, on P16 and C8) ends **SIGNOFF OPEN** with 29 checks passed, open only on the mutants: 25 of 30 caught against 26. The five survivors are argued in `signoff/pending`; none can change a port under a legal use of the engine, and survivor 11 is caught by the project's lockstep fault run, which the mutants check cannot count.
+- Flat timing (`make check-flat-timing` on T20, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +5.8 ps. The partitions' timing views now carry the derates that `write_timing_model` leaves out (`flow/lib/view_derate.tcl`), so that sign-off on the views and flat timing agree at the link inputs within a few ps, and the top keeps 10 ps of setup where it repairs hold (record 15).
+- `check-ir`, `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-reset-x` and `check-lockstep` pass on P16, C8 and T20.
 
 Release 1.3 (record `runs/release_1_3.rst`) goes out from runs P16, C8 and T19 with `signoff run --release` on each level: the page channel and the combiner pass the release bars, and the top fails on its mutants alone, so the release is not signed off. Releases 1.2, 1.1 and 1.0 (`runs/release_1_2.rst` and the two before it) came before it. The hand-off views were built from runs P16, C8 and T19 (`make -j4 views`, every view read back). A clean `make -j2 signoff` from a checkout of commit 25c9f75 (132 minutes) rebuilt both partitions to the same databases as P16 and C8 and signed both off, rebuilt the top to sign-off figures equal to T19's (open on the mutants alone), and passed every check of the project's own, flat timing included (`runs/release_1_3.rst`).
 
