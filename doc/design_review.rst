@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each finding below was shown with a failing case, and the plan was changed as stated.
 A second set of cases, found by reading the plan and the requirements, was worked through the specification afterwards (S1 to S6).
 The last column names the testbench run (``+test=NAME``) or flow run that covers the finding.
-Every testbench run named here passes on the RTL and on the netlists of every level (bench and gatesim of sign-off runs P16, C8 and T19), and the results of the flow runs are kept in the README.
+Every testbench run named here passes on the RTL and on the netlists of every level (bench and gatesim of the clean ``make signoff`` of release 1.4, on databases equal to runs P16, C8 and T20), and the results of the flow runs are kept in the README.
 
 .. list-table::
    :header-rows: 1

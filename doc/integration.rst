@@ -59,7 +59,7 @@ The read-back fails on a view that is missing, unreadable or unlike its source:
 
 * The GDS is read by KLayout. It must have one top cell, each partition's cell must hold exactly the shapes and instances of that partition's signed-off GDS, and the sensor's cell must be empty.
 * The abstracts and models are read by OpenROAD at each corner. The engine's pins must lie at its edges on M4 and M5, its supply pins on M8 and M9 alone, and M1 to M7 must be obstructed. Every Liberty view must have exactly the signal pins of its LEF. The sensor's outline, obstructions and VDDA pin are checked, and a timing run of the sensor alone measures its setup and hold time, the settling of its outputs and the power on VDDA.
-* The netlists, parasitics and constraints are read by OpenROAD for each level and mode. The netlist is linked, each corner's SPEF is read and its unannotated drivers are counted, and the SDC is read and its clocks and worst slacks reported. The unannotated drivers (50 at the top, 221 in a page channel, 263 in the combiner) drive nothing, as flat timing confirms.
+* The netlists, parasitics and constraints are read by OpenROAD for each level and mode. The netlist is linked, each corner's SPEF is read and its unannotated drivers are counted, and the SDC is read and its clocks and worst slacks reported. The unannotated drivers (49 at the top, 37 in a page channel, 113 in the combiner, as release 1.4's ``make views`` counted them) drive nothing: flat timing on the same databases counts their 310 with a load of 0.
 
 Port timing
 ~~~~~~~~~~~
@@ -70,7 +70,7 @@ The flat figures are taken apart as ``write_timing_model`` takes apart its own.
 For an input, setup is the data delay from the port less the capture clock's latency plus the register's setup time, and hold is the reverse.
 For an output, clock to output counts from the clock pin's edge at the constraints' 5 fF load.
 Each row gives the worst port of its group, and the difference is the model's figure less the flat one.
-The figures below come from the top's run T19 and the partitions' runs P16 and C8, as ``make views`` printed them (``build/views/port_timing.rst``, generated, pasted here).
+The figures below come from the clean ``make signoff`` of release 1.4, whose databases equal the top's run T20 and the partitions' runs P16 and C8, as ``make views`` printed them (``build/views/port_timing.rst``, generated, pasted here).
 
 .. list-table:: Ports at SS in func mode, without driving cells (ps)
    :header-rows: 1
@@ -108,7 +108,7 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
    * - ``west_data``
      - setup
      - 6
-     - 9
+     - 8
      - -2
      - 42
    * - ``west_data``
@@ -182,7 +182,7 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - 270
      - 270
      - 0
-     - 576
+     - 577
    * - ``ahb_inputs``
      - hold
      - 178
@@ -191,8 +191,8 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - 7
    * - ``ahb_outputs``
      - clock to output, max
-     - 975
-     - 1028
+     - 974
+     - 1027
      - -53
      - 272
    * - ``ahb_outputs``
@@ -200,11 +200,11 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - 502
      - 468
      - 34
-     - 266
+     - 267
    * - ``irq``
      - clock to output, max
      - 586
-     - 612
+     - 613
      - -26
      - 687
    * - ``irq``
@@ -286,21 +286,21 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
    * - ``west_data``
      - setup
      - -83
-     - -81
+     - -82
      - -2
-     - 288
+     - 287
    * - ``west_data``
      - hold
      - 241
      - 240
      - 1
-     - 23
+     - 22
    * - ``west_valid``
      - setup
      - -42
      - -41
      - -2
-     - 248
+     - 247
    * - ``west_valid``
      - hold
      - 230
@@ -312,13 +312,13 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - 569
      - 518
      - 51
-     - 219
+     - 220
    * - ``west_ready``
      - clock to output, min
      - 531
      - 443
-     - 89
-     - 163
+     - 88
+     - 164
    * - ``east_data``
      - clock to output, max
      - 445
@@ -329,8 +329,8 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - clock to output, min
      - 392
      - 347
-     - 44
-     - 68
+     - 45
+     - 69
    * - ``east_valid``
      - clock to output, max
      - 574
@@ -342,19 +342,19 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - 547
      - 372
      - 175
-     - 92
+     - 93
    * - ``east_ready``
      - setup
      - -18
      - -17
      - -1
-     - 224
+     - 223
    * - ``east_ready``
      - hold
      - 234
      - 234
      - 0
-     - 30
+     - 29
    * - ``ahb_inputs``
      - setup
      - 118
@@ -369,9 +369,9 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - -3
    * - ``ahb_outputs``
      - clock to output, max
-     - 520
+     - 519
      - 545
-     - -25
+     - -26
      - 673
    * - ``ahb_outputs``
      - clock to output, min
@@ -402,7 +402,7 @@ The figures below come from the top's run T19 and the partitions' runs P16 and C
      - 234
      - 234
      - 0
-     - 30
+     - 29
    * - ``scan_out``
      - clock to output, max
      - 642
@@ -436,7 +436,7 @@ With the derates added to the models' setup and hold arcs, every input group's s
 * ``scan_out`` keeps clock-to-output arcs in ``func`` mode because the partitions' models do not show the gate with ``scan_en`` that holds chains 0 to 19 and 20 to 23 at 0. Setup to these outputs is cut in the constraints.
 
 The chip should budget the outputs' earliest change from the flat column.
-Flat timing meets setup and hold at every port in both modes (``make check-flat-timing`` on T19, P16 and C8, record 15).
+Flat timing meets setup and hold at every port in both modes (``make check-flat-timing`` on T20, P16 and C8 in the clean run of release 1.4; records 15 and 16).
 The AHB inputs' hold misses by 3 ps at FF only without driving cells, and is met behind the BUFx2 that the constraints assume.
 
 The top itself reads each partition as an abstract and three timing models, which ``make page_channel-top-views`` and ``make combiner-top-views`` write the same way from the partition's routed database into its own result folder (``page_channel.lef``, ``page_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``, and likewise for the combiner).

@@ -44,6 +44,7 @@ The clean ``make -j2 signoff SIGNOFF_CORES=12`` from a clone of e0ccb80 took 114
 Its page channel and combiner databases equal P16 and C8 again, and its top database equals T20's at every stage from the grid to ``6_final.odb`` (ORFS's hash 555a796b15).
 ``build/signoff/verdicts`` reads ``page_channel PASS``, ``combiner PASS``, ``stripe_recovery OPEN``, so the target fails as it must while the top is open.
 Every project check passed on its databases.
+The clean run of release 1.4, from commit fe461a4 (the same flow files) on a new machine with an empty build folder, gave the same three ``6_final.odb`` again (``runs/release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -489,7 +489,7 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 667 um2 of cells
      - 16
-   * - clean 1.4
+   * - clean e0ccb80
      - every level
      - ``make -j2 signoff`` from a clone of e0ccb80: page channel and combiner **SIGNOFF PASS** (databases equal to P16 and C8), top SIGNOFF OPEN on mutants (database equal to T20); every project check passes
      - +29.0 (top)
@@ -498,4 +498,14 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 0
      - 
-     - 16, release 1.4
+     - 16
+   * - clean 1.4
+     - every level
+     - ``make -j2 signoff`` from a clone of fe461a4 on a new machine (130 minutes): the same databases as P16, C8 and T20, the same verdicts and figures; every project check passes; ``make views`` from it
+     - +29.0 (top)
+     - 0
+     - +6.5 (top)
+     - 0
+     - 0
+     - 
+     - release 1.4

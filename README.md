@@ -13,7 +13,7 @@ The picture is the routed top of run T20, drawn by `make stripe_recovery-picture
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views, which now carry the partitions' derates on their setup and hold arcs; flat timing is the project's own check.
-The figures are those of the flow files at commit e0ccb80, whose clean `make -j2 signoff` rebuilt runs P16, C8 (the same figures as C6) and T20 exactly (records `runs/15_slew_rounds_and_view_derates.rst` and `runs/16_reproducible_grid.rst`).
+The figures are those of the flow files at commit e0ccb80, whose clean `make -j2 signoff` rebuilt runs P16, C8 (the same figures as C6) and T20 exactly (records `runs/15_slew_rounds_and_view_derates.rst` and `runs/16_reproducible_grid.rst`); the clean run of release 1.4, from commit fe461a4 (the same flow) on a new machine, rebuilt the same three databases again.
 Rows that still name C6 were not measured again: C8 repeats C6 figure for figure (its `record` check passed).
 
 | Target | Limit | Measured | Run |
@@ -49,7 +49,7 @@ The engine is **not signed off**: the top misses one bar, the mutants.
 - Flat timing (`make check-flat-timing` on T20, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +5.8 ps. The partitions' timing views now carry the derates that `write_timing_model` leaves out (`flow/lib/view_derate.tcl`), so that sign-off on the views and flat timing agree at the link inputs within a few ps, and the top keeps 10 ps of setup where it repairs hold (record 15).
 - `check-ir`, `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-reset-x` and `check-lockstep` pass on P16, C8 and T20.
 
-Release 1.3 (record `runs/release_1_3.rst`) goes out from runs P16, C8 and T19 with `signoff run --release` on each level: the page channel and the combiner pass the release bars, and the top fails on its mutants alone, so the release is not signed off. Releases 1.2, 1.1 and 1.0 (`runs/release_1_2.rst` and the two before it) came before it. The hand-off views were built from runs P16, C8 and T19 (`make -j4 views`, every view read back). A clean `make -j2 signoff` from a checkout of commit 25c9f75 (132 minutes) rebuilt both partitions to the same databases as P16 and C8 and signed both off, rebuilt the top to sign-off figures equal to T19's (open on the mutants alone), and passed every check of the project's own, flat timing included (`runs/release_1_3.rst`).
+Release 1.4 (record `runs/release_1_4.rst`) goes out from one clean `make -j2 signoff` from a clone of commit fe461a4 on a machine that had built nothing of the project before (130 minutes). It rebuilt the page channel, the combiner and the top to the same databases as P16, C8 and T20, signed both partitions off, left the top open on its mutants alone, and passed every check of the project's own, flat timing included. `signoff run --release` then passed the page channel and the combiner and failed the top on its mutants alone, so the release is not signed off. The hand-off views were built from that run's databases (`make -j4 views`, every view read back). Releases 1.3, 1.2, 1.1 and 1.0 (`runs/release_1_3.rst` and the three before it) came before it.
 
 Every miss stands in `signoff/pending` with its figure and run. The project's own checks are described in `doc/checks.rst`.
 
