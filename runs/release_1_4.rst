@@ -84,6 +84,8 @@ The project's own checks, run by the same ``make signoff`` on its databases:
      - pass: SS ``func`` +12.6 / +27.6 ps, SS ``shift`` +699.0 / +29.2 ps, FF ``func`` +218.7 / +7.9 ps, FF ``shift`` +808.6 / +5.8 ps (setup / hold)
    * - ``check-reset-x``, ``check-lockstep``
      - pass
+   * - ``.ci/run`` (``make ci``, with ``check-failures``)
+     - pass: on a clean clone of commit 7d69fef under ``env -i`` with an empty ``HOME``, exit 0 in 18 minutes; every project check failed on its bad input
    * - ``make views``
      - pass: GDS, LEF, Liberty at SS, TT and FF with the derates on their setup and hold arcs, netlists, SPEF and SDC of every level, each read back with PASS (4 minutes); the port table in the integration notes is this run's, within 1 ps of T19's in every row
 
