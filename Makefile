@@ -98,7 +98,7 @@ top_corner.ff := fast
 
 include flow/lib/variants.mk
 view_results = $(VIEWS_SOURCE)/$(1)/results/asap7/$(1)/$(variant.$(1))
-view_spef = $(VIEWS_SIGNOFF)/$(1)/parasitics/$(signoff_corner.$(2)).spef
+view_spef = $(VIEWS_SIGNOFF)/$(or $(signoff_name.$(1)),$(1))/parasitics/$(signoff_corner.$(2)).spef
 top_results := $(call view_results,stripe_recovery)
 
 # $(call view_run,LEVEL,SCRIPT,LOG,VARIABLES)
@@ -158,7 +158,15 @@ VIEW_FILES := $(addprefix $(VIEWS)/,stripe_recovery.gds stripe_recovery.lef \
 		$(foreach corner,$(VIEW_CORNERS),spef/$(level)_$(corner).spef) \
 		$(foreach mode,$(VIEW_MODES),sdc/$(level)_$(mode).sdc)))
 
-views: views-read-back views-table
+views: views-read-back views-table views-eco
+
+# The ECO'd engine (eco/alarm_stop.mk) gets the same views from the ECO's
+# database and sign-off run, beside the released ones, with the released
+# partitions.
+.PHONY: views-eco
+views-eco:
+	$(MAKE) views-read-back views-table VIEWS=$(CURDIR)/$(BUILD)/views/eco \
+		variant.stripe_recovery=eco signoff_name.stripe_recovery=stripe_recovery_eco
 
 views-files: $(VIEW_FILES)
 
@@ -197,3 +205,4 @@ views-table: $(VIEW_FILES)
 -include scripts/checks.mk
 -include scripts/ci.mk
 -include scripts/eco.mk
+-include eco/alarm_stop.mk

@@ -293,8 +293,8 @@ Registers
    * - 0x038
      - TEMPERATURE_LIMIT
      - RW
-     - 0xFFF
-     - bits 11 to 0, alarm threshold
+     - 0x0000_0FFF
+     - bits 11 to 0, alarm threshold; bit 31 STOP_ON_ALARM, a temperature alarm stops the job (release 1.5)
    * - 0x03C
      - DROOP_LIMIT
      - RW
@@ -328,6 +328,23 @@ In one write with START, START decides: when BUSY is set the write gets ERROR an
 A core reset while BUSY is set ends the handshake, sets ABORTED in STATUS and IRQ_STATUS, and clears BUSY and RUNNING once the core is idle.
 A fabric reset while a job runs lets the job finish with no DONE and no interrupt, and BUSY reads 1 until it has finished.
 
+Stop on a temperature alarm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds STOP_ON_ALARM, bit 31 of TEMPERATURE_LIMIT, by an ECO on the routed top.
+The top that the flow builds from the RTL of release 1.4 reads the bit as 0 and ignores writes to it.
+The bit is written with the limit in one write, and like the limit it may be written while BUSY is set.
+
+A temperature alarm is the fabric cycle in which a new reading is taken at or above TEMPERATURE_LIMIT, the cycle that sets IRQ_STATUS.TEMPERATURE_ALARM.
+While STOP_ON_ALARM and STATUS.BUSY are set, the alarm acts exactly as a write of CONTROL with STOP set and START clear whose command takes effect in that cycle.
+The job then ends as for STOP: DONE in STATUS and IRQ_STATUS, STOPPED set, and ROUND_COUNT with the rounds completed, unless the stop reaches the engine after the job's last beat set has entered.
+TEMPERATURE_ALARM is set in IRQ_STATUS as before, whether or not the alarm stops a job.
+With STOP_ON_ALARM clear an alarm only sets TEMPERATURE_ALARM.
+
+The alarm is not part of any transfer, so a transfer in the same cycle, refused or not, neither takes it nor drops it.
+Firmware that wants the engine protected from the start of a job sets STOP_ON_ALARM before START, since an alarm in the cycle in which START is accepted finds BUSY still clear.
+Readings arrive every 14.5 ns while the sensor is enabled, so a temperature that stays at or above the limit raises a new alarm within eight fabric cycles.
+
 Requests that meet
 ------------------
 
@@ -350,6 +367,24 @@ Requests that meet
      - START gets ERROR if CORE_READY is already clear; otherwise it is accepted and then ABORTED
    * - fabric reset at the edge after a START
      - the job runs to completion silently, as the engine specification describes
+   * - temperature alarm with STOP_ON_ALARM set while BUSY is clear
+     - TEMPERATURE_ALARM is set and nothing else; no stop is kept for a later START
+   * - temperature alarm with STOP_ON_ALARM set and a STOP write in the same cycle
+     - one stop, as for STOP alone
+   * - temperature alarm in the wait cycle of an accepted START
+     - BUSY is still clear in that cycle, so the alarm only sets TEMPERATURE_ALARM and the job runs
+   * - temperature alarm while BUSY is set and RUNNING is clear (the wait before the core takes the job)
+     - as STOP in that wait: the stop is held and the job stops as soon as the core takes it, with DONE and STOPPED
+   * - temperature alarm in the wait cycle or an ERROR cycle of a refused START
+     - the refused write changes nothing, and the alarm stops the running job as STOP does
+   * - temperature alarm after the job's last beat set of its last round has entered
+     - as STOP then: the job ends normally with DONE and STOPPED clear
+   * - write of TEMPERATURE_LIMIT in the cycle of a temperature alarm
+     - the alarm is judged with the limit and STOP_ON_ALARM as they were before the write
+   * - core reset with STOP_ON_ALARM set
+     - the job is ABORTED as for any core reset, and STOP_ON_ALARM and the limit keep their values
+   * - fabric reset in the middle of a job with STOP_ON_ALARM set
+     - STOP_ON_ALARM and the limit return to their reset values; the job goes on silently with BUSY set, and if firmware sets STOP_ON_ALARM again before it ends, an alarm stops it early, still without DONE, STOPPED or an interrupt other than TEMPERATURE_ALARM
    * - new reading and a read of TEMPERATURE or DROOP
      - either the old or the new reading, whole
    * - extrinsic store read and write on one address
@@ -363,6 +398,7 @@ Sensor readout
 With SENSOR_CONTROL.ENABLE set the sensor converts once per ``sensor_clk`` period (14.544 ns).
 Each conversion with the sensor's valid output high updates TEMPERATURE and DROOP.
 A reading at or above TEMPERATURE_LIMIT sets IRQ_STATUS.TEMPERATURE_ALARM, and a droop reading at or above DROOP_LIMIT sets IRQ_STATUS.DROOP_ALARM.
+With TEMPERATURE_LIMIT.STOP_ON_ALARM set, a temperature alarm while BUSY is set also stops the job (section Stop on a temperature alarm).
 
 Sensor black box
 ----------------

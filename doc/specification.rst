@@ -150,6 +150,8 @@ STOP ends a job early.
 Once STOP has reached the engine no further beat set enters, beats waiting in the ingress buffers are discarded, and beats already in the pipeline are delivered east as usual.
 The job then ends as above and reports DONE, with STATUS.STOPPED set.
 A STOP that reaches the engine after the last beat set of the last round has entered changes nothing, and STOPPED stays clear.
+From release 1.5 a temperature alarm can stop the job too, when firmware has set TEMPERATURE_LIMIT.STOP_ON_ALARM.
+The register block then raises the stop request in the cycle of the alarm, and the core cannot tell it from a STOP written by firmware.
 
 Decoders must send a job's first beat only after STATUS.RUNNING is set.
 West beats that arrive while no job runs, and after the last beat set of a job has entered, are accepted and discarded.
@@ -405,6 +407,7 @@ Fabric reset
 ``fabric_rst_n`` is active low and is released synchronously to ``fabric_clk``, as AHB requires.
 The register block uses it directly as a synchronous reset, so a transfer in the first cycle after its release is served.
 It clears every register of the register block and the start and stop requests, but not the transfer registers.
+STOP_ON_ALARM is one of those registers, so it reads 0 after a fabric reset.
 
 A job that runs during a fabric reset goes on with the configuration that it copied at its start, and completes without DONE or an interrupt.
 STATUS.BUSY stays set until the core is idle again.
@@ -413,6 +416,7 @@ The core therefore always takes that job, with the configuration that START load
 The core needs no view of the fabric reset.
 A START accepted while the core still finishes a job that a fabric reset cut off waits, with BUSY set and RUNNING clear, until the core is idle.
 STOP during that wait ends the old job and also stops the new one as soon as it starts.
+STOP while BUSY is set after a fabric reset, and a temperature alarm once firmware has set STOP_ON_ALARM again, end the job that the reset cut off early, and it still reports nothing.
 
 Scan and clock gating
 ---------------------

@@ -1,5 +1,6 @@
 CI_CORES ?= 8
 CI_ONLY ?= lock,design,bench,coverage,mutants
+CI_ONLY_ECO ?= lock,design,bench,mutants
 CI_LEVELS := page_channel combiner stripe_recovery
 CI_REPORTS := build/signoff
 
@@ -8,10 +9,11 @@ CI_REPORTS := build/signoff
 ci: ci-function ci-flow ci-early ci-checks
 
 # FUNCTION AT EVERY LEVEL
-ci-function:
+ci-function: eco-sources
 	for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_ONLY) -j $(CI_CORES) --out $(CI_REPORTS)/ci-$$level || exit 1; \
 	done
+	signoff run signoff/$(ECO_SIGNOFF_NAME).toml --only $(CI_ONLY_ECO) -j $(CI_CORES) --out $(CI_REPORTS)/ci-$(ECO_SIGNOFF_NAME)
 
 # MAIN PARTITION THROUGH PLACEMENT
 ci-flow:
@@ -58,6 +60,8 @@ signoff:
 	$(MAKE) signoff-partitions
 	$(MAKE) signoff-top
 	$(MAKE) -k checks || echo "checks FAIL" >> $(SIGNOFF_VERDICTS)
+	$(MAKE) signoff-eco
+	$(MAKE) -k eco-checks || echo "eco-checks FAIL" >> $(SIGNOFF_VERDICTS)
 	$(MAKE) signoff-verdict
 
 signoff-partitions:

@@ -61,12 +61,15 @@ def main():
     parser = argparse.ArgumentParser(description="Shares of the static drop between the levels.")
     parser.add_argument("--reports", default="build/signoff",
                         help="folder that holds LEVEL/report.json of each level (default build/signoff)")
+    parser.add_argument("--top", default=TOP,
+                        help=f"folder of the top's report under --reports, such as an ECO's (default {TOP})")
     arguments = parser.parse_args()
 
     levels = {}
     try:
         for level in PARTITIONS + (TOP,):
-            path = os.path.join(arguments.reports, level, "report.json")
+            folder = arguments.top if level == TOP else level
+            path = os.path.join(arguments.reports, folder, "report.json")
             levels[level] = drops(path, RAILS[level])
     except ReportError as error:
         print(f"ir_split: FAIL ({error})")

@@ -3,6 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${CHECKS_WORK:-/var/cache/rurutu-build/checks}/reset_xsim
+design=${RESET_DESIGN:-design.json}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 cd "$root"
@@ -13,22 +14,22 @@ fail() {
 }
 
 # SOURCES
-# The RTL of design.json, where a model in models/ stands in for a stub of
-# the same module. The kit's own RVT cell models give the ICG, DFFASRHQN and
-# BUF cells that the RTL instantiates.
-sources=$(python3 - <<'EOF'
-import glob, json, re
+# The RTL of design.json, or of RESET_DESIGN such as the ECO's, where a model
+# in models/ stands in for a stub of the same module. The kit's own RVT cell
+# models give the ICG, DFFASRHQN and BUF cells that the RTL instantiates.
+sources=$(RESET_DESIGN="$design" python3 - <<'EOF'
+import glob, json, os, re
 models = sorted(glob.glob("models/*.sv"))
 modelled = set()
 for path in models:
     modelled.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
 files = []
-for path in json.load(open("design.json"))["files"]:
+for path in json.load(open(os.environ["RESET_DESIGN"]))["files"]:
     if not set(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M)) & modelled:
         files.append(path)
 print(" ".join(["tb/sensor_stimulus.sv"] + files + models + ["tb/reset_xcheck_tb.sv"]))
 EOF
-) || fail "design.json could not be read"
+) || fail "$design could not be read"
 
 cell_models="$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 for file in $sources $cell_models; do
