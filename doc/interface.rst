@@ -293,7 +293,7 @@ Registers
    * - 0x038
      - TEMPERATURE_LIMIT
      - RW
-     - 0x0000_0FFF
+     - 0xFFF
      - bits 11 to 0, alarm threshold; bit 31 STOP_ON_ALARM, a temperature alarm stops the job (release 1.5)
    * - 0x03C
      - DROOP_LIMIT
@@ -374,7 +374,7 @@ Requests that meet
    * - temperature alarm in the wait cycle of an accepted START
      - BUSY is still clear in that cycle, so the alarm only sets TEMPERATURE_ALARM and the job runs
    * - temperature alarm while BUSY is set and RUNNING is clear (the wait before the core takes the job)
-     - as STOP in that wait: the stop is held and the job stops as soon as the core takes it, with DONE and STOPPED
+     - as STOP in that wait: the stop is held and the job stops as soon as the core takes it, with DONE, STOPPED and a ROUND_COUNT of 0, and no extrinsic leaves; RUNNING may read 1 for a few cycles before the end
    * - temperature alarm in the wait cycle or an ERROR cycle of a refused START
      - the refused write changes nothing, and the alarm stops the running job as STOP does
    * - temperature alarm after the job's last beat set of its last round has entered
