@@ -80,6 +80,8 @@ Running
      - every check on its bad input
 
 LEVEL is ``page_channel``, ``combiner`` or ``stripe_recovery``.
+``eco/alarm_stop.mk`` runs the same checks on the ECO'd top as ``eco-check-floorplan``, ``eco-check-slvt``, ``eco-check-wells``, ``eco-check-scan``, ``eco-check-reset-x`` (on the patched RTL of ``eco/design.json``), ``eco-check-flat-timing`` and ``eco-check-ir`` (on the ECO's sign-off report), all of them as ``eco-checks``, in ``CHECKS_WORK/eco``.
+The floorplan check reads the ECO's routed database there, since the ECO has no placed one of its own.
 The variables are ``CHECKS_BUILD`` (default ``build``), ``CHECKS_WORK``, ``SIGNOFF_REPORTS`` (default ``build/signoff``), ``FLAT_CORNERS`` (``SS FF``), ``FLAT_MODES`` (``func shift``) and ``COMBINER_WIDTH``, which is read from the flow's settings.
 The results folder of a level can be moved with ``check_results.LEVEL``.
 

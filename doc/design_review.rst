@@ -154,3 +154,56 @@ Resets were worked by hand.
      - Whether a push to a full output register with no slot in use writes a slot depended on the raw ``east_ready``, which put the port back on a clock-gate enable.
      - Every push writes the slot at the write pointer. Only the pointer, which is a plain register, depends on ``east_ready``.
      - ``stalls``, ``pages`` (``east_ready`` dropped at random)
+
+Review of ECO 1 (stop on a temperature alarm)
+---------------------------------------------
+
+The change was reviewed before it was built by a reviewer who had no part in it and was given the requirements, the change and the released specification, RTL and constraints.
+Each finding was checked against the released RTL and documents, and the change was fixed as stated before any work on it (E1 to E5).
+E6 and E7 were found afterwards, while the meeting cases were written into the interface specification.
+The bench runs named here are those of the ECO's patched bench (``eco/alarm_stop_bench.patch``), which pass on the patched RTL and on the ECO's netlists in the ECO's sign-off run of record 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - moderate
+     - Firmware writes TEMPERATURE_LIMIT with bit 31 set and reads it back. ``ahb_hrdata`` comes from a read multiplexer with no register behind it, so a patch that took in only the fan-in cones of changed registers would leave bit 31 of the read at 0, break read-after-write and fail equivalence on ``ahb_hrdata[31]``.
+     - The ECO takes in the cones of every register and output whose function changes: ``stop_request``, the new flop and ``ahb_hrdata[31]``. Its ceilings are derived from those cones.
+     - ``registers`` (bit 31 written and read back at several limits, and while BUSY), on the RTL and the ECO's netlists; ``equiv`` and ``rtl`` in the ECO's sign-off run
+   * - E2
+     - moderate
+     - The change first asked for new cells in the south strip beside the register block, but the register block stands in the top logic region of row 3, about 100 um from that strip, so the new nets would have crossed two page channel rows twice within the 909 ps crossing bound.
+     - New cells are placed beside ``u_ahb_registers`` in the top logic region, and no start cell moves.
+     - record 17 (placement of the new cells, ``cells_moved`` 0 in ``frozen``, and the slack of the alarm and stop paths)
+   * - E3
+     - moderate
+     - A fabric reset during a job clears STOP_ON_ALARM, while BUSY stays set until the core is idle. An alarm after firmware sets the bit again stops the job, but the job then ends without DONE, STOPPED or an interrupt, as the fabric reset section gives for a job that a fabric reset cut off.
+     - The specification states that a fabric reset clears the bit, and what an alarm does to a job that a fabric reset cut off.
+     - ``registers`` (fabric reset in round 1 with the bit set, an alarm at the reset limit that leaves the job running, the bit set again and an alarm that ends it with only TEMPERATURE_ALARM)
+   * - E4
+     - moderate
+     - The ECO's configuration has its own name, so the top's pending row for the mutants does not cover it, and its run would fail rather than stay open, turning CI red.
+     - The ECO's misses carry their own pending rows under its name, with figures and reasons. The configuration includes the top's locked limits.
+     - CI on the first landing with the ECO's configuration (``make ci`` runs its lock, design, bench and mutants)
+   * - E5
+     - low
+     - An alarm in the wait or ERROR cycles of a refused START has two readings: part of the refused write, and so dropped, or a separate stop source.
+     - The alarm is not part of any write, so its stop takes effect.
+     - ``sensor`` (an alarm in the wait cycle and in each ERROR cycle of a refused START, each hit to the cycle)
+   * - E6
+     - low
+     - An alarm in the wait cycle of an accepted START finds BUSY still clear, so it does not stop the job, and firmware could take the bit as protecting the job from its start.
+     - The interface specification gives this outcome and tells firmware that a temperature held at or above the limit raises a new alarm within eight fabric cycles.
+     - ``sensor`` (an alarm one cycle before and in the wait cycle of an accepted START, both jobs running to their end)
+   * - E7
+     - low
+     - A write of TEMPERATURE_LIMIT in the cycle of an alarm could judge the alarm with the new limit or bit.
+     - The alarm is judged with the limit and the bit as they were before the write, as a read at that edge returns.
+     - ``sensor`` (the limit written in the alarm cycle, bit 1 to 0 and 0 to 1)

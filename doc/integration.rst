@@ -505,6 +505,23 @@ The sensor's clock, ``core_clk`` divided by 16, is made inside the block and has
 ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as AHB requires, within the 0.9 ns input budget.
 Either reset may be applied alone, with the outcomes that the specification gives.
 
+Stop on a temperature alarm
+---------------------------
+
+Release 1.5 adds one register bit by an ECO on the routed top: STOP_ON_ALARM, bit 31 of TEMPERATURE_LIMIT (0x038), read and write, reset 0.
+While it is set and STATUS.BUSY is set, a temperature reading at or above the limit stops the job in the cycle in which it sets IRQ_STATUS.TEMPERATURE_ALARM, exactly as a STOP write would.
+The job then reports DONE with STOPPED, and ROUND_COUNT gives the rounds completed.
+Nothing else in the register map changes, and with the bit clear the engine behaves as release 1.4.
+
+Firmware that uses it should:
+
+* write the limit and STOP_ON_ALARM in one write, before START, since an alarm in START's own wait cycle does not stop the job (the next reading does, within eight fabric cycles while the temperature stays high),
+* treat DONE with STOPPED and TEMPERATURE_ALARM set together as a thermal stop, and start the stripe again once the temperature has fallen,
+* set the bit again after every fabric reset, which clears it; a core reset leaves it set,
+* keep SENSOR_CONTROL.ENABLE set while the bit is in use, because without readings there is no alarm.
+
+The release 1.4 views stay valid for a chip that does not use the bit: the ECO'd top has the same outline, pins and port timing groups, and its views are written beside the released ones (``build/views/eco``).
+
 Test
 ----
 

@@ -83,11 +83,66 @@ eco_touch $scan_net
 set new_output [odb::dbNet_create $block ${prefix}_stop_on_alarm]
 [$new_register findITerm QN] connect $new_output
 [$successor findITerm SI] connect $new_output
-utl::info FLW 972 "$new_name clocked by [[$successor findITerm CLK] getNet] and placed in scan chain 25 ahead of [$successor getName]"
+utl::info FLW 972 "$new_name clocked by [[[$successor findITerm CLK] getNet] getName] and placed in scan chain 25 ahead of [$successor getName]"
+
+# REGISTER BLOCK AREA
+# New cells are kept within the middle 90% of the register block's cells in
+# each direction, in the top logic region of row 3.
+proc percentile {values fraction} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match u_ahb_registers.* [$inst getName]]} {
+    lassign [inst_center $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set area [list [percentile $xs 0.05] [percentile $ys 0.05] [percentile $xs 0.95] [percentile $ys 0.95]]
+set area_center [list [percentile $xs 0.5] [percentile $ys 0.5]]
+utl::info FLW 980 [format "Register block area %.1f %.1f %.1f %.1f um" {*}[lmap value $area {um $value}]]
 
 # BOUNDARIES
 # A register or macro output is the same pin in the released top. An input
-# port is the net past its port buffer.
+# port is the copy of its net, past the port buffer and any repeaters, whose
+# driver lies nearest the register block.
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $copies} {
+          lappend copies $output
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+proc nearest_copy {net point} {
+  set best $net
+  set best_distance ""
+  foreach copy [buffered_copies $net] {
+    set driver [net_driver $copy]
+    if {$driver eq ""} {
+      continue
+    }
+    set gap [distance [inst_center $driver] $point]
+    if {$best_distance eq "" || $gap < $best_distance} {
+      set best $copy
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
 proc boundary_net {source} {
   set block [ord::get_db_block]
   lassign $source kind name pin
@@ -96,7 +151,9 @@ proc boundary_net {source} {
     if {$bterm eq "NULL"} {
       utl::error FLW 973 "No port $name in the released top"
     }
-    return [port_inner_net $bterm]
+    set net [nearest_copy [port_inner_net $bterm] $::area_center]
+    utl::info FLW 981 "$name taken from [$net getName]"
+    return $net
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -166,6 +223,31 @@ proc move_sink {sink net} {
   utl::info FLW 979 "[[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$old getName] to [$net getName]"
   return $old
 }
+
+# The old cones' size in the released top bounds what the sweep may remove.
+proc cone_size {net} {
+  set seen {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set driver [net_driver [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$driver eq "" || $driver in $seen || [[$driver getMaster] isBlock]
+        || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend seen $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return [llength $seen]
+}
+
+set old_cone_cells [expr {[cone_size [[$stop_register findITerm D] getNet]]
+  + [cone_size [[port_driver_sink [$block findBTerm [lindex [dict get $endpoints port] 0]]] getNet]]}]
+utl::info FLW 982 "The old cones of stop_request and ahb_hrdata\[31\] hold $old_cone_cells cells"
 
 set old_nets {}
 lappend old_nets [move_sink [logic_sink [$stop_register findITerm D]] [dict get $net_map $stop_data_net]]
@@ -279,7 +361,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_cells {
     set center [connected_center $inst]
     if {$center ne ""} {
-      move_cell_center $inst {*}$center
+      lassign $center x y
+      lassign $area x0 y0 x1 y1
+      move_cell_center $inst [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
     }
   }
 }
