@@ -399,6 +399,15 @@ eco_route
 eco_extract
 eco_report final
 
+# PATHS OF THE CHANGE
+foreach delay {max min} {
+  foreach corner $::env(CORNERS) {
+    foreach endpoint [list [get_pins [$stop_register getName]/D] [get_pins [$new_register getName]/D] [get_ports $port_name]] {
+      report_checks -to $endpoint -path_delay $delay -corner $corner -format end
+    }
+  }
+}
+
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 check_placement
 global_connect
