@@ -71,11 +71,45 @@ move_cell_center $new_register $x $y
 $new_register setPlacementStatus PLACED
 eco_mark $new_register
 
-foreach pin {CLK SE} {
-  set net [[$successor findITerm $pin] getNet]
-  [$new_register findITerm $pin] connect $net
-  eco_touch $net
+set clock_net [[$successor findITerm CLK] getNet]
+[$new_register findITerm CLK] connect $clock_net
+eco_touch $clock_net
+
+# The scan enable comes from the nearest register whose enable net still has
+# room under the constraints' fanout limit of 32. The successor's net was
+# full in the first ECO run (33 loads on place3327).
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
+
+set enable_net ""
+set nearest ""
+foreach inst [$block getInsts] {
+  if {$inst eq $new_register || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [input_count $net] >= 32} {
+    continue
+  }
+  set gap [distance [inst_center $inst] [inst_center $successor]]
+  if {$nearest eq "" || $gap < $nearest} {
+    set nearest $gap
+    set enable_net $net
+  }
+}
+if {$enable_net eq ""} {
+  utl::error FLW 983 "No scan enable net with room for $new_name"
+}
+[$new_register findITerm SE] connect $enable_net
+eco_touch $enable_net
+utl::info FLW 984 "$new_name takes its scan enable from [$enable_net getName] ([input_count $enable_net] loads)"
 set scan_net [[$successor findITerm SI] getNet]
 [$successor findITerm SI] disconnect
 [$new_register findITerm SI] connect $scan_net
