@@ -520,7 +520,33 @@ Firmware that uses it should:
 * set the bit again after every fabric reset, which clears it; a core reset leaves it set,
 * keep SENSOR_CONTROL.ENABLE set while the bit is in use, because without readings there is no alarm.
 
-The release 1.4 views stay valid for a chip that does not use the bit: the ECO'd top has the same outline, pins and port timing groups, and its views are written beside the released ones (``build/views/eco``).
+The ECO'd top has the same outline, pins, pin order and ports as the released one (the ``frozen`` check of its sign-off run), and ``make views`` writes its views beside the released ones, in ``build/views/eco``, with its own port table (``build/views/eco/port_timing.rst``).
+That table was compared row by row with the released one from the same ``make views`` run.
+Every row stands within 2 ps of it except these, where the new cone of ``ahb_hrdata[31]`` and the new loads on the AHB inputs move the worst port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, figure
+     - Released (model / flat)
+     - ECO'd (model / flat)
+   * - ``ahb_outputs``, clock to output, max, SS
+     - 974 / 1027 ps
+     - 988 / 1041 ps
+   * - ``ahb_outputs``, clock to output, min, SS
+     - 502 / 468 ps
+     - 524 / 469 ps
+   * - ``ahb_outputs``, clock to output, max, FF
+     - 519 / 545 ps
+     - 533 / 557 ps
+   * - ``ahb_outputs``, clock to output, min, FF
+     - 280 / 263 ps
+     - 291 / 263 ps
+   * - ``ahb_inputs``, setup, SS
+     - 270 / 270 ps
+     - 273 / 273 ps
+
+The chip's output budget on the AHB outputs keeps 258 ps at SS in the ECO'd engine, against 272 ps in the released one.
 
 Test
 ----

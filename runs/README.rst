@@ -509,3 +509,33 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 
      - release 1.4
+   * - build 1.5
+     - every level
+     - the three levels from an empty build folder at commit 8a13008's flow, unchanged since (the same databases as P16, C8 and T20), then ``signoff`` and the project's checks on them: page channel and combiner **SIGNOFF PASS**, top SIGNOFF OPEN on mutants; ``--release`` PASS, PASS, FAIL (mutants)
+     - +29.0 (top)
+     - 0
+     - +6.5 (top)
+     - 0
+     - 0
+     - 
+     - release 1.5
+   * - E1
+     - ``stripe_recovery``, ECO 1
+     - ECO on T20 to GDS, *sign-off* FAIL on ``frozen`` (seven removed cells not yet under ``except``), open on mutants; the new flop's scan enable net at 33 loads in the flow's report
+     - +28.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 116 cells added, 7 removed
+     - 17
+   * - E2
+     - ``stripe_recovery``, ECO 1
+     - ECO on T20 to GDS, *sign-off* SIGNOFF OPEN on mutants alone (29 passed, ``frozen`` and goals pass), ``--release`` FAIL on mutants alone; every project check passes on it
+     - +28.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 116 cells added, 7 removed, 281 nets rerouted
+     - 17, release 1.5

@@ -44,3 +44,20 @@ stripe_recovery,setup_slack_ns,0.028994
 stripe_recovery,synth_cells,2084
 stripe_recovery,timed_endpoints,12957
 stripe_recovery,wire_length_um,157034
+stripe_recovery_eco,bench_latency_cycles,12
+stripe_recovery_eco,bench_round_cycles,268
+stripe_recovery_eco,cell_area_um2,676.25
+stripe_recovery_eco,core_area_um2,69912.6
+stripe_recovery_eco,die_area_um2,71069.5
+stripe_recovery_eco,excepted_endpoints,860
+stripe_recovery_eco,exceptions,19
+stripe_recovery_eco,hold_slack_ns,0.006502
+stripe_recovery_eco,max_delays_ns,0.909
+stripe_recovery_eco,multicycles,24
+stripe_recovery_eco,period_ns,0.909
+stripe_recovery_eco,power_mw,115.748
+stripe_recovery_eco,round_streaming_cycles,256
+stripe_recovery_eco,setup_slack_ns,0.02878
+stripe_recovery_eco,synth_cells,2065
+stripe_recovery_eco,timed_endpoints,12961
+stripe_recovery_eco,wire_length_um,157488
