@@ -158,15 +158,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/,stripe_recovery.gds stripe_recovery.lef \
 		$(foreach corner,$(VIEW_CORNERS),spef/$(level)_$(corner).spef) \
 		$(foreach mode,$(VIEW_MODES),sdc/$(level)_$(mode).sdc)))
 
-views: views-read-back views-table views-eco
-
-# The ECO'd engine (eco/alarm_stop.mk) gets the same views from the ECO's
-# database and sign-off run, beside the released ones, with the released
-# partitions.
-.PHONY: views-eco
-views-eco:
-	$(MAKE) views-read-back views-table VIEWS=$(CURDIR)/$(BUILD)/views/eco \
-		variant.stripe_recovery=eco signoff_name.stripe_recovery=stripe_recovery_eco
+views: views-read-back views-table
 
 views-files: $(VIEW_FILES)
 
@@ -205,4 +197,3 @@ views-table: $(VIEW_FILES)
 -include scripts/checks.mk
 -include scripts/ci.mk
 -include scripts/eco.mk
--include eco/alarm_stop.mk

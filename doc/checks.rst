@@ -3,7 +3,7 @@ Project checks
 
 The engine's floorplan, scan, reset, hierarchy and power targets are held by a few short scripts of our own, beside the sign-off command.
 Each script prints every figure with its limit and margin, exits 0 on a pass and 1 on a miss, and fails when it cannot run: a missing tool, file or report section, an unparsed line, a crash or a time-out.
-Scratch files go under ``/var/cache/rurutu-build/checks`` (``CHECKS_WORK``), never into the checkout.
+Scratch files go under ``build/checks`` (``CHECKS_WORK``), in the build folder, never among the tracked files.
 
 Checks
 ------
@@ -48,6 +48,9 @@ Checks
      - static drop at most 0.5% in a partition and 1.5% at the top on each rail (VDD, VSS, VDDA at the top), and the top's drop plus the worst partition's at most 2%
      - ``tests/cases/checks_ir_bad``: page channel VDD 0.62%, VDDA 1.60%, VDD in all 2.07%. The same reports within their shares (``tests/cases/checks_ir_good``) pass
 
+``scripts/check_spare_clocks.tcl`` reads the top's database and fails when the clock of a spare flop (``spare_*_flop_*``) passes a clock gate on its way from the clock port, because a spare taken later as a register must load at every edge of its clock (Top floorplan notes, section Spare cells).
+Its failing case is in ``tests/cases/checks_failures.sh``.
+
 ``tests/cases/checks_failures.sh`` repeats every demonstration above from the page channel's placed database and fails if any check passes.
 
 Running
@@ -70,6 +73,10 @@ Running
      - the n-well check on the level's ``6_final.gds``
    * - ``check-reset-x``
      - the four-state reset simulation
+   * - ``check-lockstep``
+     - the lockstep fault run
+   * - ``check-spare-clocks``
+     - the clock paths of the top's spare flops
    * - ``check-flat-timing``
      - flat timing in every corner of ``FLAT_CORNERS`` and mode of ``FLAT_MODES``
    * - ``check-ir``
@@ -80,8 +87,6 @@ Running
      - every check on its bad input
 
 LEVEL is ``page_channel``, ``combiner`` or ``stripe_recovery``.
-``eco/alarm_stop.mk`` runs the same checks on the ECO'd top as ``eco-check-floorplan``, ``eco-check-slvt``, ``eco-check-wells``, ``eco-check-scan``, ``eco-check-reset-x`` (on the patched RTL of ``eco/design.json``), ``eco-check-flat-timing`` and ``eco-check-ir`` (on the ECO's sign-off report), all of them as ``eco-checks``, in ``CHECKS_WORK/eco``.
-The floorplan check reads the ECO's routed database there, since the ECO has no placed one of its own.
 The variables are ``CHECKS_BUILD`` (default ``build``), ``CHECKS_WORK``, ``SIGNOFF_REPORTS`` (default ``build/signoff``), ``FLAT_CORNERS`` (``SS FF``), ``FLAT_MODES`` (``func shift``) and ``COMBINER_WIDTH``, which is read from the flow's settings.
 The results folder of a level can be moved with ``check_results.LEVEL``.
 

@@ -161,7 +161,8 @@ Review of ECO 1 (stop on a temperature alarm)
 The change was reviewed before it was built by a reviewer who had no part in it and was given the requirements, the change and the released specification, RTL and constraints.
 Each finding was checked against the released RTL and documents, and the change was fixed as stated before any work on it (E1 to E5).
 E6 and E7 were found afterwards, while the meeting cases were written into the interface specification.
-The bench runs named here are those of the ECO's patched bench (``eco/alarm_stop_bench.patch``), which pass on the patched RTL and on the ECO's netlists in the ECO's sign-off run of record 17.
+The bench runs named here passed on the patched RTL and on the ECO's netlists in the ECO's sign-off run (the ECO 1 record, release 1.5).
+From release 1.6 the alarm stop is part of the RTL and its cases are part of the testbench's ``registers`` and ``sensor`` runs, and E4 no longer applies, because the ECO's own sign-off configuration is gone.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,82 @@ The bench runs named here are those of the ECO's patched bench (``eco/alarm_stop
      - A write of TEMPERATURE_LIMIT in the cycle of an alarm could judge the alarm with the new limit or bit.
      - The alarm is judged with the limit and the bit as they were before the write, as a read at that edge returns.
      - ``sensor`` (the limit written in the alarm cycle, bit 1 to 0 and 0 to 1)
+
+New base of the top with spare cells
+------------------------------------
+
+Release 1.6 builds the top again as run T21, on the unchanged partitions P16 and C8, with the alarm stop of ECO 1 in its RTL and spare cells in its layout (Top floorplan notes, section Spare cells).
+The plan first kept T20's layout and put ECO 1 on it again as a metal-only change, on spare cells added to the top.
+B1 to B5 are the cases S1 to S5 of the plan's own review (Design review of the top's new base with spare cells), against which the plan was changed to a new base.
+B6 to B12 were found while the spare script was read against the flow, the chains and the sign-off checks.
+The last column names the run or check that covers each finding, on T21 or on the first change made on its spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - Spare flops are made after global placement, before the clock tree, and the nearest clock net of a register block flop is most often a gated branch (``u_reading_gate``, ``u_mask_gate``, ``u_base_gate``, ``u_stride_gate`` and ``u_transfer_gate`` clock about two thirds of chain 25). A spare on ``u_transfer_gate``'s branch, taken later as a register, loads only at an accepted START, so equivalence and the read-back fail. Moving its clock pin in metal puts both of its scan hops across branches, where shift hold at FF is the top's tightest figure (+5.8 ps flat on T20).
+     - Every spare flop is clocked from the ungated net of its clock port before the tree is built, never behind a gate of the register block, the sequencer or the sensor readout. ``make check-spare-clocks`` fails on a spare flop whose clock passes a clock gate, and the spare table gives each spare's clock net.
+     - ``make check-spare-clocks`` on run T21 and its failing case in ``tests/cases/checks_failures.sh``; scan trace and shift (``make check-scan-stripe_recovery``) and flat timing in ``shift`` at FF on T21
+   * - B2
+     - serious
+     - Spares added before detailed placement and the clock tree lay the whole top out again. ECO 1 put on them again as a metal-only change would be metal-only against a layout that was never released, while against release 1.5 every layer changes, and T20's scripts, once changed, could no longer rebuild T20 or the ECO'd top E2.
+     - T21 is a new base of the top on every layer, on the unchanged partitions P16 and C8, with the alarm stop of ECO 1 in its RTL and the spares in its layout. The ECO's scripts, configuration, pending row and make targets leave the tree, and release 1.5 with E2 builds from its own commit f0e715e. Only a later change goes in as a metal-only ECO on T21's spares.
+     - run T21 and its sign-off, the project's checks on T21, the release 1.6 record
+   * - B3
+     - moderate
+     - The constraints' fanout limit is 32, and T20's repair leaves nets at exactly 32 loads (run E1 failed on ``place3327/Y 32 33``, the new flop's scan enable tap). A metal-only tap of the fabric reset, ``ahb_hwdata``, a write select or the alarm net adds a load, and with no new cell allowed the ``electrical`` check fails.
+     - Every island holds two spare buffers (BUFx2 and BUFx4). A later change taps a copy of the net with room or goes through a spare buffer.
+     - the mix in the Top floorplan notes (Spare cells); the ``electrical`` check of the later change
+   * - B4
+     - moderate
+     - OpenROAD refuses to connect or disconnect a pin of a dont_touch net, so a change that moves a spare's inputs off a dont_touch tie net stops at its first edit.
+     - Spare gates and tie cells are dont_touch on the instance only, never on the tie net. A later change clears dont_touch on the spares it takes and sets it again after.
+     - run T21's database (no dont_touch net); the later change's script
+   * - B5
+     - low
+     - ``frozen`` counts cells added and removed by instance name, so a change that renames a used spare to the RTL register's name counts one cell added and one removed against goals of zero, although equivalence matches renamed registers without it.
+     - Spares keep their names for life.
+     - the ``frozen`` goals of the later change
+   * - B6
+     - moderate
+     - Spare flops made after the chains are stitched stay off them, so scan is no longer full, and the scan trace fails on a flop that is on no chain.
+     - The spares are made before the chains are stitched, and each spare flop joins its clock's chain by location (chain 24 gains 11, chain 25 gains 7), so scan stays full with 26 chains. In shift a spare passes the pattern like any other flop, and in capture it loads 0 from its tie. A change that takes it moves only D, and its chain place stays.
+     - ``make check-scan-stripe_recovery`` on T21 (every scan flop on one chain, the pattern through every chain); sign-off timing in ``shift`` on T21
+   * - B7
+     - low
+     - Spare flops have no reset and no counterpart in the RTL, so they start unknown in a gate-level simulation, and the four-state reset simulation, which runs on the RTL, cannot see them.
+     - None needed. D is tied low, so a spare flop holds 0 after its clock's first edge, and its QN reaches only the next flop's scan input, which ``scan_en`` holds off in functional mode, or the chain's last AND with ``scan_en``. A spare flop taken later as a register gets its synchronous reset from spare gates in front of D, as every core register has it.
+     - sign-off gate-level runs of the testbench on T21's netlist; the four-state reset simulation of the later change's RTL
+   * - B8
+     - low
+     - Spares leak, and the spare flops' clock pins switch every cycle, while the spares serve no function until a change takes them.
+     - None needed. The spares are 21.08 um2 of RVT cells, about 3.1% of the cell area of the top's own logic in T20, and only the 18 flops switch, since every spare input is tied.
+     - power and static drop in T21's sign-off, ``make check-ir`` on T21
+   * - B9
+     - low
+     - A spare buffer must carry its new loads from its island. A BUFx2 or BUFx4 driving loads far from its island can miss the slew limit that repair held the top to.
+     - A change takes the buffer of the island nearest the loads it moves, and moves only loads near it. Every unit of the top's logic, the south strip and rows 2 and 4 of both edge channels have an island.
+     - the ``electrical`` check of the later change
+   * - B10
+     - low
+     - A later change whose new path misses setup cannot swap a spare to LVT or a larger drive, because Vt and size live in the base layers.
+     - None on metal. The spares are RVT of fixed size, and a change whose path needs a faster cell than its islands hold needs a new base.
+     - setup at SS in the later change's sign-off
+   * - B11
+     - low
+     - An island moved out of the sensor's keep-out by its place alone still has cells of its grid inside the keep-out, and one moved west lands in the combiner, whose east edge bounds the keep-out. An edge channel has about 2.95 um of rows, narrower than a four-column grid.
+     - The island's grid is centered on its place, and the rule keeps the whole grid 1.5 um clear of the keep-out and never moves an island west. Islands beside a link register have two columns on every row. Detailed placement legalizes the rest, the floorplan check fails on a cell in the halo, and the spare table gives where each spare ended.
+     - run T21 (island places in ``FLW-0968``, detailed placement), ``make check-floorplan-stripe_recovery`` on T21, the spare table
+   * - B12
+     - low
+     - ECO 1 as synthesized took 115 cells, more than the 24 gates of the register block's two islands and most of the 144 in all, so a change of that size, made as ECO 1 was, cannot go in on spares.
+     - The islands serve a change of a few gates and a register beside one unit. A larger change goes in on spares only where it reuses logic that the design already holds (for ECO 1, the comparison that sets IRQ_STATUS.TEMPERATURE_ALARM), and otherwise it needs a new base, as T21 is.
+     - the Top floorplan notes (Spare cells)

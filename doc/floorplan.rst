@@ -133,6 +133,174 @@ Each port of a link, the handshake included, sits on the M4 track nearest to the
 The top's ``west_taken`` and ``east_taken`` registers stand in the edge channels beside those ports, and their outputs run along the channels to the five partitions with a whole cycle to get there.
 The south edge carries the rest on M5: scan and test pins in the west half, ``core_rst_n`` and ``core_clk`` at the middle, and the register port with ``fabric_clk``, ``fabric_rst_n`` and ``irq`` in the east half.
 
+Spare cells
+-----------
+
+The top holds spare cells so that a later change of its own logic can go in on metal alone.
+They stand in twelve islands beside the units of the top's own logic, in the south strip and in the edge channels.
+``flow/stripe_recovery/spares.tcl`` makes them in the flow's POST_GLOBAL_PLACE hook (``post_gpl.tcl``), after global placement and before the scan chains are stitched.
+Repair and detailed placement then legalize them with the other cells, and the spare flops join the chains by location like every other flop.
+The partitions hold no spares, so a change inside a partition needs a new base of that partition.
+
+Islands
+~~~~~~~
+
+Each island stands at an offset from an anchor, which is the median place of a unit's scan flops after global placement, one register, or a port.
+The register block and the sequencer each have two islands, one beside the registers on the ungated clock net and one beside the registers behind the unit's clock gates.
+The six islands in the top logic region carry a scan flop of each clock, because both clock trees reach that area.
+The edge channels hold only ``core_clk`` registers, so their islands carry a ``core_clk`` flop alone.
+In the south strip, ``south_core`` stands by the ``core_clk`` port and ``south_ahb`` by the register port's buffers, each with a flop of that side's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Anchor
+     - Offset x, y (um)
+     - Spare flops
+   * - ``reg_root``
+     - register block (``u_ahb_registers``), scan flops on an ungated clock net
+     - 0, -4
+     - ``core_clk``, ``fabric_clk``
+   * - ``reg_gated``
+     - register block, scan flops behind its clock gates
+     - 8, 4
+     - ``core_clk``, ``fabric_clk``
+   * - ``seq_root``
+     - sequencer (``u_stripe_sequencer``), scan flops on an ungated clock net
+     - 0, -4
+     - ``core_clk``, ``fabric_clk``
+   * - ``seq_gated``
+     - sequencer, scan flops behind ``u_job_gate``
+     - 0, 4
+     - ``core_clk``, ``fabric_clk``
+   * - ``sensor``
+     - sensor readout (``u_sensor_readout``), all its scan flops
+     - 0, -3
+     - ``core_clk``, ``fabric_clk``
+   * - ``reset``
+     - core reset (``u_core_reset``), all its scan flops
+     - 4, 2
+     - ``core_clk``, ``fabric_clk``
+   * - ``south_core``
+     - port ``core_clk``, middle of the south strip
+     - -4, 3
+     - ``core_clk``
+   * - ``south_ahb``
+     - port ``ahb_hwdata[16]``, register port in the east half of the south strip
+     - 0, 3
+     - ``fabric_clk``
+   * - ``west_1``, ``west_2``
+     - ``west_taken[1]`` and ``west_taken[2]``, west channel beside rows 2 and 4
+     - 0, -4 and 0, 4
+     - ``core_clk``
+   * - ``east_1``, ``east_2``
+     - ``east_taken[1]`` and ``east_taken[2]``, at the east end of the channels between rows 2 and 3 and rows 3 and 4
+     - -3, 0
+     - ``core_clk``
+
+The cells of an island start on a grid around the island's place, and detailed placement legalizes them.
+In the top logic region and the south strip the grid has four columns 1.5 um apart and rows 0.54 um apart, about 4.5 x 1.6 um in all.
+Beside a link register the grid has two columns 1.2 um apart on every row, because the west channel has only about 2.95 um of rows (4.03 um less the 1.08 um core margin) and the channels between rows are 4 um tall.
+An island whose grid would come within 1.5 um of the sensor's keep-out (the sensor and its 4 um halo) is moved to the nearest side outside it but the west, where the keep-out abuts the combiner.
+Every island's place is then kept 1 um inside the core.
+The floorplan check fails on a cell in the halo.
+
+Mix
+~~~
+
+Each island holds one spare of each kind below, all RVT, and a tie-low cell that holds the inputs of the island's spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Use in a later change
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - the terms of a new condition, such as a stop or an enable gated by BUSY
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - the merge stages of a comparison, a priority term
+   * - ``ao22``
+     - AO22x1
+     - a 2:1 selection: a bit of the read multiplexer, or the load enable of a spare flop, whose clock is never gated
+   * - ``xor2``
+     - XOR2x1
+     - one bit of an equality or magnitude comparison
+   * - ``inv``
+     - INVx1
+     - a polarity, and the output of a spare flop, which has QN only
+   * - ``hold``
+     - HB1xp67
+     - hold delay on a new short path between neighbouring registers
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - a tap of a net that already has the constraints' 32 loads
+   * - ``flop_core``, ``flop_fabric``
+     - SDFHx1
+     - a new register of a clock that drives the top's registers in that area
+   * - ``tie``
+     - TIELOx1
+     - the island's tie-low net
+
+The mix follows what a late change of the top's logic is made of.
+ECO 1, which added STOP_ON_ALARM to T20 in release 1.5, took 115 synthesized cells and one flop (the ECO 1 record).
+Its cones held 35 INVx1, 9 NOR2x1, 9 AND2x2, 7 AOI21x1, 7 AND3x1 and 4 OAI21x1 among others.
+Most of them form the 12-bit comparison of the temperature reading with the limit, and the rest the AHB decode behind the stop command and bit 31 of the read multiplexer.
+Logic of this kind is built from two-input gates, AOI21 and OAI21, XOR2 for the bits of a comparison, AO22 for a selection, and inverters.
+A new register must be a scan flop, so that scan stays full, on the clock of the registers around it, and the hold cell serves a new short path between two of them.
+The buffers are needed because T20's repair leaves nets at exactly the constraints' fanout limit of 32 loads.
+ECO 1's first run, E1, failed on such a net when the new flop's scan enable tapped it (``place3327/Y 32 33``), and a later tap of such a net must go through a spare buffer.
+
+The islands serve a change of a few gates and a register beside one unit.
+ECO 1's 115 cells are more than the 24 gates of the register block's two islands and most of the 144 in all.
+A change of that size can go in on spares only where it reuses logic that the design already holds (for ECO 1, the comparison that sets IRQ_STATUS.TEMPERATURE_ALARM), and otherwise it needs a new base of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Per island
+     - In all
+     - Area (um2)
+   * - Spare gates, 12 kinds
+     - 12
+     - 144
+     - 14.00
+   * - Spare flops, SDFHx1
+     - 1 or 2
+     - 18 (11 ``core_clk``, 7 ``fabric_clk``)
+     - 6.56
+   * - Tie cells, TIELOx1
+     - 1
+     - 12
+     - 0.52
+   * - All
+     -
+     - 174
+     - 21.08
+
+The areas are the masters' outlines in the kit's LEF.
+The 162 spare gates and flops are about 3.0% of the 5,413 cells of the top's own logic in run T20, and their 20.56 um2 about 3.1% of its 667.15 um2 of cell area.
+
+Rules for the spares
+~~~~~~~~~~~~~~~~~~~~
+
+* Spare gates and tie cells are dont_touch on the instance, so that repair and buffer removal leave them as made.
+  The tie nets are never dont_touch, because OpenROAD refuses to connect or disconnect a pin of a dont_touch net.
+  A later change clears dont_touch on the spare it takes and moves that spare's inputs off the tie net.
+* Spare flops are not dont_touch, because a dont_touch flop stops the clock tree builder.
+  D is on the island's tie net, SE on the scan enable net of the flop's clock, and CLK on the ungated net of its clock port.
+  No spare flop is clocked behind a clock gate of the register block (``u_reading_gate``, ``u_mask_gate``, ``u_base_gate``, ``u_stride_gate`` and ``u_transfer_gate``, which clock about two thirds of chain 25's flops), of the sequencer (``u_job_gate``) or of the sensor readout (``u_reading_gate``).
+  ``make check-spare-clocks`` fails on a spare flop whose clock passes a clock gate.
+* The chains take the spare flops by location with the other flops of their clock, chain 24 the 11 ``core_clk`` flops and chain 25 the 7 ``fabric_clk`` flops, so scan stays full with 26 chains.
+* A spare is named ``spare_ISLAND_KIND`` after its island and kind in the tables above (``spare_reg_root_nand2``, ``spare_west_1_flop_core``, ``spare_west_1_tie``), and a tie net ``spare_ISLAND_tie_lo``.
+  A spare keeps its name for the life of the base, also once a change has taken it, because a change takes a spare by its name and the sign-off's ``frozen`` check counts cells by name.
+
+``make spare-table`` writes every spare with its master, place and clock net from the routed top into the spare table (``doc/spares.rst``).
+
 Clock tree
 ----------
 
@@ -171,6 +339,8 @@ Clock nets are routed on M4 to M7 (``MIN_CLK_ROUTING_LAYER``), since the tree is
 M7 is derated by 80% over the GCell column on each side edge of every partition (``pre_grt.tcl``), where only one track leaves room for a via down beside the partition, and the grid's M7 stubs in the channels end 0.372 um clear of the crossed page channels' edges, so that every bus track can drop to M6 there (run T11, record top_07).
 ``post_grt.tcl`` puts a buffer beside each of the combiner's scan pins, which stand on its east edge just above the sensor's keep-out, so that their long runs end in the open top region.
 
+Power grid
+----------
 
 .. list-table::
    :header-rows: 1

@@ -508,7 +508,8 @@ Either reset may be applied alone, with the outcomes that the specification give
 Stop on a temperature alarm
 ---------------------------
 
-Release 1.5 adds one register bit by an ECO on the routed top: STOP_ON_ALARM, bit 31 of TEMPERATURE_LIMIT (0x038), read and write, reset 0.
+STOP_ON_ALARM is bit 31 of TEMPERATURE_LIMIT (0x038), read and write, reset 0.
+Release 1.5 added it by an ECO on the routed top (run E2 on T20), and from release 1.6 it is part of the RTL of the top's new base, run T21.
 While it is set and STATUS.BUSY is set, a temperature reading at or above the limit stops the job in the cycle in which it sets IRQ_STATUS.TEMPERATURE_ALARM, exactly as a STOP write would.
 The job then reports DONE with STOPPED, and ROUND_COUNT gives the rounds completed.
 Nothing else in the register map changes, and with the bit clear the engine behaves as release 1.4.
@@ -520,33 +521,7 @@ Firmware that uses it should:
 * set the bit again after every fabric reset, which clears it; a core reset leaves it set,
 * keep SENSOR_CONTROL.ENABLE set while the bit is in use, because without readings there is no alarm.
 
-The ECO'd top has the same outline, pins, pin order and ports as the released one (the ``frozen`` check of its sign-off run), and ``make views`` writes its views beside the released ones, in ``build/views/eco``, with its own port table (``build/views/eco/port_timing.rst``).
-That table was compared row by row with the released one from the same ``make views`` run.
-Every row stands within 2 ps of it except these, where the new cone of ``ahb_hrdata[31]`` and the new loads on the AHB inputs move the worst port:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group, figure
-     - Released (model / flat)
-     - ECO'd (model / flat)
-   * - ``ahb_outputs``, clock to output, max, SS
-     - 974 / 1027 ps
-     - 988 / 1041 ps
-   * - ``ahb_outputs``, clock to output, min, SS
-     - 502 / 468 ps
-     - 524 / 469 ps
-   * - ``ahb_outputs``, clock to output, max, FF
-     - 519 / 545 ps
-     - 533 / 557 ps
-   * - ``ahb_outputs``, clock to output, min, FF
-     - 280 / 263 ps
-     - 291 / 263 ps
-   * - ``ahb_inputs``, setup, SS
-     - 270 / 270 ps
-     - 273 / 273 ps
-
-The chip's output budget on the AHB outputs keeps 258 ps at SS in the ECO'd engine, against 272 ps in the released one.
+Release 1.5, with the ECO'd top E2 and its views, builds from its own commit f0e715e, whose integration notes give E2's port timing against T20.
 
 Test
 ----
@@ -566,10 +541,10 @@ Scan is full, with 26 chains that shift at 100 MHz on both clocks.
      - combiner
      - ``core_clk``
    * - 24
-     - the top's core logic
+     - the top's core logic and its ``core_clk`` spare flops
      - ``core_clk``
    * - 25
-     - the register block
+     - the register block and the top's ``fabric_clk`` spare flops
      - ``fabric_clk``
 
 Every chain inverts once for each flop.
@@ -586,3 +561,28 @@ The sensor shares VSS.
 
 The block's static drop is held to 2% of each rail, 0.5% inside a partition and 1.5% at the top, from the bumps inward.
 Any drop in the package and the chip's bumps comes on top of that.
+
+Spare cells
+-----------
+
+The top holds 162 spare gates and scan flops in 12 islands beside its own logic, with a tie-low cell in each island, so that a later change of the top's logic can go in on metal alone.
+The Top floorplan notes (section Spare cells) give the islands, the mix and the rules.
+A change made on spares alters only the block's metal and via layers and keeps its outline, pins, abstract and base layers, so the chip can take it without new base masks over the block.
+It still comes with new timing models, parasitics and GDS, which the chip reads again.
+The partitions hold no spares, so a change inside a page channel or the combiner needs a new base of that partition, on every layer, and the top signed off again on it.
+
+The spare table (``doc/spares.rst``), which ``make spare-table`` writes from the routed top, lists every spare with its master, place and clock net.
+A spare flop's clock net is a leaf of its clock's ungated tree, and ``make check-spare-clocks`` fails when a spare flop's clock passes a clock gate.
+
+A change takes spares on the top's routed database in these steps:
+
+#. Pick the spares by name from the island beside the logic to change, and for a new register a spare flop of the clock of the registers it works with.
+#. Clear dont_touch on each spare gate taken. Spare flops carry none.
+#. Disconnect the spare's inputs from the island's tie net (``spare_ISLAND_tie_lo``), then connect its inputs and output to the nets of the change. A spare flop keeps its SE, its CLK and its place in the scan chain, and only its D moves off the tie net. Its output is QN alone.
+#. Tap a net that already has 32 loads, the constraints' fanout limit, through a spare buffer or on a copy of the net with room.
+#. Set dont_touch again on the spare gates taken.
+#. Route the changed nets incrementally (global route with their old wires removed, then detailed route), extract, and sign off with a ``frozen`` table that keeps the base layers, placement, pins and outline of the base.
+
+Spares keep their names once taken, because the ``frozen`` check counts cells by name.
+The spares left over stay on their tie nets.
+Spares are RVT and of fixed size, and a Vt or drive change of any cell alters the base layers, so a path of the change that needs a faster cell than the islands hold needs a new base.

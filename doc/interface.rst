@@ -331,8 +331,9 @@ A fabric reset while a job runs lets the job finish with no DONE and no interrup
 Stop on a temperature alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 adds STOP_ON_ALARM, bit 31 of TEMPERATURE_LIMIT, by an ECO on the routed top.
-The top that the flow builds from the RTL of release 1.4 reads the bit as 0 and ignores writes to it.
+STOP_ON_ALARM is bit 31 of TEMPERATURE_LIMIT.
+Release 1.5 added it by an ECO on the routed top, and from release 1.6 it is part of the RTL.
+Releases up to 1.4 read the bit as 0 and ignore writes to it.
 The bit is written with the limit in one write, and like the limit it may be written while BUSY is set.
 
 A temperature alarm is the fabric cycle in which a new reading is taken at or above TEMPERATURE_LIMIT, the cycle that sets IRQ_STATUS.TEMPERATURE_ALARM.

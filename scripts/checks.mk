@@ -1,6 +1,6 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_ROOT)/build
-CHECKS_WORK ?= /var/cache/rurutu-build/checks
+CHECKS_WORK ?= $(CHECKS_BUILD)/checks
 CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECK_LEVELS := page_channel combiner stripe_recovery
 
@@ -33,7 +33,7 @@ SIGNOFF_REPORTS ?= $(CHECKS_BUILD)/signoff
 
 CHECKS_ENV = CHECKS_WORK=$(CHECKS_WORK) FLOW_HOME=$(CHECKS_FLOW_HOME)
 
-.PHONY: checks check-reset-x check-lockstep check-flat-timing check-ir check-failures \
+.PHONY: checks check-reset-x check-lockstep check-flat-timing check-ir check-failures check-spare-clocks spare-table \
   $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level) check-wells-$(level))
 
 define check_rules
@@ -71,8 +71,19 @@ check-flat-timing:
 check-ir:
 	cd $(CHECKS_ROOT) && python3 scripts/ir_split.py --reports $(SIGNOFF_REPORTS)
 
+check-spare-clocks:
+	cd $(CHECKS_ROOT) && CHECK_ODB=$(call check_latest,stripe_recovery) \
+	  openroad -no_init -no_splash -exit scripts/check_spare_clocks.tcl
+
 checks: $(foreach level,$(CHECK_LEVELS),check-floorplan-$(level) check-slvt-$(level) check-scan-$(level) check-wells-$(level)) \
-  check-reset-x check-lockstep check-flat-timing check-ir
+  check-reset-x check-lockstep check-flat-timing check-ir check-spare-clocks
+
+# SPARE CELL TABLE
+SPARE_TABLE ?= $(CHECKS_ROOT)/doc/spares.rst
+
+spare-table:
+	cd $(CHECKS_ROOT) && SPARE_ODB=$(check_results.stripe_recovery)/6_final.odb SPARE_TABLE=$(SPARE_TABLE) \
+	  openroad -no_init -no_splash -exit scripts/spare_table.tcl
 
 # SEEN TO FAIL
 # Each check on its bad input from tests/cases. The target fails if a check passes.

@@ -1,6 +1,5 @@
 CI_CORES ?= 8
 CI_ONLY ?= lock,design,bench,coverage,mutants
-CI_ONLY_ECO ?= lock,design,bench,mutants
 CI_LEVELS := page_channel combiner stripe_recovery
 CI_REPORTS := build/signoff
 
@@ -9,11 +8,10 @@ CI_REPORTS := build/signoff
 ci: ci-function ci-flow ci-early ci-checks
 
 # FUNCTION AT EVERY LEVEL
-ci-function: eco-sources
+ci-function:
 	for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_ONLY) -j $(CI_CORES) --out $(CI_REPORTS)/ci-$$level || exit 1; \
 	done
-	signoff run signoff/$(ECO_SIGNOFF_NAME).toml --only $(CI_ONLY_ECO) -j $(CI_CORES) --out $(CI_REPORTS)/ci-$(ECO_SIGNOFF_NAME)
 
 # MAIN PARTITION THROUGH PLACEMENT
 ci-flow:
@@ -55,13 +53,13 @@ SIGNOFF_VERDICTS := $(CI_REPORTS)/verdicts
 signoff_verdict = echo "$(1) $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	$(CI_REPORTS)/$(1)/report.json 2>/dev/null || echo ERROR)" >> $(SIGNOFF_VERDICTS)
 
+# The partitions' sign-off runs and the top's flow start together once the
+# partitions are routed, because the top reads only their views.
 signoff:
 	mkdir -p $(CI_REPORTS) && rm -f $(SIGNOFF_VERDICTS)
-	$(MAKE) signoff-partitions
-	$(MAKE) signoff-top
+	$(MAKE) partition-results
+	$(MAKE) -j2 signoff-partitions signoff-top
 	$(MAKE) -k checks || echo "checks FAIL" >> $(SIGNOFF_VERDICTS)
-	$(MAKE) signoff-eco
-	$(MAKE) -k eco-checks || echo "eco-checks FAIL" >> $(SIGNOFF_VERDICTS)
 	$(MAKE) signoff-verdict
 
 signoff-partitions:

@@ -6,7 +6,7 @@ set -euo pipefail
 # taken from RTL_DIR, and passes only on the bench's own BENCH PASS.
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
-work=${CHECKS_WORK:-/var/cache/rurutu-build/checks}/lockstep_$(echo "$rtl" | md5sum | cut -c1-8)
+work=${CHECKS_WORK:-$root/build/checks}/lockstep_$(echo "$rtl" | md5sum | cut -c1-8)
 mkdir -p "$work"
 cd "$root"
 

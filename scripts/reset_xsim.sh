@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${CHECKS_WORK:-/var/cache/rurutu-build/checks}/reset_xsim
+work=${CHECKS_WORK:-$root/build/checks}/reset_xsim
 design=${RESET_DESIGN:-design.json}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"

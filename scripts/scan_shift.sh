@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-checks=${CHECKS_WORK:-/var/cache/rurutu-build/checks}
+checks=${CHECKS_WORK:-$root/build/checks}
 stdcells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {

@@ -87,7 +87,8 @@ export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+# Spare islands, then the scan chains (doc/floorplan.rst, Spare cells).
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_gpl.tcl
 
 # Slews are repaired to 80% of the limit, as in the partitions. At the flow's
 # own margin sign-off found 9 pins 7 to 11% over the limit after extraction

@@ -32,10 +32,15 @@ proc insertion_delay {master} {
   utl::error FLW 994 "No slow view of $master among ADDITIONAL_LIBS"
 }
 
+# Spare flops drive nothing in function, so they do not steer the tree.
 proc top_register_mean {{clock core_clk}} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]]} {
+      continue
+    }
+    if {[string match SDFH* [get_property $cell ref_name]]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
   }

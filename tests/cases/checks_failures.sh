@@ -8,7 +8,7 @@ fi
 placed=$1
 combiner_width=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${CHECKS_WORK:-/var/cache/rurutu-build/checks}/failures
+work=${CHECKS_WORK:-$root/build/checks}/failures
 mkdir -p "$work"
 cd "$root"
 passed=()
@@ -31,6 +31,11 @@ BAD_IN=$placed BAD_OUT=$work/page_channel_bad.odb \
   echo "checks_failures: could not damage $placed, see $work/damage.log"
   exit 1
 }
+BAD_IN=$placed BAD_OUT=$work/spare_clocks_bad.odb \
+  openroad -no_init -no_splash -exit tests/cases/checks_spare_clocks_bad.tcl > "$work/spare_clocks_bad.log" 2>&1 || {
+  echo "checks_failures: could not add spare cells to $placed, see $work/spare_clocks_bad.log"
+  exit 1
+}
 printf 'read_db %s\nwrite_verilog %s\n' "$placed" "$work/page_channel.v" | \
   openroad -no_init -no_splash -exit > "$work/write_verilog.log" 2>&1
 python3 tests/cases/checks_scan_break.py enable "$work/page_channel.v" "$work/page_channel_enable.v" || exit 1
@@ -50,6 +55,8 @@ grep -q "mismatch\[link\] = 1'b0;" "$work/lockstep_rtl/lockstep_check.sv" || {
 # CHECKS
 expect_failure floorplan env CHECK_LEVEL=page_channel CHECK_ODB="$work/page_channel_bad.odb" \
   COMBINER_WIDTH="$combiner_width" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+expect_failure spare_clocks env CHECK_ODB="$work/spare_clocks_bad.odb" \
+  openroad -no_init -no_splash -exit scripts/check_spare_clocks.tcl
 expect_failure slvt python3 scripts/check_slvt.py tests/cases/checks_slvt_bad.v
 expect_failure reset scripts/reset_xsim.sh +skip_reset
 expect_failure scan scripts/scan_shift.sh page_channel "$work/page_channel_enable.v"
