@@ -17,6 +17,8 @@ FLOORPLAN_STYLES = [
     (("cell",), "Top standard cell", "#202020", "#202020", 0, 1),
     (("halo", "blockage"), "Sensor keep-out", "#f08000", "#e06000", 6, 2),
     (("sensor",), "Sensor", "#d62020", "#800000", 0, 2),
+    (("spare",), "Spare cell", "#00a040", "#00a040", 0, 1),
+    (("island",), "Spare cell island", "#ffffff", "#00a040", 1, 3),
 ]
 
 # The partition outlines are drawn again above the wires, which hide them.

@@ -100,7 +100,26 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  put_box cell [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "cell"}]
+  put_box $kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# SPARE ISLANDS
+# An island is every cell on its tie net, framed 1.5 um wider.
+set frame [expr {round(1.5 * $dbu)}]
+foreach net [$block getNets] {
+  if {![regexp {^spare_(.+)_tie_lo$} [$net getName] -> island]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  put_box island $island [expr {[tcl::mathfunc::min {*}$xs] - $frame}] [expr {[tcl::mathfunc::min {*}$ys] - $frame}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $frame}] [expr {[tcl::mathfunc::max {*}$ys] + $frame}]
 }
 
 # ROUTING
