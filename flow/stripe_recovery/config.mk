@@ -149,3 +149,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # The detailed router clears what it can within about ten iterations, and at
 # two minutes an iteration the stock 64 would only repeat what is stuck.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# FINAL
+# The dont_touch spares get their supply pins connected before the flow's own
+# global_connect writes the final database.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_supplies.tcl
