@@ -48,8 +48,11 @@ Checks
      - static drop at most 0.5% in a partition and 1.5% at the top on each rail (VDD, VSS, VDDA at the top), and the top's drop plus the worst partition's at most 2%
      - ``tests/cases/checks_ir_bad``: page channel VDD 0.62%, VDDA 1.60%, VDD in all 2.07%. The same reports within their shares (``tests/cases/checks_ir_good``) pass
 
-``scripts/check_spare_clocks.tcl`` reads the top's database and fails when the clock of a spare flop (``spare_*_flop_*``) passes a clock gate on its way from the clock port, because a spare taken later as a register must load at every edge of its clock (Top floorplan notes, section Spare cells).
-Its failing case is in ``tests/cases/checks_failures.sh``.
+``scripts/check_spare_clocks.tcl`` reads the top's latest database and traces the CLK pin of every spare flop back through buffers and inverters to ``core_clk`` or ``fabric_clk``, because a spare taken later as a register must load at every edge of its clock (Top floorplan notes, section Spare cells).
+Any other driver, such as a clock gate, a missing driver, a loop or more than 64 levels is a miss.
+Every spare gate must also be dont_touch with no output net and its inputs on its island's tie net, which must not be dont_touch, because a change moves the inputs of the spare it takes off that net.
+On run T21 all 18 spare flops trace to their ports and all 144 gates pass.
+The check fails on ``tests/cases/checks_spare_clocks_bad.tcl``, a copy of the page channel's placed database with six bad spares (8 misses, one of them a flop on a clock gate's output), and on T20, which has no spares.
 
 ``tests/cases/checks_failures.sh`` repeats every demonstration above from the page channel's placed database and fails if any check passes.
 

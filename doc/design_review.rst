@@ -287,3 +287,13 @@ The last column names the run or check that covers each finding, on T21 or on th
      - ECO 1 as synthesized took 115 cells, more than the 24 gates of the register block's two islands and most of the 144 in all, so a change of that size, made as ECO 1 was, cannot go in on spares.
      - The islands serve a change of a few gates and a register beside one unit. A larger change goes in on spares only where it reuses logic that the design already holds (for ECO 1, the comparison that sets IRQ_STATUS.TEMPERATURE_ALARM), and otherwise it needs a new base, as T21 is.
      - the Top floorplan notes (Spare cells)
+   * - B13
+     - serious
+     - ODB refuses to connect any pin of a dont_touch instance, so the flow's own ``global_connect`` before the final database leaves the supply pins of the 144 spare gates and 12 ties on no net. Sign-off fails ``grid`` (312 pins) and cannot count their current in ``ir``, and LVS of a later change would see them floating.
+     - ``final_supplies.tcl`` in the final stage clears dont_touch on the spares, connects their supply pins, sets it again and stops if one is still open.
+     - run T21's first sign-off (the fault) and its sign-off after the final stage ran again (``grid`` 9 of 9, ``ir`` 3 of 3)
+   * - B14
+     - low
+     - In T21 the detailed router leaves the core_clk root net's M6 wire end 37 nm from the sensor keep-out's M6 obstruction, one ``routing`` marker against a blockage that holds no metal.
+     - Listed in ``signoff/pending``. A step that routes the net again around a wider temporary obstruction was tried once and not finished, so it is not in the flow.
+     - run T21's sign-off (``routing`` 5 of 6, ``drc`` on the GDS passes)

@@ -284,6 +284,10 @@ A change of that size can go in on spares only where it reuses logic that the de
 
 The areas are the masters' outlines in the kit's LEF.
 The 162 spare gates and flops are about 3.0% of the 5,413 cells of the top's own logic in run T20, and their 20.56 um2 about 3.1% of its 667.15 um2 of cell area.
+In run T21 the top holds 5,658 cells, 5,484 of its own logic and 174 spares and ties (21.08 um2), so the spares are 2.95% of the rest.
+
+Spare gates and tie cells are dont_touch, and ODB refuses to connect any pin of a dont_touch instance, the supply pins too.
+The final stage (``final_supplies.tcl``) therefore clears dont_touch on the spares, connects their supply pins and sets it again before the flow writes the final database.
 
 Rules for the spares
 ~~~~~~~~~~~~~~~~~~~~
