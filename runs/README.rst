@@ -539,3 +539,23 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 116 cells added, 7 removed, 281 nets rerouted
      - 17, release 1.5
+   * - T21
+     - ``stripe_recovery``
+     - GDS (on P16 and C8; the alarm stop in the RTL, 12 spare islands), final stage run again to connect the spares' supply pins; *sign-off* SIGNOFF FAIL (26 passed; routing and mutants open, levels failed on stale partition reports), ``--release`` FAIL on the same three; every project check passes on it
+     - +45.4
+     - 0
+     - +8.4
+     - 0
+     - 1 (keep-out obstruction)
+     - 713 um2 of cells, 174 of them spares and ties
+     - 18
+   * - clean b485c26
+     - every level
+     - ``make -j2 signoff`` from a clone of b485c26: page channel and combiner equal to P16 and C8, **SIGNOFF PASS** and ``--release`` PASS; the top equal to T21 up to ``3_4_place_resized`` and two flop orientations off from detailed placement on, stopped in detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18
