@@ -152,8 +152,34 @@ Clean build of commit b485c26
 It rebuilt both partitions bit for bit (``6_final.odb`` of P16, f9c0991525, and C8, 5c9d55be27), and its plain sign-off runs passed both.
 ``signoff run --release`` on those databases passed both as well (page channel 29 minutes, combiner 36 minutes, at ``-j 4``).
 Its top was equal to T21 up to ``3_4_place_resized.odb``, and in ``3_5_place_dp.odb`` two flops (``u_ahb_registers.scrambler_base[4]`` and ``[6]``) stand in other orientations, so every later stage differs.
-The flow's last placement step, ``optimize_mirroring``, is the likely source, but it was not studied.
 The run was stopped in the top's detailed route when T21's sign-off showed the spares' supply fault, which b485c26 also carries.
+
+Detailed placement and the thread count
+---------------------------------------
+
+Detailed placement's result depends on the thread count.
+The step (``make stripe_recovery-orfs-do-3_5_place_dp`` with ``TOP_WORK`` set to a scratch folder holding T21's own ``3_4_place_resized.odb``, cc2aaca591) was run again at 7, 8 and 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threads
+     - ``optimize_mirroring``
+     - ``3_5_place_dp.odb``
+   * - 7 (``CORES.stripe_recovery``)
+     - ``[INFO DPL-0020] Mirrored 269 instances``
+     - 0f0fc467d2, the clean run's
+   * - 8
+     - ``[INFO DPL-0020] Mirrored 267 instances``
+     - 90ab7d5443, T21's
+   * - 4
+     - ``[INFO DPL-0020] Mirrored 267 instances``
+     - 90ab7d5443, T21's
+
+So T21's detailed placement ran at a thread count other than the pinned 7, and the clean run, at 7, did what the committed flow does.
+The steps before it gave equal databases at both counts.
+The flow's databases repeat at the pinned counts, as they did for releases 1.3 to 1.5; a rebuild at another count need not.
+Two earlier tries of the step at 7 threads wrote into T21's own result folder by mistake; its ``3_5_place_dp.odb`` was put back from ``3_place.odb``, the flow's copy of the same database (90ab7d5443), and its ``3_5_place_dp.log`` is that of the try.
 
 Not done
 --------

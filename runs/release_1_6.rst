@@ -67,7 +67,10 @@ CI
 
 ``.ci/run`` with the parts side by side took 13 minutes 18 seconds on a clean clone of b485c26 with the new CI files, under ``env -i`` with an empty ``HOME``, against 35 minutes for release 1.5's.
 The machine was not idle: the load stood at 17 at the start and 28 on average, from the top's and the partitions' detailed routes beside it.
-A time on an idle machine was not taken.
+
+On an idle machine (load 0.93 at the start, nothing else running), ``.ci/run`` on a fresh clone of 9fe4f54 under ``env -i`` with an empty ``HOME`` took 15 minutes 20 seconds (``real 15m20.359s``, ``user 96m22.931s``), within the 20-minute aim, and ended ``rc 0`` with ``checks_failures: PASS, every check failed on its bad input``.
+Its longest part was ``flow-page_channel`` (751 s), and the three ``function-*`` parts took 418 to 470 s side by side.
+That is two minutes more than the loaded run above; the two runs' part logs were not compared.
 
 Open
 ----
