@@ -294,6 +294,6 @@ The last column names the run or check that covers each finding, on T21 or on th
      - run T21's first sign-off (the fault) and its sign-off after the final stage ran again (``grid`` 9 of 9, ``ir`` 3 of 3)
    * - B14
      - low
-     - In T21 the detailed router leaves the core_clk root net's M6 wire end 37 nm from the sensor keep-out's M6 obstruction, one ``routing`` marker against a blockage that holds no metal.
-     - Listed in ``signoff/pending``. A step that routes the net again around a wider temporary obstruction was tried once and not finished, so it is not in the flow.
-     - run T21's sign-off (``routing`` 5 of 6, ``drc`` on the GDS passes)
+     - The tree builder puts the roots of the trees near the middle of the top, which the sensor's keep-out holds, and the legalizer stands eleven BUFx24 and three clock gates on double-spaced clock nets flush against the keep-out. The detailed router must keep the double spacing from the keep-out's M4 and M6 obstructions beside their pins: T21w ended with one marker there (the core_clk root net on M6), and T21 held four (three on M4, one on M6) until its 23rd iteration and ended clean.
+     - None in the release: T21 routes clean, and the pending row written for T21w left the list. A step in ``post_cts.tcl`` that moves every cell on a double-spaced net 1 um clear of the keep-out was written and tried once (record 19) and is kept for the next base of the top.
+     - T21w's sign-off (``routing`` 5 of 6), T21's detailed route (0 markers) and its sign-off (``routing`` 6 of 6)

@@ -46,7 +46,7 @@ Views
 Each timing model is written in a session with only its corner loaded, with ``scan_en`` and ``test_mode`` held low, and from the committed constraints without the ports' driving cells, which the model would otherwise count into every arc.
 The clock pins carry the insertion delay to the earliest and the latest register, the partitions' registers included.
 ``write_timing_model`` gives figures that leave out the partitions' own trees (241 to 297 ps for ``core_clk`` at SS), so they are replaced by those of ``report_clock_latency``.
-The port budgets count from the mean arrival at the top's registers, which lies between the two (529 ps for ``core_clk`` at SS).
+The port budgets count from the mean arrival at the top's registers, which lies between the two (510 ps for ``core_clk`` at SS in T21, from the ``clocks`` check of its sign-off).
 
 ``write_timing_model`` leaves the constraints' 5% derates out of every arc: a view written with the derates set and one written without them are the same.
 The level that reads a view derates its delay arcs itself, as cell delays, but not its setup and hold arcs, which are timing checks.

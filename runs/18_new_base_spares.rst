@@ -3,7 +3,7 @@ New base of the top with spare cells
 
 Release 1.5 put STOP_ON_ALARM on the routed top T20 as ECO 1 (record 17): 116 new cells, 7 removed, 281 nets routed again and 3,008 fillers refilled, a change of the base layers.
 The top had no spare cells, so the next late change would have been one too.
-Run T21 builds the top again on the unchanged partitions P16 and C8, with the alarm stop in its RTL and spare cells in its layout, so that the next change can go in on metal alone.
+Run T21 (named T21w in the run table since record 19, which gives the clean run of 9fe4f54 and its top T21) builds the top again on the unchanged partitions P16 and C8, with the alarm stop in its RTL and spare cells in its layout, so that the next change can go in on metal alone.
 
 Change
 ------
@@ -187,3 +187,5 @@ Not done
 * No clean run from one commit built T21: T21 is the working tree's build of b485c26's flow with the final stage run again at 12fe856, and the clean top above does not repeat it bit for bit.
 * The routing marker at the keep-out is open, and the step that was to clear it was not finished.
 * ``levels`` on T21 needs the partitions' sign-off runs again in the build folder that built T21.
+
+Record 19 gives the clean run of commit 9fe4f54 that followed: P16 and C8 again bit for bit, and the top T21, which routed clean and whose sign-off passed ``levels``.

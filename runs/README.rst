@@ -539,9 +539,9 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 116 cells added, 7 removed, 281 nets rerouted
      - 17, release 1.5
-   * - T21
+   * - T21w
      - ``stripe_recovery``
-     - GDS (on P16 and C8; the alarm stop in the RTL, 12 spare islands), final stage run again to connect the spares' supply pins; *sign-off* SIGNOFF FAIL (26 passed; routing and mutants open, levels failed on stale partition reports), ``--release`` FAIL on the same three; every project check passes on it
+     - GDS in the working tree (called T21 in record 18; on P16 and C8; the alarm stop in the RTL, 12 spare islands; detailed placement at a thread count other than the pinned 7), final stage run again to connect the spares' supply pins; *sign-off* SIGNOFF FAIL (26 passed; routing and mutants open, levels failed on stale partition reports), ``--release`` FAIL on the same three; every project check passes on it
      - +45.4
      - 0
      - +8.4
@@ -551,7 +551,7 @@ Records of the runs that decided something are in the numbered files beside this
      - 18
    * - clean b485c26
      - every level
-     - ``make -j2 signoff`` from a clone of b485c26: page channel and combiner equal to P16 and C8, **SIGNOFF PASS** and ``--release`` PASS; the top equal to T21 up to ``3_4_place_resized`` and two flop orientations off from detailed placement on, stopped in detailed route
+     - ``make -j2 signoff`` from a clone of b485c26: page channel and combiner equal to P16 and C8, **SIGNOFF PASS** and ``--release`` PASS; the top equal to T21w up to ``3_4_place_resized`` and two flop orientations off from detailed placement on, stopped in detailed route
      -
      -
      -
@@ -559,3 +559,13 @@ Records of the runs that decided something are in the numbered files beside this
      -
      -
      - 18
+   * - T21
+     - ``stripe_recovery``
+     - GDS in the clean ``make -j2 signoff`` of 9fe4f54 (on P16 and C8, rebuilt bit for bit; equal to T21w up to ``3_4_place_resized``); detailed route clean after 23 iterations; *sign-off* SIGNOFF FAIL in the run (28 passed; ``routing`` only on the stale pending row of T21ws marker, ``mutants`` open); the same databases from 85064ad, with the row removed: SIGNOFF OPEN on mutants alone; every project check passes on it
+     - +44.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 714 um2 of cells, 174 of them spares and ties
+     - 19, release 1.6

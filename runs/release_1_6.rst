@@ -1,8 +1,14 @@
 Release 1.6
 ===========
 
-Release 1.6 is the new base of the top, run T21, on the unchanged partitions P16 and C8: the alarm stop of ECO 1 is in the RTL, and 162 spare gates and flops in 12 islands stand ready for changes on metal alone (record 18).
-It is **not released**. No single clean ``make signoff`` from one commit built T21 and gave its figures, and the top is not signed off.
+Release 1.6 is the new base of the top, run T21, on the unchanged partitions P16 and C8: the alarm stop of ECO 1 is in the RTL, and 162 spare gates and scan flops in 12 islands, with a tie cell in each, stand ready for changes on metal alone (records 18 and 19).
+It is built by commit 9fe4f54, whose one clean ``make -j2 signoff SIGNOFF_CORES=8`` from a fresh clone gave every figure below (record 19).
+It is **not released**.
+That run rebuilt P16 and C8 bit for bit and signed both off, and built T21 with its spares, routed clean.
+T21's sign-off in the run ended **SIGNOFF FAIL**, with 28 checks passed, ``mutants`` open on its pending row and ``routing`` failed.
+``routing`` failed on one thing: a pending row that 9fe4f54 carried for T21w's routing marker, which T21 does not have.
+With that row removed (commit 85064ad, which changes ``signoff/pending`` alone), the top's sign-off on the same databases ended **SIGNOFF OPEN**, with 28 checks passed and ``mutants`` open on its pending row alone.
+No clean run of 85064ad or later was made, so no one clean run from one commit gave a top that is open only on listed items.
 
 What was run
 ------------
@@ -13,69 +19,107 @@ What was run
    * - Step
      - Commit
      - Result
-   * - ``make -j2 signoff SIGNOFF_CORES=12`` from a fresh clone, with a build folder of its own
-     - b485c26
-     - page channel and combiner rebuilt equal to P16 (f9c0991525) and C8 (5c9d55be27), plain sign-off **SIGNOFF PASS** on both; the top equal to T21 up to ``3_4_place_resized.odb``, then two flop orientations apart; stopped in the top's detailed route once the spares' supply fault was found
-   * - ``signoff run --release -j 4`` on the clean run's partitions
-     - b485c26
-     - page channel **SIGNOFF PASS**, 29 checks passed (29 minutes); combiner **SIGNOFF PASS**, 29 checks passed (36 minutes)
-   * - T21 in the working tree, ``make stripe_recovery-gds`` on the released partitions
-     - b485c26
-     - ``6_final.odb``, whose sign-off failed ``grid`` on 312 open supply pins of the spares
-   * - the final stage of T21 again, with ``final_supplies.tcl``
-     - 12fe856
-     - ``[INFO FLW-0971] Supply pins of 156 dont_touch spare cells connected``
-   * - the top's ``signoff`` run with ``--record``
-     - 595689f (the pending rows in the working tree)
-     - SIGNOFF FAIL: 26 checks passed, ``routing`` and ``mutants`` open on their pending rows, ``levels`` failed on stale partition reports (record 18); figures written to ``runs/signoff.csv``
-   * - ``signoff run --release`` on the top
-     - 595689f (the pending rows in the working tree)
-     - SIGNOFF FAIL: 27 checks passed, failed on mutants, routing and levels
-   * - the project's checks on T21, P16 and C8
-     - 12fe856
-     - every check passes (below)
+   * - ``.ci/run`` on a fresh clone, ``env -i`` with an empty ``HOME``, on an idle machine
+     - 9fe4f54
+     - 15 minutes 20 seconds, ``rc 0``
+   * - ``make -j2 signoff SIGNOFF_CORES=8`` from a fresh clone, ``env -i`` with an empty ``HOME``, a build folder of its own
+     - 9fe4f54
+     - 360 minutes (17:25:51 to 23:26:19 UTC), exit 2; ``build/signoff/verdicts``: ``page_channel PASS``, ``combiner PASS``, ``stripe_recovery FAIL``; every project check passed
+   * - ``signoff run --release -j 6`` on the run's partitions (reports outside ``build/signoff``)
+     - 9fe4f54
+     - page channel **SIGNOFF PASS**, 29 checks passed (14 minutes); combiner **SIGNOFF PASS**, 29 checks passed (21 minutes)
+   * - the top's ``signoff run --record -j 8`` on the run's databases and partition reports, from a checkout of 85064ad
+     - 85064ad
+     - **SIGNOFF OPEN**: 28 passed, ``mutants`` open, ``routing`` 6 of 6, ``levels`` on the run's partition reports passed (54 minutes); figures written to ``runs/signoff.csv``
+   * - ``make views`` on the run's databases and sign-off parasitics, from a checkout of 85064ad, whose view scripts are 9fe4f54's
+     - 85064ad
+     - @@VIEWS_ROW@@
+   * - ``make spare-table`` and ``make stripe_recovery-picture`` on T21
+     - 9fe4f54
+     - ``doc/spares.rst`` (174 rows), ``doc/layout_top.png`` and ``doc/layout_top_m7.png``
 
-The release 1.5 partition reports in the working tree's build folder predate the RTL change, so the top's ``levels`` check failed on them. The clean run's reports, copied in, do not serve either, because they judged other GDS files of equal databases.
+The top's ``signoff run --release`` was not run: with the mutants open it cannot pass, and the machine's cores went to the run above and the top's sign-off from 85064ad.
 
-Project checks
---------------
+Figures of the run
+------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Result on T21, P16 and C8
-   * - ``check-floorplan-*``
-     - pass at every level; the top's widest channel 7.728 um (south strip), die 233.766 x 304.020 um
-   * - ``check-slvt-*``
-     - pass; the top 0.00% SLVT of 5,658 cells
-   * - ``check-scan-*``
-     - pass; the top's chains 24 and 25 with 208 and 361 flops, the spare flops among them, 0 wrong bits
-   * - ``check-wells-*``
-     - pass
-   * - ``check-spare-clocks``
-     - pass: 18 of 18 spare flops on ungated clocks, 144 of 144 gates dont_touch on 12 tie nets
-   * - ``check-reset-x``, ``check-lockstep``
-     - pass
-   * - ``check-flat-timing``
-     - pass: SS ``func`` +12.6 / +27.6 ps, SS ``shift`` +673.6 / +33.8 ps, FF ``func`` +218.1 / +7.9 ps, FF ``shift`` +798.8 / +9.6 ps (setup / hold)
-   * - ``check-ir``
-     - pass: the top 1.08% VDD, 0.87% VSS, 1.09% VDDA; with the page channel 1.40% VDD and 1.24% VSS against 2%
+   * - Figure
+     - Page channel (P16)
+     - Combiner (C8)
+     - Top (T21)
+   * - ``6_final.odb``
+     - f9c0991525
+     - 5c9d55be27
+     - e63be84412
+   * - setup at SS, ``func``
+     - +6.7 ps
+     - +15.3 ps
+     - +44.1 ps (``west_data[1138]`` to ``u_page_channel_3/west_data[178]``)
+   * - hold at FF, ``func``
+     - +7.9 ps
+     - +6.4 ps
+     - +7.0 ps (``east_ready[1]`` to ``u_page_channel_1/east_ready``)
+   * - static drop, worst rail
+     - as P16
+     - as C8
+     - 1.089% (VDDA), 1.084% VDD, 0.870% VSS
+   * - power on the workload
+     - 73.4 mW
+     - 19.2 mW
+     - 116.3 mW
+   * - cells placed
+     -
+     -
+     - 5,659, of which 174 spares and ties (cell area 713.94 um2)
+   * - wire length
+     - 178,830 um
+     - 222,790 um
+     - 158,540 um
+   * - sign-off in the run
+     - **SIGNOFF PASS**
+     - **SIGNOFF PASS**
+     - **SIGNOFF FAIL** (28 passed; ``routing`` on the stale row; ``mutants`` open)
+
+The project's checks
+--------------------
+
+``make -k checks`` ran in the same ``make signoff`` on T21, P16 and C8:
+
+* ``check-floorplan`` passed at every level; the top's widest channel 7.728 um (the south strip), die 233.766 x 304.020 um (1.3005).
+* ``check-slvt`` passed: 5.37% page channel, 10.15% combiner, 0.00% of the top's 5,659 cells.
+* ``check-scan`` and the shift runs passed at every level: 22,420 scan flops on the top's chains with none left off, chains 24 and 25 with 208 and 361 flops, 0 wrong bits.
+* ``check-wells``, ``check-reset-x`` (``reset_xcheck``, ``reset_xsim``) and ``check-lockstep`` passed.
+* ``check-spare-clocks`` passed: 18 of 18 spare flops on ungated clocks, 144 of 144 gates dont_touch on 12 tie nets.
+* ``check-flat-timing`` passed: SS ``func`` +12.6 / +27.6 ps, SS ``shift`` +676.1 / +33.8 ps, FF ``func`` +221.5 / +7.9 ps, FF ``shift`` +799.6 / +9.6 ps (setup / hold).
+* ``check-ir`` passed: the top 1.084% VDD, 0.870% VSS, 1.089% VDDA; with the page channel 1.402% VDD and 1.240% VSS against 2%.
+
+Hand-off views
+--------------
+
+@@VIEWS@@
 
 CI
 --
 
-``.ci/run`` with the parts side by side took 13 minutes 18 seconds on a clean clone of b485c26 with the new CI files, under ``env -i`` with an empty ``HOME``, against 35 minutes for release 1.5's.
+``.ci/run`` took 13 minutes 18 seconds on a clean clone of b485c26 with the new CI files, under ``env -i`` with an empty ``HOME``, against 35 minutes for release 1.5's.
 The machine was not idle: the load stood at 17 at the start and 28 on average, from the top's and the partitions' detailed routes beside it.
 
 On an idle machine (load 0.93 at the start, nothing else running), ``.ci/run`` on a fresh clone of 9fe4f54 under ``env -i`` with an empty ``HOME`` took 15 minutes 20 seconds (``real 15m20.359s``, ``user 96m22.931s``), within the 20-minute aim, and ended ``rc 0`` with ``checks_failures: PASS, every check failed on its bad input``.
 Its longest part was ``flow-page_channel`` (751 s), and the three ``function-*`` parts took 418 to 470 s side by side.
 That is two minutes more than the loaded run above; the two runs' part logs were not compared.
 
+Before the release run
+----------------------
+
+* The clean ``make -j2 signoff SIGNOFF_CORES=12`` of b485c26 rebuilt P16 and C8 and passed them plain and with ``--release``. Its top left T21w at detailed placement and was stopped in detailed route, since b485c26 left the spares' supply pins open (record 18).
+* T21w, built in the working tree and judged there, ended SIGNOFF FAIL on ``levels`` (stale partition reports), with ``routing`` and ``mutants`` open (record 18). Its detailed placement had run at a thread count other than the pinned 7, which is why the clean runs do not repeat it.
+
 Open
 ----
 
-* The top is not signed off: the mutants (25 of 30 against 26, the same draw and survivors as T20) and one routing marker at the sensor keep-out's obstruction stand in ``signoff/pending``.
-* No clean run from one commit rebuilt T21. The clean run's top diverged at detailed placement (two flop orientations), which breaks the bit-for-bit repeat that releases 1.3 to 1.5 had, and its cause was not found.
-* ``make views`` from T21, P16 and C8 passed (14 minutes, every view read back), with the top's parasitics from T21's sign-off run and the partitions' from the clean run's. The port table in the integration notes is T21 beside E2.
-* ``levels`` fails on T21 until the partitions' sign-off runs are repeated in the build folder that built T21 (record 18).
+* Release 1.6 is not released: no one clean run from one commit gave a top that is signed off or open only on listed items. The next clean ``make signoff`` of 85064ad or later should give T21 again at the pinned thread counts, with ``routing`` passing and the verdict open on the mutants alone.
+* The mutants stay at 25 of 30 against 26, with the same draw and survivors as T20 (``signoff/pending``).
+* T21's router cleared the root clock cells' markers at the keep-out edge only in its 23rd iteration, and T21w's never did. A step that keeps those cells 1 um from the keep-out was tried once and is not in the flow (record 19).

@@ -3,7 +3,7 @@
 Rurutu-SRE is the soft stripe-recovery engine of an enterprise SSD controller.
 When two to four pages of a NAND stripe fail LDPC decoding, four decoders iterate them jointly and stream their APPs through the engine, which returns offset min-sum extrinsics sign-corrected by the parity of the rest of the stripe.
 It is built in ASAP7 for a 1.1 GHz core clock as four page channel partitions, one combiner partition and a top with the AHB-Lite register port, the stripe sequencer and an embedded thermal and droop sensor.
-Release 1.6 builds the top again as run T21 on the unchanged partitions P16 and C8: STOP_ON_ALARM, bit 31 of TEMPERATURE_LIMIT, with which a temperature alarm stops the job, is now part of its RTL, and 162 spare gates and scan flops in 12 islands stand ready for later changes on metal alone (record `runs/18_new_base_spares.rst`).
+Release 1.6 builds the top again as run T21 on the unchanged partitions P16 and C8: STOP_ON_ALARM, bit 31 of TEMPERATURE_LIMIT, with which a temperature alarm stops the job, is now part of its RTL, and 162 spare gates and scan flops in 12 islands stand ready for later changes on metal alone (records `runs/18_new_base_spares.rst` and `runs/19_release_run.rst`).
 Release 1.5 had added the alarm stop as a functional ECO on the routed top T20 (run E2, record `runs/17_eco_alarm_stop.rst`), and it builds from its own commit f0e715e.
 
 ![floorplan of the routed top](doc/layout_top.png)
@@ -15,16 +15,16 @@ The picture is the routed top of run T21, drawn by `make stripe_recovery-picture
 Figures come from the runs in the last column, which `runs/README.rst` lists with the records behind them.
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the locked uncertainty, on extracted parasitics.
 The top is timed by `signoff` on the partitions' timing views, which now carry the partitions' derates on their setup and hold arcs; flat timing is the project's own check.
-The partitions' figures are those of P16 and C8, which the clean `make -j2 signoff` of commit b485c26 rebuilt bit for bit (record `runs/18_new_base_spares.rst`). The top's are those of run T21, built in the working tree from b485c26's flow with its final stage run again at 12fe856; the clean run's top did not repeat T21 bit for bit (record 18).
+The figures of every level come from the one clean `make -j2 signoff SIGNOFF_CORES=8` of commit 9fe4f54 (record `runs/19_release_run.rst`), which rebuilt P16 and C8 bit for bit and built the top T21; the top's sign-off figures are the same in the run's own sign-off and in the sign-off of its databases from commit 85064ad.
 Rows that still name C6 were not measured again: C8 repeats C6 figure for figure (its `record` check passed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, page channel | 909 ps, slack >= 0 | +6.7 ps | P16 sign-off |
 | Core clock, setup at SS, combiner | 909 ps, slack >= 0 | +15.3 ps | C8 sign-off |
-| Core clock, setup at SS, top | 909 ps, slack >= 0 | +45.4 ps | T21 sign-off |
-| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | +12.6 ps (`func`), +673.6 ps (`shift`) | `check-flat-timing` on T21, P16, C8 |
-| Hold at FF | slack >= 0 | +7.9 ps page channel, +6.4 ps combiner, +8.4 ps top; flat +7.9 ps (`func`), +9.6 ps (`shift`) | P16, C8, T21 sign-off, flat timing on T21 |
+| Core clock, setup at SS, top | 909 ps, slack >= 0 | +44.1 ps | T21 sign-off |
+| Core clock, setup at SS, flat across both levels | 909 ps, slack >= 0 | +12.6 ps (`func`), +676.1 ps (`shift`) | `check-flat-timing` on T21, P16, C8 |
+| Hold at FF | slack >= 0 | +7.9 ps page channel, +6.4 ps combiner, +7.0 ps top; flat +7.9 ps (`func`), +9.6 ps (`shift`) | P16, C8, T21 sign-off, flat timing on T21 |
 | Shift mode at 100 MHz | slack >= 0 | met at every level and in flat timing | P16, C8, T21 sign-off, flat timing |
 | West beat to its extrinsic | at most 14 cycles | 12 (14 with 2 cycles of west skew) | bench `workload`, `skew` |
 | Round of four pages | 256 cycles plus latency, at most 270 | 268 | bench `workload` |
@@ -39,9 +39,9 @@ Rows that still name C6 were not measured again: C8 repeats C6 figure for figure
 | Coverage | 90% of lines and branches | 99.4% / 99.0% page channel, 99.3% / 99.1% combiner, 98.4% / 97.0% top | P16, C6, T21 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | 90% / 90% page channel, 97% / 85% combiner, 83% / 95% top | P16, C6, T21 sign-off |
 | DRC | no marker beyond a stock block's | clean at every level | P16, C8, T21 sign-off |
-| Routing rules in the database | no marker | none in the partitions; 1 in the top, a wire end 37 nm from the sensor keep-out's M6 obstruction (pending) | P16, C8, T21 sign-off |
+| Routing rules in the database | no marker | none at any level | P16, C8, T21 sign-off |
 | LVS (traced) | clean | clean at every level | P16, C8, T21 sign-off |
-| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,682 (`EGRESS_DEPTH` 4), 35,451, and 5,484 of the top's own with 174 spare cells and ties apart | P16, C6 sign-off; T21's database |
+| Placed cells | 20,000 page channel, 36,000 combiner (corrected) | 19,682 (`EGRESS_DEPTH` 4), 35,451, and 5,485 of the top's own with 174 spare cells and ties apart | P16, C6 sign-off; T21's database |
 
 ## Spare cells
 
@@ -52,18 +52,18 @@ The partitions hold no spares.
 
 ## Status
 
-The engine is **not signed off**: the top misses the mutants bar and holds one routing marker, both listed in `signoff/pending`, and its `levels` check failed on stale partition reports.
+The engine is **not signed off**: the top misses the mutants bar, which stands in `signoff/pending`.
 
-- `page_channel` is signed off: run P16 ended **SIGNOFF PASS** with 29 checks passed (setup +6.7 ps, hold +7.9 ps). The clean `make signoff` of commit b485c26 rebuilt it bit for bit, and its plain and `--release` runs passed.
-- `combiner` is signed off: run C8 ended **SIGNOFF PASS** with 29 checks passed, and the clean run of b485c26 rebuilt it bit for bit and passed it plain and with `--release`.
-- `stripe_recovery` (run T21, on P16 and C8) ends **SIGNOFF FAIL** with 26 checks passed: `routing` and `mutants` open on their pending rows, and `levels` failed because the partitions' sign-off reports in the build folder that built T21 predate the RTL change (record 18); `--release` fails on the same three. The mutants stay at 25 of 30 caught against 26, with T20's draw and survivors, none of them in the alarm stop's lines, and `routing` finds one wire end of the core_clk root net 37 nm from the sensor keep-out's M6 obstruction, which holds no metal (`drc` on the GDS passes). Setup +45.4 ps, hold +8.4 ps, static drop 1.09% at most.
+- `page_channel` is signed off: P16 ended **SIGNOFF PASS** with 29 checks passed (setup +6.7 ps, hold +7.9 ps). The clean `make signoff` of 9fe4f54 rebuilt it bit for bit and passed it, and `--release` passed it too.
+- `combiner` is signed off: C8 ended **SIGNOFF PASS** with 29 checks passed, rebuilt bit for bit and passed plain and with `--release` in the same way.
+- `stripe_recovery`, run T21 on P16 and C8, built by the clean `make signoff` of 9fe4f54, routed with no marker. Its sign-off in that run ended **SIGNOFF FAIL** with 28 checks passed, because 9fe4f54 still carried a pending row for the routing marker of T21w, the working tree's earlier build, and `routing` fails a row under which nothing fails. With the row removed (commit 85064ad, `signoff/pending` alone), the sign-off of the same databases ended **SIGNOFF OPEN** with 28 checks passed and `mutants` open: 25 of 30 caught against 26, with T20's draw and survivors, none of them in the alarm stop's lines. Setup +44.1 ps, hold +7.0 ps, static drop 1.09% at most.
 - Flat timing (`make check-flat-timing` on T21, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +7.9 ps.
-- `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-spare-clocks`, `check-reset-x`, `check-lockstep` and `check-ir` pass on T21, P16 and C8 (static drop split: 1.40% VDD and 1.24% VSS with the page channel, against 2%).
-- CI (`.ci/run`, `make ci`) took 13 minutes 18 seconds on a clean clone under load from other runs (record `runs/release_1_6.rst`).
+- `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-spare-clocks`, `check-reset-x`, `check-lockstep` and `check-ir` pass on T21, P16 and C8 in the clean run (static drop split: 1.40% VDD and 1.24% VSS with the page channel, against 2%).
+- CI (`.ci/run`, `make ci`) took 15 minutes 20 seconds on a fresh clone of 9fe4f54 with an empty `HOME` on an idle machine (record `runs/release_1_6.rst`).
 
-Release 1.6 (record `runs/release_1_6.rst`) is **not released**. T21 was built in the working tree from the flow of commit b485c26, with its final stage run again at 12fe856 to connect the spares' supply pins, which the first sign-off of T21 found open. The clean `make -j2 signoff` of b485c26 rebuilt both partitions bit for bit and passed them, but its top left T21 at detailed placement (two flop orientations) and was stopped in detailed route, so no single clean run from one commit gave T21's figures.
+Release 1.6 (record `runs/release_1_6.rst`) is **not released**: its one clean run, of 9fe4f54, gave every figure above, but the top's verdict in that run was FAIL on the stale pending row, and no clean run of 85064ad or later has been made. The next clean `make signoff` should repeat T21 at the pinned thread counts (5 for a partition, 7 for the top: detailed placement gives another database at other counts, record 18) and end open on the mutants alone.
 
-Hand-off views (`make views`) come from T21, P16 and C8 and their sign-off extractions (`build/views`); the integration notes give their port timing beside release 1.5's ECO'd engine E2, whose function T21 shares.
+Hand-off views (`make views`) come from T21, P16 and C8 of the clean run and their sign-off extractions (`build/views`); the integration notes give their port timing beside release 1.5's ECO'd engine E2, whose function T21 shares.
 
 Release 1.5 (record `runs/release_1_5.rst`) added ECO 1 on T20 as run E2 and builds from its own commit f0e715e. Release 1.4 (record `runs/release_1_4.rst`) went out from one clean `make -j2 signoff` of commit fe461a4 that rebuilt P16, C8 and T20; releases 1.3 to 1.0 came before it.
 
