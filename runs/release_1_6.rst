@@ -33,7 +33,7 @@ What was run
      - **SIGNOFF OPEN**: 28 passed, ``mutants`` open, ``routing`` 6 of 6, ``levels`` on the run's partition reports passed (54 minutes); figures written to ``runs/signoff.csv``
    * - ``make views`` on the run's databases and sign-off parasitics, from a checkout of 85064ad, whose view scripts are 9fe4f54's
      - 85064ad
-     - @@VIEWS_ROW@@
+     - every view written and read back (``read_gds: PASS``, ``read_views ss``, ``tt``, ``ff: PASS``, each level in ``func`` and ``shift``: PASS), 20 minutes
    * - ``make spare-table`` and ``make stripe_recovery-picture`` on T21
      - 9fe4f54
      - ``doc/spares.rst`` (174 rows), ``doc/layout_top.png`` and ``doc/layout_top_m7.png``
@@ -99,7 +99,19 @@ The project's checks
 Hand-off views
 --------------
 
-@@VIEWS@@
+``make views`` wrote the hand-off views from T21, P16 and C8 of the run, with the parasitics of the run's sign-off, and read every one back:
+
+::
+
+    read_gds: page_channel (234558, 323194) in the engine, (234558, 323194) signed off: same
+    read_gds: combiner (334431, 468670) in the engine, (334431, 468670) signed off: same
+    read_gds: PASS
+    read_views stripe_recovery func: stripe_recovery_func.sdc, clocks core_clk fabric_clk sensor_clk, setup WNS 44.1 ps, hold WNS 45.7 ps at SS
+    read_views stripe_recovery shift: stripe_recovery_shift.sdc, clocks core_clk fabric_clk sensor_clk, setup WNS 676.1 ps, hold WNS 31.8 ps at SS
+
+The port timing table in the integration notes is T21's beside E2's.
+T21's model asks 13 ps less setup of ``west_data`` at SS than flat timing, and gives the AHB outputs' latest change 54 ps early at SS, 5 ps more than the chip's 5% derate adds; the notes tell the chip to take both from the flat column.
+The views were run from a checkout of 85064ad, whose ``Makefile``, view scripts and constraints are those of 9fe4f54.
 
 CI
 --
