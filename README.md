@@ -87,7 +87,7 @@ The sign-off command `signoff` is a tool that the project needs: its configurati
 | `python3 model/make_cases.py` | rewrites the test cases from the reference model |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
-Each partition's stages run at 5 threads and the top's at 7 (`CORES.LEVEL` in the Makefile; 8 up to run T12), so that a rebuild repeats the recorded databases.
+Each partition's stages run at 5 threads and the top's at 7 (`CORES.LEVEL` in the Makefile; 8 up to run T12), so that a rebuild repeats the recorded databases: the top's detailed placement gives another database at 4 or 8 threads than at 7 (record 18).
 
 ## Documents
 
