@@ -74,7 +74,24 @@ T21's router cleared them by its 23rd iteration and T21w's did not by its 30th, 
 
 A step in ``post_cts.tcl`` that moves every cell on a net with a non-default rule 1 um clear of the keep-out before the repair and the last legalization was written and tried from T21's ``3_place.odb`` in a scratch folder.
 It moved 15 cells (``[INFO FLW-0914] 15 cells on clock nets with a non-default rule moved clear of the sensor keep-out``).
-@@TRIAL@@
+Its timing at global route changed little (worst slack at global route +12.3 ps setup and +10.4 ps hold, against T21's +10.4 and +10.6 ps).
+Its detailed route, run beside this record's other runs, counted 1708, 214, 171, 4, 3 and 3 markers in its first six iterations, against T21's 1755, 225, 176, 10, 4 and 4.
+No marker of the moved clock cells' nets was left at the 5th iteration, but three others stood at the keep-out's east edge on M6, all of them wires short with the obstruction by up to 0.155 um:
+
+::
+
+    violation type: Short
+        srcs: obstruction: ... net:sensor_temperature\[9\]
+        bbox = (142.5810, 159.2960) - (142.6720, 159.3280) on Layer M6
+    violation type: Short
+        srcs: obstruction: ... net:access_u_combiner_scan_out_0_3956
+        bbox = (142.6450, 155.1360) - (142.6720, 155.1680) on Layer M6
+    violation type: Short
+        srcs: obstruction: ... net:sensor_temperature\[11\]
+        bbox = (142.5170, 156.4160) - (142.6720, 156.4480) on Layer M6
+
+The trial was stopped after the 5th iteration's report, before its route ended, so whether the step leaves the keep-out edge clean is not known.
+What it shows is that the edge holds other nets' wires at the obstruction too: the sensor's outputs, whose pins lie on M7 over the keep-out, and a partition's scan output.
 It is not in the flow, because the release's flow is that of 9fe4f54; it is for the next base of the top.
 
 The pending row

@@ -134,4 +134,5 @@ Open
 
 * Release 1.6 is not released: no one clean run from one commit gave a top that is signed off or open only on listed items. The next clean ``make signoff`` of 85064ad or later should give T21 again at the pinned thread counts, with ``routing`` passing and the verdict open on the mutants alone.
 * The mutants stay at 25 of 30 against 26, with the same draw and survivors as T20 (``signoff/pending``).
-* T21's router cleared the root clock cells' markers at the keep-out edge only in its 23rd iteration, and T21w's never did. A step that keeps those cells 1 um from the keep-out was tried once and is not in the flow (record 19).
+* T21's router cleared the root clock cells' markers at the keep-out edge only in its 23rd iteration, and T21w's never did. A step that keeps those cells 1 um from the keep-out was tried once: it left none of their markers at the 5th iteration but three shorts of other nets' M6 wires with the keep-out's obstruction, and it was stopped there. It is not in the flow (record 19).
+* ``runs/signoff.csv`` still holds the rows of ``stripe_recovery_eco``, the configuration that left with release 1.6; they were not pruned.
