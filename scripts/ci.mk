@@ -33,7 +33,7 @@ ci_part = mkdir -p $(CI_LOGS); start=$$(date +%s); \
 
 CI_FUNCTION := $(addprefix ci-function-,$(CI_LEVELS))
 CI_EARLY := $(addprefix ci-early-,$(CI_LEVELS))
-CI_CHECKS := ci-check-floorplan ci-check-slvt ci-check-reset-x ci-check-lockstep ci-check-failures
+CI_CHECKS := ci-check-floorplan ci-check-slvt ci-check-scan ci-check-reset-x ci-check-lockstep ci-check-failures
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks ci-synth-combiner ci-synth-stripe_recovery \
   $(CI_FUNCTION) $(CI_EARLY) $(CI_CHECKS)
@@ -84,6 +84,9 @@ ci-check-floorplan: ci-flow
 
 ci-check-slvt: ci-flow
 	@$(call ci_part,check-slvt,$(MAKE) check-slvt-page_channel)
+
+ci-check-scan: ci-flow
+	@$(call ci_part,check-scan,$(MAKE) check-scan-page_channel)
 
 ci-check-reset-x:
 	@$(call ci_part,check-reset-x,$(CI_LOW_PRIORITY) $(MAKE) check-reset-x)

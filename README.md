@@ -78,7 +78,7 @@ The sign-off command `signoff` is a tool that the project needs: its configurati
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks at every level, the page channel through placement, constraint checks of every level, and the project's own floorplan, reset and lockstep checks |
+| `make ci` | the test command: function checks at every level, the page channel through placement, constraint checks of every level, and the project's floorplan, SLVT and scan chain checks on that placement, and its reset and lockstep checks |
 | `make LEVEL-STAGE` | one flow stage of a level (`page_channel`, `combiner`, `stripe_recovery`; `synth`, `floorplan`, `place`, `cts`, `route`, `gds`) |
 | `make -j2 signoff` | every level from a clean checkout to GDS, the two partitions side by side, then their `signoff` runs beside the top's flow, the top's `signoff` and the project's own checks; a failing level does not stop the next, and the target fails at the end if any level or check failed (`build/signoff/verdicts`) |
 | `make views` | after `make signoff`: the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF and SDC of every level), each read back, and the port timing table, in `build/views` |
