@@ -124,7 +124,9 @@ module ahb_registers (
   logic        stop_on_alarm;
   logic [9:0]  droop_limit;
 
-  assign busy = (handshake != HANDSHAKE_IDLE) || busy_synchronized;
+  logic        start_withdrawn;
+
+  assign busy = (handshake != HANDSHAKE_IDLE) || busy_synchronized || start_withdrawn;
 
   // CONFIGURATION CHECK
   logic [5:0] failing_count;
@@ -290,7 +292,7 @@ module ahb_registers (
   assign alarm_stop = stop_on_alarm && temperature_alarm;
   assign stop_set = (stop_command || alarm_stop) && busy && (handshake != HANDSHAKE_FINISH);
   assign stop_clear = (handshake == HANDSHAKE_FINISH) || abort || job_done
-                   || ((handshake == HANDSHAKE_IDLE) && !busy_synchronized);
+                   || ((handshake == HANDSHAKE_IDLE) && !busy_synchronized && !start_withdrawn);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -303,6 +305,19 @@ module ahb_registers (
       start_request <= (handshake_next == HANDSHAKE_REQUEST);
       stop_request <= stop_set || (stop_request && !stop_clear);
       running <= (running || job_taken) && (handshake_next == HANDSHAKE_REQUEST);
+    end
+  end
+
+  // WITHDRAWN START
+  // A fabric reset that meets a standing start request cannot take it back
+  // from the core, which has seen it for at least two core edges and takes
+  // the job. BUSY stays set until the core's busy has crossed back, or until
+  // the core is reset.
+  always_ff @(posedge clk) begin
+    if (reset && start_request) begin
+      start_withdrawn <= 1'b1;
+    end else if (busy_synchronized || !ready_synchronized) begin
+      start_withdrawn <= 1'b0;
     end
   end
 
@@ -350,15 +365,22 @@ module ahb_registers (
   end
 
   // SENSOR READINGS
-  logic toggle_previous;
-  logic reading_capture;
-  logic droop_alarm;
+  // The core reset clears the reading toggle while core_ready is low, more
+  // than four fabric cycles after it fell, so a toggle change counts only
+  // while the synchronized ready is high or was high in the two cycles
+  // before. The two cycles keep a reading taken just before a core reset.
+  logic       toggle_previous;
+  logic [1:0] ready_history;
+  logic       reading_capture;
+  logic       droop_alarm;
 
   always_ff @(posedge clk) begin
     toggle_previous <= toggle_synchronized;
+    ready_history <= {ready_history[0], ready_synchronized};
   end
 
-  assign reading_capture = toggle_synchronized != toggle_previous;
+  assign reading_capture = (toggle_synchronized != toggle_previous)
+                        && (ready_synchronized || (|ready_history));
   assign temperature_alarm = reading_capture && (reading_temperature >= temperature_limit);
   assign droop_alarm = reading_capture && (reading_droop >= droop_limit);
 

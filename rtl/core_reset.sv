@@ -5,6 +5,7 @@ module core_reset (
   input  logic test_mode,
   output logic partition_reset,
   output logic local_reset,
+  output logic reading_reset,   // one cycle, eight cycles into the stretch
   output logic reset_active     // high from the moment reset_n falls
 );
 
@@ -37,6 +38,15 @@ module core_reset (
   always_ff @(posedge clk) begin
     partition_reset <= source_reset || !stretch_count[4];
     local_reset <= partition_reset;
+  end
+
+  // READING TOGGLE CLEAR
+  // The sensor's reading toggle is cleared in the middle of the stretch, at
+  // least nine core cycles after core_ready has fallen and nine before it
+  // rises. The fabric takes a toggle change only while it sees core_ready
+  // high, so the clear never arrives as a reading.
+  always_ff @(posedge clk) begin
+    reading_reset <= (stretch_count == 5'd8);
   end
 
 endmodule

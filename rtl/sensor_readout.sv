@@ -2,6 +2,7 @@
 module sensor_readout (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reading_reset,       // clears the toggle in the core reset's stretch
   input  logic        test_enable,
   input  logic        enable_request,      // from the fabric clock
 
@@ -61,10 +62,10 @@ module sensor_readout (
   logic capture;
 
   assign capture_slot = (divider == 4'd11);
-  assign capture = capture_slot && sensor_valid;
+  assign capture = capture_slot && sensor_valid && !reset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reading_reset) begin
       reading_toggle <= 1'b0;
     end else if (capture) begin
       reading_toggle <= !reading_toggle;

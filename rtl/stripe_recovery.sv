@@ -44,6 +44,7 @@ module stripe_recovery (
   // CORE RESET
   logic partition_reset;
   logic local_reset;
+  logic reading_reset;
   logic reset_active;
 
   core_reset u_core_reset (
@@ -52,6 +53,7 @@ module stripe_recovery (
     .test_mode       (test_mode),
     .partition_reset (partition_reset),
     .local_reset     (local_reset),
+    .reading_reset   (reading_reset),
     .reset_active    (reset_active)
   );
 
@@ -188,6 +190,7 @@ module stripe_recovery (
   sensor_readout u_sensor_readout (
     .clk                 (core_clk),
     .reset               (local_reset),
+    .reading_reset       (reading_reset),
     .test_enable         (scan_en),
     .enable_request      (sensor_enable_request),
     .sensor_clk          (sensor_clk),

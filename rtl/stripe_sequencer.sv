@@ -144,11 +144,11 @@ module stripe_sequencer (
   end
 
   // RESULT
+  // Kept through a core reset: the register block samples them on its
+  // synchronized done and ready, which show the levels from before the
+  // reset for two more fabric cycles.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      round_count <= '0;
-      stopped <= 1'b0;
-    end else if (record) begin
+    if (record) begin
       round_count <= rounds_done;
       stopped <= job_stopped;
     end
