@@ -563,7 +563,7 @@ Clocks and resets
 Every path between them inside the block runs through a synchronizer or is sampled after one, and is bounded to one core period.
 The sensor's clock, ``core_clk`` divided by 16, is made inside the block and has no port.
 
-``core_rst_n`` may be asserted at any time and for any length, because two flops inside the block synchronize its release.
+``core_rst_n`` may be asserted at any time, because two flops inside the block synchronize its release, and it must stay low for at least one ``core_clk`` period (909 ps).
 ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as AHB requires, within the 0.9 ns input budget.
 Either reset may be applied alone, with the outcomes that the specification gives.
 

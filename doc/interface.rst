@@ -168,7 +168,8 @@ Ports
      - south
      - scan chain outputs
 
-In functional mode ``scan_en`` and ``test_mode`` are 0, and ``scan_out`` carries the last flop of each chain and has no meaning.
+In functional mode ``core_clk`` and ``fabric_clk`` run at the periods in the table, and the crossings are not specified for others.
+``scan_en`` and ``test_mode`` are 0 in that mode, and ``scan_out`` reads 0.
 
 Link protocol
 -------------
@@ -233,7 +234,7 @@ Registers
    * - 0x008
      - STATUS
      - RO
-     - 0
+     - 0, but BUSY and CORE_READY follow the core through a fabric reset
      - bit 0 BUSY, bit 1 RUNNING, bit 2 DONE, bit 3 ABORTED, bit 4 CONFIG_ERROR, bit 5 LOCKSTEP_ERROR, bit 6 CORE_READY, bit 7 STOPPED
    * - 0x00C
      - IRQ_STATUS
@@ -279,7 +280,7 @@ Registers
      - ROUND_COUNT
      - RO
      - 0
-     - bits 15 to 0, rounds completed by the last job that reported DONE
+     - bits 15 to 0, rounds whose beat sets all entered, in the last job that reported DONE
    * - 0x030
      - TEMPERATURE
      - RO
@@ -320,13 +321,17 @@ A legal one loads the configuration into the transfer registers, clears DONE, AB
 RUNNING is set once the core has taken the job, and the decoders may then send.
 
 When the job ends, DONE is set in STATUS and IRQ_STATUS, ROUND_COUNT takes the number of rounds completed, STOPPED tells whether STOP ended the job, and RUNNING and then BUSY clear.
+RUNNING is set within 6 fabric cycles of the edge at which an accepted START takes effect with the core idle, DONE is set within 6 of the core edge that accepts the job's last extrinsic, BUSY clears within 6 of DONE, and CORE_READY clears within 6 of the fall of ``core_rst_n`` and is set again within 14 of its rise.
 
 STOP while BUSY is set asks the core to end the job, as the engine specification describes.
 STOP while BUSY is clear does nothing.
 In one write with START, START decides: when BUSY is set the write gets ERROR and STOP is ignored too.
 
-A core reset while BUSY is set ends the handshake, sets ABORTED in STATUS and IRQ_STATUS, and clears BUSY and RUNNING once the core is idle.
+A core reset while a job is pending or running ends the handshake, sets ABORTED in STATUS and IRQ_STATUS, and clears BUSY and RUNNING once the core is idle.
+One that meets the job's end reports either DONE, with that job's ROUND_COUNT and STOPPED, or ABORTED, with ROUND_COUNT unchanged.
 A fabric reset while a job runs lets the job finish with no DONE and no interrupt, and BUSY reads 1 until it has finished.
+RUNNING stays clear for that job, and a core reset ends it without ABORTED.
+Where the reset cut a START after it had raised the start request and before RUNNING was set, BUSY reads 1 from the release on, the core has taken the job within 4 fabric cycles of the release, and the decoders may send from then on.
 
 Stop on a temperature alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,6 +403,8 @@ Sensor readout
 
 With SENSOR_CONTROL.ENABLE set the sensor converts once per ``sensor_clk`` period (14.544 ns).
 Each conversion with the sensor's valid output high updates TEMPERATURE and DROOP.
+After ENABLE is cleared, by a write or a fabric reset, up to two more readings may still arrive, within 12 fabric cycles of the edge that cleared it.
+A core reset never makes a reading appear, and no reading is taken while the core is in reset, but a reading taken just before the reset still arrives.
 A reading at or above TEMPERATURE_LIMIT sets IRQ_STATUS.TEMPERATURE_ALARM, and a droop reading at or above DROOP_LIMIT sets IRQ_STATUS.DROOP_ALARM.
 With TEMPERATURE_LIMIT.STOP_ON_ALARM set, a temperature alarm while BUSY is set also stops the job (section Stop on a temperature alarm).
 

@@ -148,6 +148,7 @@ End of a job
 A job ends after the last beat set of the last round has entered and its extrinsics have all been accepted on the east.
 STOP ends a job early.
 Once STOP has reached the engine no further beat set enters, beats waiting in the ingress buffers are discarded, and beats already in the pipeline are delivered east as usual.
+STOP reaches the engine within 7 core cycles of the fabric edge at which it takes effect, and no beat set enters after that.
 The job then ends as above and reports DONE, with STATUS.STOPPED set.
 A STOP that reaches the engine after the last beat set of the last round has entered changes nothing, and STOPPED stays clear.
 From release 1.5 a temperature alarm can stop the job too, when firmware has set TEMPERATURE_LIMIT.STOP_ON_ALARM.
@@ -261,7 +262,7 @@ The page channel's count therefore leads the shared count by at most the one bea
 It is high for the next cycle when the page channel's count after the current edge, plus the beat accepted at the current edge, is at most two.
 The stream controller gives the two candidates, for a beat taken at the edge or not, and the register picks one by the raw ``west_valid`` and its own value, so the raw port reaches only this register.
 The slots are therefore never overrun, and a link streams one beat per cycle when beat sets enter every cycle: each beat enters two edges after it lands, and at each edge one slot is read, one holds the beat that landed at the edge before, and one is written.
-A link whose ``valid`` was low in a cycle keeps its ``west_ready``, so the wait for the late links of a beat set never grows the skew beyond what the decoders sent.
+A link whose ``valid`` was low in a cycle keeps its ``west_ready``, so the wait for the late links of a beat set never grows the skew of a round beat set beyond what the decoders sent.
 Counting that beat as if it had come, which needs no raw port at the register, lost a link a cycle of ``west_ready``, and the latency then reached 15 cycles with skew.
 Four slots would avoid that too, at 320 more flops in each page channel, and they overflowed the global route by 1,300 to 2,700 edges over the store macros.
 
@@ -335,6 +336,7 @@ The sensor's ``enable`` input changes only at the core edge at which the counter
 Both paths are multicycle paths, and an assertion in the readout checks that a capture never falls within two core cycles after a sensor clock edge.
 
 Modes are ``func`` and ``shift``.
+In ``func`` both clock ports run at the periods in the table, and the crossings are not specified for others.
 In ``shift`` both clock ports run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and ``sensor_clk`` is 160 ns.
 Uncertainty is 27 ps for setup and 8 ps for hold in both modes, with 5% on-chip variation on cells and nets.
 Setup is timed at SS (0.63 V, 100 C), hold at SS and FF, and power at TT.
@@ -367,13 +369,13 @@ Crossings exist only at the top, between the register block and the core.
      - two-flop synchronizer, a level held from the first mismatch until the core takes the next job
    * - round count, stopped flag
      - core to fabric
-     - held by the core while done is high, sampled by the fabric after the synchronized done rises
+     - changed by the core only when a job records its end, sampled by the fabric after the synchronized done rises
    * - sensor enable
      - fabric to core
      - two-flop synchronizer, static
    * - sensor readings
      - core to fabric
-     - held by the core for 16 core cycles after a toggle, sampled by the fabric after the synchronized toggle changes
+     - held by the core for 16 core cycles after a toggle, sampled by the fabric after the synchronized toggle changes while the synchronized core ready is high or was high in either of the two fabric cycles before
 
 Resets
 ------
@@ -381,7 +383,7 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` is asynchronous and active low, with no minimum width.
+``core_rst_n`` is asynchronous and active low, and must stay low for at least one ``core_clk`` period (909 ps).
 It clears the two flops of the core reset synchronizer at once, and the synchronizer releases two ``core_clk`` edges after ``core_rst_n`` rises.
 A counter then stretches the reset by 16 core cycles, so the internal core reset lasts at least 18 core cycles (16.4 ns), more than four fabric periods.
 The stretched reset is a register at the top, and every partition registers it once more at its input, so it reaches every partition and the top's own core logic in the same cycle.
@@ -400,6 +402,10 @@ The core reset does not touch the register block's configuration.
 The register block sees the core reset through the synchronized core-ready level.
 When that level falls while a job is pending or running, the register block ends the handshake, sets ABORTED and raises the interrupt.
 While it is low, START is refused with an ERROR response.
+The sequencer keeps its round count and stopped flag through the reset, because the register block can still sample them on synchronized done and ready levels from before the reset.
+
+The sensor readout takes no reading while it is in reset.
+Its reading toggle is cleared once in every core reset, 8 core cycles into the stretch while core ready is low, and the register block does not take that change as a reading (see Clock-domain crossings).
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -411,6 +417,7 @@ STOP_ON_ALARM is one of those registers, so it reads 0 after a fabric reset.
 
 A job that runs during a fabric reset goes on with the configuration that it copied at its start, and completes without DONE or an interrupt.
 STATUS.BUSY stays set until the core is idle again.
+Where the reset meets a standing start request, it sets a flag in the register block that keeps BUSY set until the synchronized core busy rises or the synchronized core ready falls.
 A START accepted at the last fabric edge before ``fabric_rst_n`` falls has raised the start request for one fabric cycle (2.0 ns), which spans at least two core edges.
 The core therefore always takes that job, with the configuration that START loaded into the transfer registers, and it completes silently.
 The core needs no view of the fabric reset.
