@@ -89,6 +89,14 @@ The sign-off command `signoff` is a tool that the project needs: its configurati
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
 Each partition's stages run at 5 threads and the top's at 7 (`CORES.LEVEL` in the Makefile; 8 up to run T12), so that a rebuild repeats the recorded databases: the top's detailed placement gives another database at 4 or 8 threads than at 7 (record 18).
 
+## ECO scripts outside the flow
+
+No ECO is in the chain that builds the current databases. The scripts of earlier ECOs stay in the tree for reference, and neither the flow nor CI reads them:
+
+- `eco/`: ECO 1 of release 1.5, the alarm stop taken into the routed top T20 as run E2 (record 17). It runs at commit f0e715e, where `eco/alarm_stop.mk` is included by the Makefile and its sign-off configuration, kept here as `eco/stripe_recovery_eco.toml`, lies in `signoff/`.
+- `flow/stripe_recovery/eco.tcl`: slew and hold repair on the routed top, tried on a copy of T11 at commit f88ec24 and never put in the flow.
+- `flow/page_channel/eco.tcl` and `flow/combiner/eco.tcl`: the partitions' clock-leaf split (record 8). `make LEVEL-eco` runs them at this commit into the `eco` result variant, which no level takes (`flow/lib/variants.mk`).
+
 ## Documents
 
 - `doc/specification.rst`: the engine, its pipeline, flow control, clocks, resets, floorplan and power
