@@ -83,12 +83,12 @@ Test plan
      - results, which depend on every correction word
      - R2, pass without west traffic
    * - ``core_reset``
-     - ``core_rst_n`` alone at 14 points of a job: in a pass, in streaming rounds, 0 to 7 cycles after the job's last west beat, and two pulses shorter than a core cycle (one between two edges, one across an edge); after each, a STATUS read in the first fabric cycle, START attempts until one is taken, and a new job
-     - reset window of the link ports, START refused while the core is in reset, ABORTED and its interrupt, configuration kept, every new job exact up to its own reset and the last one complete
+     - ``core_rst_n`` alone at 14 points of a job: in a pass, in streaming rounds, 0 to 7 cycles after the job's last west beat, and two pulses shorter than a core cycle (one between two edges, one across an edge); after each, a STATUS read in the first fabric cycle, START attempts until one is taken, and a new job. Then 26 jobs end with a 3 ns pulse of ``core_rst_n``, every 0.3 ns from 1.2 to 5.4 ns after the last extrinsic of case members3 (one round) is taken, and every 0.4 ns from 13 to 17 ns after the edge at which STOP takes effect in round 1 of case members2 run with ROUND_LIMIT 3. Before each of them that follows a DONE, a whole members2 job brings ROUND_COUNT back to 2.
+     - reset window of the link ports, START refused while the core is in reset, ABORTED and its interrupt, configuration kept, every new job exact up to its own reset and the last one complete, and at a job's end either DONE with ROUND_COUNT 1 (with STOPPED for the stopped job, and equal numbers of extrinsics on its links) or ABORTED with ROUND_COUNT still 2, each with only its own interrupt
      - R8, R10
    * - ``fabric_reset``
-     - ``fabric_rst_n`` alone in round 3 of a job, released with a write of IRQ_ENABLE in its first cycle, then a fabric reset that falls just after the edge ending a START's wait state, then a normal job
-     - jobs finish exactly on the links with BUSY set until they end, no DONE and no ``irq``, the write and its read back, registers cleared, the cut START runs with its configuration
+     - ``fabric_rst_n`` alone in round 3 of a job, released with a write of IRQ_ENABLE in its first cycle, then a fabric reset that falls just after the edge ending a START's wait state, then a normal job. Then case members3 is started 20 times with ``fabric_rst_n`` low after the edge S at which START takes effect (at S+1 alone ten times, at one edge from S+2 to S+6, and at S+1 and S+2 five times), with S placed in each fifth of the core period and a STATUS read in the first cycle after the release.
+     - jobs finish exactly on the links with BUSY set until they end, no DONE and no ``irq``, the write and its read back, registers cleared, the cut START runs with its configuration, STATUS exactly CORE_READY and BUSY from the first read after a short reset until the job's last extrinsic
      - R7, R9, R10
    * - ``registers``
      - reset values, write then read back with the read overlapping the write's data phase, CONTROL written with a read of it in the wait state, read-only writes, hsize other than word, unaligned and unmapped addresses, seven illegal configurations each followed by a legal job, writes refused while busy, a START with a MEMBER_COUNT write in its wait state
@@ -103,8 +103,8 @@ Test plan
      - every such beat taken at once and nothing sent east, the next job exact
      - discard rules
    * - ``sensor``
-     - sensor enabled through SENSOR_CONTROL with set stimulus codes, limits one code above, equal to and below a reading, the sensor disabled, and a reading during a job
-     - TEMPERATURE and DROOP with bit 31, alarms at or above the limits only, an alarm that returns while its cause remains, ``irq``
+     - sensor enabled through SENSOR_CONTROL with set stimulus codes, limits one code above, equal to and below a reading, the sensor disabled, and a reading during a job. Then 32 trials, each with the sensor on for 20 to 80 fabric cycles and off for 100, both limits set to 0 and ``core_rst_n`` alone for 5 to 35 ns, and in 16 of them a fabric reset before the limits are written. The bench counts the readings of a trial by their alarms, which it clears every two cycles.
+     - TEMPERATURE and DROOP with bit 31, alarms at or above the limits only, an alarm that returns while its cause remains, ``irq``, and after each trial's core reset no alarm and TEMPERATURE, DROOP and STATUS as before it (bit 31 still clear after a fabric reset), with odd and even numbers of readings both among the trials
      - sensor readout
    * - ``lockstep`` (top ``lockstep_fault_tb``)
      - three jobs of case short: the beat index of page channel 1 inverted in its top bit in the round, then the beat valid of page channel 0 dropped in the pass, then no fault
@@ -114,6 +114,7 @@ Test plan
 Each check was seen to fail once, with a port wrapper that injected one fault at a time outside the repository: a flipped extrinsic bit, an ``east_valid`` dropped during a stall, a handshake blocked every third cycle, ``irq`` stuck low, ``west_ready`` low for a cycle while idle, a one-cycle ERROR response, an ``east_valid`` with no beat due and a ``west_ready`` held high while ``core_rst_n`` is low.
 The wait-state checks were seen to fail with copies of the register block outside the repository: one without the wait state on CONTROL (caught by every run tried), one whose START took effect a cycle after the wait state (caught by fabric_reset) and one that answered a refused START at once, without the wait state (caught by registers, core_reset and jobs).
 The master hold check was seen to fail with a copy of the bench that changed its write data and the waiting address in a wait state.
+The last steps of the ``sensor``, ``fabric_reset`` and ``core_reset`` runs (core resets with the sensor off, short fabric resets after START and core resets at a job's end) were seen to fail on the RTL of commit f3a0e94.
 The ``lockstep`` checks were seen to fail with copies of the lockstep check outside the repository: one that never reports a mismatch, and one that ignores the beat valid (caught by the dropped valid alone).
 
 Rules the bench settles

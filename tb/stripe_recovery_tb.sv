@@ -11,6 +11,7 @@ module stripe_recovery_tb;
   localparam int ROUND_STREAM_BOUND = 256;
   localparam real FABRIC_PERIOD_NS = 2.0;
   localparam int FABRIC_PERIOD_PS = 2000;
+  localparam int FABRIC_FIRST_EDGE_PS = 250;
 
   // Register port inputs change shortly after the fabric edge, so they never
   // race the edge that samples them.
@@ -179,7 +180,7 @@ module stripe_recovery_tb;
   end
 
   initial begin
-    #0.25;
+    #(FABRIC_FIRST_EDGE_PS / 1000.0);
     forever begin
       fabric_cycle = fabric_cycle + 1;
       fabric_clk = 1'b1;
@@ -1628,6 +1629,8 @@ module stripe_recovery_tb;
 
     wait_job_end(1'b0, case_rounds, 1'b1);
     wait_west_finished(100);
+
+    check_end_core_resets();
   endtask
 
   task automatic test_fabric_reset();
@@ -1691,6 +1694,8 @@ module stripe_recovery_tb;
     // the engine then runs a normal job
     ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
     run_case("short");
+
+    check_start_fabric_resets();
   endtask
 
   localparam int REGISTER_COUNT = 17;
@@ -2211,6 +2216,7 @@ module stripe_recovery_tb;
     wait_west_finished(100);
 
     check_alarm_stops();
+    check_sensor_core_resets();
   endtask
 
   // Every reading alarms while the loop keeps clearing TEMPERATURE_ALARM, so
@@ -2401,6 +2407,350 @@ module stripe_recovery_tb;
     hot_driven = 1'b0;
     ahb_write(REG_TEMPERATURE_LIMIT, 32'hFFF);
     ahb_write(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // CORE RESET WITH THE SENSOR IDLE
+  localparam int SENSOR_RESET_TRIALS = 16;
+
+  // At a limit of 0 every reading alarms, and each alarm is cleared within
+  // two fabric cycles, so irq rises once for every reading.
+  task automatic clear_alarms_until(input int last_cycle);
+    while (fabric_cycle < last_cycle)
+      ahb_write(REG_IRQ_STATUS, IRQ_TEMPERATURE_ALARM);
+  endtask
+
+  task automatic sensor_reset_trial(input int trial, input bit fabric_reset_first, output int readings);
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [31:0] data;
+    logic [31:0] temperature;
+    logic [31:0] droop;
+    int enable_cycles;
+    real width_ns;
+    int rises;
+    int first;
+    string what;
+
+    enable_cycles = 20 + 4 * trial;
+    width_ns = fabric_reset_first ? 35.0 - 2.0 * trial : 5.0 + 2.0 * trial;
+    sensor_stimulus::temperature = 12'h5A0 + 12'(trial);
+    sensor_stimulus::droop = 10'h1C0 + 10'(trial);
+
+    // readings for a set number of fabric cycles, counted by their alarms
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'h0);
+    ahb_write(REG_IRQ_STATUS, IRQ_ALL);
+    ahb_write(REG_IRQ_ENABLE, IRQ_TEMPERATURE_ALARM);
+    wait_fabric_cycle(fabric_cycle + 2);
+    if (irq !== 1'b0)
+      fail("irq high before the sensor was enabled");
+    rises = irq_rise_count;
+    ahb_write(REG_SENSOR_CONTROL, 32'h1);
+    first = fabric_cycle;
+    clear_alarms_until(first + enable_cycles);
+    ahb_write(REG_SENSOR_CONTROL, 32'h0);
+    first = fabric_cycle;
+    clear_alarms_until(first + 20);
+    wait_fabric_cycle(first + 100);
+    readings = irq_rise_count - rises;
+    what = $sformatf("a core reset of %0.1f ns after %0d readings", width_ns, readings);
+
+    temperature = {1'b1, 19'h0, sensor_stimulus::temperature};
+    droop = {1'b1, 21'h0, sensor_stimulus::droop};
+    if (fabric_reset_first) begin
+      fabric_reset(4);
+      temperature = 32'h0;
+      droop = 32'h0;
+      what = {what, " and a fabric reset"};
+    end
+
+    // limits at 0 and no alarm pending
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'h0);
+    ahb_write(REG_DROOP_LIMIT, 32'h0);
+    ahb_write(REG_IRQ_STATUS, IRQ_ALL);
+    first = fabric_cycle;
+    while (fabric_cycle < first + 40) begin
+      ahb_read(REG_IRQ_STATUS, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("IRQ_STATUS 0x%08h with the sensor off, before %s", data, what));
+        break;
+      end
+    end
+    check_register(REG_TEMPERATURE, temperature, {"TEMPERATURE before ", what});
+    check_register(REG_DROOP, droop, {"DROOP before ", what});
+    ahb_read(REG_STATUS, status_before);
+
+    // the core reset alone
+    sensor_stimulus::temperature = 12'hFFF;
+    sensor_stimulus::droop = 10'h3FF;
+    @(negedge core_clk);
+    core_reset_pulse(0.3, width_ns);
+    wait_status(STATUS_CORE_READY, 32'h0, 10, {"CORE_READY to clear in ", what}, status);
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 100, {"CORE_READY after ", what}, status);
+    wait_fabric_cycle(fabric_cycle + 40);
+    check_register(REG_IRQ_STATUS, 32'h0, {"IRQ_STATUS after ", what});
+    check_register(REG_TEMPERATURE, temperature, {"TEMPERATURE after ", what});
+    check_register(REG_DROOP, droop, {"DROOP after ", what});
+    check_register(REG_STATUS, status_before, {"STATUS after ", what});
+  endtask
+
+  task automatic check_sensor_core_resets();
+    logic [31:0] status;
+    int readings;
+    int odd;
+    int even;
+
+    // Earlier steps leave an unknown number of readings since the last core
+    // reset. The sensor is turned off and the core reset once, so that the
+    // count of every trial starts from a cleared reading toggle.
+    ahb_write(REG_SENSOR_CONTROL, 32'h0);
+    wait_fabric_cycle(fabric_cycle + 100);
+    @(negedge core_clk);
+    core_reset_pulse(0.3, 10.0);
+    wait_status(STATUS_CORE_READY, 32'h0, 10, "CORE_READY to clear in a core reset", status);
+    wait_status(STATUS_CORE_READY, STATUS_CORE_READY, 100, "CORE_READY after a core reset", status);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      odd = 0;
+      even = 0;
+      for (int trial = 0; trial < SENSOR_RESET_TRIALS; trial++) begin
+        sensor_reset_trial(trial, variant == 1, readings);
+        if (readings % 2 == 1)
+          odd = odd + 1;
+        else
+          even = even + 1;
+      end
+      $display("%s: %0d trials with an odd number of readings, %0d with an even number",
+               variant == 1 ? "with a fabric reset" : "core reset alone", odd, even);
+      if (odd == 0 || even == 0)
+        fail("the trials did not take both odd and even numbers of readings");
+    end
+
+    // readings go on after the resets
+    sensor_stimulus::temperature = 12'h3C1;
+    sensor_stimulus::droop = 10'h2F0;
+    ahb_write(REG_TEMPERATURE_LIMIT, 32'hFFF);
+    ahb_write(REG_DROOP_LIMIT, 32'h3FF);
+    ahb_write(REG_SENSOR_CONTROL, 32'h1);
+    wait_reading(12'h3C1, 10'h2F0);
+    ahb_write(REG_SENSOR_CONTROL, 32'h0);
+  endtask
+
+  // FABRIC RESET AFTER START
+  // Time from the last rising core edge to rising fabric edge fabric_edge,
+  // from the clock generators' first edges.
+  function automatic int core_phase_ps(input int fabric_edge);
+    longint edge_ps;
+    longint core_first_ps;
+    edge_ps = longint'(FABRIC_FIRST_EDGE_PS) + longint'(FABRIC_PERIOD_PS) * longint'(fabric_edge - 1);
+    core_first_ps = longint'(core_period_ps - core_period_ps / 2);
+    return int'((edge_ps - core_first_ps) % longint'(core_period_ps));
+  endfunction
+
+  // START takes effect at edge S, and fabric_rst_n is low at the edges from
+  // S + delay for length edges. A START asked for now takes effect three
+  // edges on, so the wait picks the fifth of the core period in which S lies.
+  task automatic start_reset_trial(input int delay, input int length, input int fifth);
+    logic [31:0] status;
+    int limit;
+    int start_edge;
+    int release_cycle;
+    string what;
+
+    program_case();
+    for (limit = 0; limit < 20 && core_phase_ps(fabric_cycle + 3) * 5 / core_period_ps != fifth; limit++)
+      @(negedge fabric_clk);
+    start_edge = fabric_cycle + 3;
+    if (length == 1)
+      what = $sformatf("a fabric reset at edge S+%0d", delay);
+    else
+      what = $sformatf("a fabric reset at edges S+%0d to S+%0d", delay, delay + length - 1);
+    what = $sformatf("%s, with S %0d ps after a core edge", what, core_phase_ps(start_edge));
+    if (limit >= 20)
+      fail($sformatf("no START edge found in fifth %0d of the core period", fifth));
+
+    expect_idle = 1'b0;
+    fork
+      ahb_write(REG_CONTROL, CONTROL_START);
+      begin
+        do
+          @(negedge fabric_clk);
+        while (!(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0));
+        repeat (delay - 1) @(posedge fabric_clk);
+        fabric_reset(length);
+      end
+    join
+    if (wait_state_cycle + 1 != start_edge)
+      fail($sformatf("START took effect at fabric edge %0d, planned for %0d", wait_state_cycle + 1, start_edge));
+    release_cycle = fabric_cycle + 1;
+
+    // the read in the first cycle after the release
+    ahb_read(REG_STATUS, status);
+    if (status !== (STATUS_CORE_READY | STATUS_BUSY))
+      fail($sformatf("STATUS 0x%08h in the first cycle after %s, expected 0x%08h", status, what,
+                     STATUS_CORE_READY | STATUS_BUSY));
+    irq_must_stay_low = 1'b1;
+    ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+    wait_fabric_cycle(release_cycle + 4);
+    arm_traffic();
+
+    // BUSY alone until the job has finished silently
+    for (limit = 0; limit < 20000 && !east_finished(); limit++) begin
+      ahb_read(REG_STATUS, status);
+      if (!east_finished() && status !== (STATUS_CORE_READY | STATUS_BUSY)) begin
+        fail($sformatf("STATUS 0x%08h in the job after %s", status, what));
+        break;
+      end
+    end
+    wait_status(STATUS_BUSY, 32'h0, 50, "BUSY to clear after a silent job", status);
+    if (status !== STATUS_CORE_READY)
+      fail($sformatf("STATUS 0x%08h after the silent job of %s", status, what));
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a silent job");
+    wait_west_finished(100);
+    expect_idle = 1'b1;
+    irq_must_stay_low = 1'b0;
+  endtask
+
+  task automatic check_start_fabric_resets();
+    load_case("members3");
+
+    // one edge at S+1, twice in every fifth of the core period
+    for (int trial = 0; trial < 10; trial++)
+      start_reset_trial(1, 1, trial % 5);
+
+    // one edge, later
+    for (int delay = 2; delay <= 6; delay++)
+      start_reset_trial(delay, 1, delay % 5);
+
+    // two edges from S+1
+    for (int fifth = 0; fifth < 5; fifth++)
+      start_reset_trial(1, 2, fifth);
+
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    run_case("members3");
+  endtask
+
+  // CORE RESET AT THE END OF A JOB
+  localparam real END_RESET_WIDTH_NS = 3.0;
+
+  int reported_rounds = 0;           // ROUND_COUNT of the last job that reported DONE
+  int end_done_count = 0;
+  int end_abort_count = 0;
+
+  task automatic end_reset_pulse(input real offset_ns);
+    #(offset_ns);
+    core_rst_n = 1'b0;
+    #(END_RESET_WIDTH_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  // A job of one round ends with a core reset offset_ns after its last
+  // extrinsic is taken. A stopped job, of two rounds sent against a limit of
+  // three, gets the reset offset_ns after the edge at which STOP takes effect.
+  task automatic end_reset_trial(input bit stop_written, input real offset_ns);
+    logic [31:0] status;
+    logic [31:0] rounds;
+    logic [31:0] data;
+    logic [31:0] done_status;
+    int limit;
+    int delivered;
+    string what;
+    string expected;
+
+    // a whole two-round job leaves ROUND_COUNT at 2
+    if (reported_rounds != 2) begin
+      load_case("members2");
+      program_case();
+      start_job();
+      wait_job_end(1'b0, 2, 1'b1);
+      wait_west_finished(100);
+      reported_rounds = 2;
+    end
+
+    if (stop_written) begin
+      load_case("members2");
+      program_case();
+      ahb_write(REG_ROUND_LIMIT, 32'd3);
+      what = $sformatf("a core reset %0.1f ns after a STOP in round 1", offset_ns);
+    end else begin
+      load_case("members3");
+      program_case();
+      what = $sformatf("a core reset %0.1f ns after the last extrinsic", offset_ns);
+    end
+    start_job();
+
+    if (stop_written) begin
+      for (limit = 0; limit < 20000 && east_position[0] < BEATS + 100; limit++)
+        @(negedge core_clk);
+      if (limit >= 20000)
+        fail($sformatf("round 1 not reached before %s", what));
+      fork
+        ahb_write(REG_CONTROL, CONTROL_STOP);
+        begin
+          do
+            @(negedge fabric_clk);
+          while (!(ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0));
+          @(posedge fabric_clk);
+          end_reset_pulse(offset_ns);
+        end
+      join
+    end else begin
+      for (limit = 0; limit < 20000 && !east_finished(); limit++)
+        @(posedge core_clk);
+      if (!east_finished())
+        fail($sformatf("extrinsics outstanding before %s", what));
+      end_reset_pulse(offset_ns);
+    end
+
+    // the job's own report or an abort, once the reset has passed
+    wait_status(STATUS_CORE_READY, 32'h0, 10, {"CORE_READY to clear in ", what}, status);
+    wait_status(STATUS_CORE_READY | STATUS_BUSY, STATUS_CORE_READY, 200, {"the engine to be idle after ", what},
+                status);
+    ahb_read(REG_ROUND_COUNT, rounds);
+    ahb_read(REG_IRQ_STATUS, data);
+    done_status = STATUS_CORE_READY | STATUS_DONE | (stop_written ? STATUS_STOPPED : 32'h0);
+    if (status === done_status && rounds === 32'd1 && (data & 32'h0F) === IRQ_DONE) begin
+      end_done_count = end_done_count + 1;
+      reported_rounds = 1;
+      delivered = east_position[0];
+      for (int k = 1; k < 4; k++)
+        if (round_links[k] && east_position[k] != delivered)
+          fail($sformatf("link %0d delivered %0d extrinsics, link 0 %0d, in a job that reported DONE before %s", k,
+                         east_position[k], delivered, what));
+      if (delivered / BEATS != 1)
+        fail($sformatf("%0d extrinsics on link 0 in a job that reported DONE before %s", delivered, what));
+    end else if (status === (STATUS_CORE_READY | STATUS_ABORTED) && rounds === 32'(reported_rounds)
+                 && (data & 32'h0F) === IRQ_ABORTED) begin
+      end_abort_count = end_abort_count + 1;
+    end else begin
+      expected = $sformatf("STATUS 0x%08h with ROUND_COUNT 1, or 0x%08h with %0d", done_status,
+                           STATUS_CORE_READY | STATUS_ABORTED, reported_rounds);
+      fail($sformatf("STATUS 0x%08h, ROUND_COUNT %0d and IRQ_STATUS 0x%08h after %s, expected %s", status, rounds,
+                     data, what, expected));
+      reported_rounds = 0;
+    end
+    check_irq();
+    ahb_write(REG_IRQ_STATUS, IRQ_ALL);
+    expect_idle = 1'b1;
+  endtask
+
+  task automatic check_end_core_resets();
+    east_low_percent = 0;
+    reported_rounds = 0;
+    ahb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ABORTED);
+
+    // 1.2 to 5.4 ns after the last extrinsic of a one-round job
+    for (int step = 0; step <= 14; step++)
+      end_reset_trial(1'b0, 1.2 + 0.3 * step);
+    $display("after the last extrinsic: %0d reported DONE, %0d ABORTED", end_done_count, end_abort_count);
+
+    // 13 to 17 ns after a STOP in round 1
+    end_done_count = 0;
+    end_abort_count = 0;
+    for (int step = 0; step <= 10; step++)
+      end_reset_trial(1'b1, 13.0 + 0.4 * step);
+    $display("after a STOP: %0d reported DONE, %0d ABORTED", end_done_count, end_abort_count);
+
+    run_case("members2");
   endtask
 
   // MAIN
