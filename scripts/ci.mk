@@ -136,6 +136,7 @@ signoff-partitions:
 
 signoff-top:
 	$(MAKE) stripe_recovery-gds
+	$(if $(filter eco,$(variant.stripe_recovery)),$(MAKE) stripe_recovery-eco)
 	signoff run signoff/stripe_recovery.toml -j $(SIGNOFF_CORES) --out $(CI_REPORTS)/stripe_recovery; \
 	$(call signoff_verdict,stripe_recovery)
 

@@ -4,5 +4,5 @@ patience = 4
 
 [files]
 synth = "build/stripe_recovery/results/asap7/stripe_recovery/base/1_2_yosys.v"
-odb = "build/stripe_recovery/results/asap7/stripe_recovery/base/6_final.odb"
-gds = "build/stripe_recovery/results/asap7/stripe_recovery/base/6_final.gds"
+odb = "build/stripe_recovery/results/asap7/stripe_recovery/eco/6_final.odb"
+gds = "build/stripe_recovery/results/asap7/stripe_recovery/eco/6_final.gds"

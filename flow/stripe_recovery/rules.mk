@@ -93,6 +93,22 @@ stripe_recovery-gds: stripe_recovery-route
 stripe_recovery-orfs-%:
 	$(call top_orfs,$*)
 
+# CLOSURE ECO
+# The last misses of the routed top are fixed on its database in the flow
+# variant eco (flow/stripe_recovery/eco_closure.tcl), so the flow's own
+# results stay as they are. variant.stripe_recovery names the result that the
+# checks, the views and the sign-off configuration read.
+top_base = $(TOP_WORK)/results/asap7/stripe_recovery/base
+top_eco = $(TOP_WORK)/results/asap7/stripe_recovery/eco
+
+.PHONY: stripe_recovery-eco
+stripe_recovery-eco:
+	$(call top_orfs,FLOW_VARIANT=eco run RUN_SCRIPT=$(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/eco_closure.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(top_base)/6_final.odb)
+	$(call top_orfs,FLOW_VARIANT=eco do-6_report)
+	cp $(top_eco)/6_1_fill.sdc $(top_eco)/6_final.sdc
+	$(call top_orfs,FLOW_VARIANT=eco do-gds)
+
 # LAYOUT PICTURES
 # The routed top with the macros of each partition taken from the partition's
 # own database: one picture of the floorplan, one of the top's M7 over the
@@ -103,7 +119,7 @@ top_picture_dbs = $(foreach p,$(TOP_PARTITIONS),$(p) $(call partition_base,$(p))
 .PHONY: stripe_recovery-picture
 stripe_recovery-picture:
 	@stem=$(TOP_WORK)/stripe_recovery_$(TOP_PICTURE_STAGE); \
-	PICTURE_DB=$(TOP_WORK)/results/asap7/stripe_recovery/base/$(TOP_PICTURE_STAGE).odb \
+	PICTURE_DB=$(TOP_WORK)/results/asap7/stripe_recovery/$(variant.stripe_recovery)/$(TOP_PICTURE_STAGE).odb \
 	PICTURE_PARTITION_DBS="$(top_picture_dbs)" PICTURE_ROUTING_LAYERS=M7 PICTURE_SHAPES=$$stem.shapes \
 		openroad -no_init -exit $(STRIPE_RECOVERY_ROOT)/flow/stripe_recovery/picture_shapes.tcl > $$stem.shapes.log \
 		|| { tail -n 5 $$stem.shapes.log; exit 1; }; \
