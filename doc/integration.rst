@@ -649,6 +649,6 @@ Spares keep their names once taken, because the ``frozen`` check counts cells by
 The spares left over stay on their tie nets.
 Spares are RVT and of fixed size, and a Vt or drive change of any cell alters the base layers, so a path of the change that needs a faster cell than the islands hold needs a new base.
 
-The table below is ``doc/spares.rst`` as ``make spare-table`` wrote it from run T21's routed database, where a flop's clock net is the tree's leaf net at its CLK pin.
+The table below is ``doc/spares.rst`` as ``make spare-table`` wrote it from run E3's routed database, where a flop's clock net is the tree's leaf net at its CLK pin.
 
 .. include:: spares.rst

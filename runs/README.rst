@@ -569,3 +569,33 @@ Records of the runs that decided something are in the numbered files beside this
      - 0
      - 714 um2 of cells, 174 of them spares and ties
      - 19, release 1.6
+   * - rebuild 29cc5de
+     - ``page_channel``, ``combiner``
+     - ``make partitions`` on a new machine: the same databases as P16 and C8; *sign-off* **SIGNOFF PASS**, 29 passed at each level
+     - +6.7, +15.3
+     - 0
+     - +7.9, +6.4
+     - 0
+     - 0
+     -
+     - 20
+   * - T22
+     - ``stripe_recovery``
+     - GDS on P16 and C8 with the three reset mends in the RTL (fb0c2ed); detailed route clean after 5 iterations; *sign-off* SIGNOFF FAIL (26 passed; ``slack`` on one hold path at FF, ``electrical`` on one slew pin, ``mutants`` open); rebuilt bit for bit from a clean clone
+     - +41.0
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - 710 um2 of cells, 174 of them spares and ties
+     - 20
+   * - E3
+     - ``stripe_recovery``, closure ECO
+     - ECO on T22 to GDS (one BUFx4 at the ``ahb_hwdata[20]`` pin, one hold cell one size up); *sign-off* SIGNOFF OPEN on mutants alone (28 passed); every project check passes on it
+     - +40.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 1 cell added, 1 resized, 4 nets rerouted
+     - 20

@@ -29,21 +29,21 @@ page_channel,timed_endpoints,19949
 page_channel,wire_length_um,178833
 stripe_recovery,bench_latency_cycles,12
 stripe_recovery,bench_round_cycles,268
-stripe_recovery,cell_area_um2,713.939
+stripe_recovery,cell_area_um2,710.031
 stripe_recovery,core_area_um2,69912.6
 stripe_recovery,die_area_um2,71069.5
 stripe_recovery,excepted_endpoints,860
 stripe_recovery,exceptions,19
-stripe_recovery,hold_slack_ns,0.007021
+stripe_recovery,hold_slack_ns,0.004855
 stripe_recovery,max_delays_ns,0.909
 stripe_recovery,multicycles,24
 stripe_recovery,period_ns,0.909
-stripe_recovery,power_mw,116.272
+stripe_recovery,power_mw,116.209
 stripe_recovery,round_streaming_cycles,256
-stripe_recovery,setup_slack_ns,0.044125
-stripe_recovery,synth_cells,2065
-stripe_recovery,timed_endpoints,12997
-stripe_recovery,wire_length_um,158540
+stripe_recovery,setup_slack_ns,0.04012
+stripe_recovery,synth_cells,2145
+stripe_recovery,timed_endpoints,13013
+stripe_recovery,wire_length_um,159003
 stripe_recovery_eco,bench_latency_cycles,12
 stripe_recovery_eco,bench_round_cycles,268
 stripe_recovery_eco,cell_area_um2,676.25
