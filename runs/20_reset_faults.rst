@@ -58,7 +58,8 @@ CI and the scan chains
 
 ``make ci`` now runs ``check-scan-page_channel`` on the page channel's placement that CI builds (part ``check-scan``), so a landing that breaks the chain stitching fails CI.
 On this machine it took 45 s on the page channel's ``3_place.odb`` (``scan_shift page_channel: PASS``, five chains of 873 to 874 flops, 0 bits wrong).
-``.ci/run`` on a fresh clone of d277704 under ``env -i`` with an empty ``HOME`` then took 7 minutes 15 seconds and ended ``rc 0``, with ``=== check-scan passed in 45 s``, while the top's detailed route ran beside it at 7 threads, so the time is that of a shared machine.
+``.ci/run`` on a fresh clone of d277704 under ``env -i`` with an empty ``HOME`` then took 7 minutes 15 seconds and ended ``rc 0``, with ``=== check-scan passed in 45 s``, while the top's detailed route ran beside it at 7 threads.
+On a fresh clone of 735e005, with nothing else running, it took 6 minutes 55 seconds (415 s) and ended ``rc 0``.
 
 Run T22
 -------

@@ -62,7 +62,7 @@ The engine is **not signed off**: the top misses the mutants bar, which stands i
 - A clean clone of cbfaabc under `env -i` rebuilt T22 bit for bit (`6_final.odb` sha1 282988cdf7) on the same partitions. The same clone then ran `make stripe_recovery-eco` at 29cc5de and gave E3 bit for bit (87a906e7ab).
 - Flat timing (`make check-flat-timing` on E3, P16 and C8) meets setup and hold at SS and FF in `func` and `shift`: worst setup +12.6 ps, worst hold +6.5 ps.
 - `make -k checks` passed every check on E3, P16 and C8 (12 minutes): `check-floorplan`, `check-slvt`, `check-scan` and `check-wells` at every level, `check-reset-x`, `check-lockstep`, `check-flat-timing`, `check-ir` (static drop split: 1.40% VDD and 1.24% VSS with the page channel, against 2%) and `check-spare-clocks`.
-- CI (`.ci/run`, `make ci`), with the page channel's scan trace and shift now in it (45 s), took 7 minutes 15 seconds on a fresh clone of d277704 with an empty `HOME`, beside the top's detailed route on the same machine (record 20).
+- CI (`.ci/run`, `make ci`), with the page channel's scan trace and shift now in it, took 6 minutes 55 seconds and passed on a fresh clone of 735e005 under `env -i` with an empty `HOME`, with nothing else running (record 20).
 
 No clean `make signoff` of one commit has built E3: its figures come from the step-by-step runs of record 20. Release 1.6 (record `runs/release_1_6.rst`) was not released.
 
